@@ -1,0 +1,207 @@
+# Netlist simulation helpers
+
+import os
+import re
+import shutil
+import subprocess
+import sys
+import threading
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
+STDCELL_MODELS = FLOW_HOME / "platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v"
+IO_MODELS = PDK_ROOT / "ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"
+IO_LIBERTY = FLOW_HOME / "platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"
+SRAM_MODEL = ROOT / "tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.v"
+BOND_PAD_MODEL = ROOT / "tb/models/bondpad_70x70.v"
+FINAL_NETLIST = ROOT / "build/barbacena/final.v"
+WORK_ROOT = ROOT / "build/project_scripts"
+
+# Clock-to-output delay given to every flip-flop, in ns. The kit's models have
+# zero delays, so a flop behind a clock buffer would otherwise sample the new
+# value of a flop clocked a delta cycle earlier.
+CLOCK_TO_Q_NS = 0.1
+
+# Flip-flops whose CLK to Q path takes the delay; latches and clock gates keep zero
+FLOP_CELL = re.compile(r"^sg13g2_s?df\w*_\d+$")
+
+INSTANCE_LINE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+
+
+class CheckError(Exception):
+    pass
+
+
+def say(message):
+    print(message, flush=True)
+
+
+def require_tools(*names):
+    for name in names:
+        if shutil.which(name) is None:
+            raise CheckError(f"{name} is not on PATH")
+
+
+def require_files(*paths):
+    for path in paths:
+        if not Path(path).is_file():
+            raise CheckError(f"missing file {path}")
+
+
+def project_path(text):
+    """Read a path given on the command line, relative to the project's root."""
+    path = Path(text)
+    return path if path.is_absolute() else ROOT / path
+
+
+def work_dir(name):
+    path = WORK_ROOT / name
+    path.mkdir(parents=True, exist_ok=True)
+    return path
+
+
+def netlist_cells(netlist):
+    """Return (cell, instance) for every kit cell instance of a flat netlist."""
+    cells = []
+    with open(netlist) as text:
+        for line in text:
+            match = INSTANCE_LINE.match(line)
+            if match:
+                cells.append((match.group(1), match.group(2)))
+    return cells
+
+
+def check_netlist(netlist):
+    require_files(netlist)
+    with open(netlist) as text:
+        head = text.read(1 << 20)
+    if not re.search(r"^module\s+barbacena\s*\(", head, re.MULTILINE):
+        raise CheckError(f"{netlist} has no module barbacena")
+    cells = netlist_cells(netlist)
+    if not cells:
+        raise CheckError(f"{netlist} has no kit cell instances")
+    return cells
+
+
+def write_delays(cells, bench_top, work):
+    """Write an SDF file per flop cell and a module that annotates every flop with it."""
+    flops = [(cell, instance) for cell, instance in cells if FLOP_CELL.match(cell)]
+    if not flops:
+        raise CheckError("the netlist has no flip-flops")
+    lines = ["// Clock-to-output delays of the flip-flops", "", "module clock_to_q_delays;", "", "    initial begin"]
+    for cell in sorted({cell for cell, _ in flops}):
+        sdf = work / f"{cell}.sdf"
+        sdf.write_text(
+            "(DELAYFILE\n"
+            ' (SDFVERSION "3.0")\n'
+            " (TIMESCALE 1ns)\n"
+            f' (CELL (CELLTYPE "{cell}") (INSTANCE)\n'
+            f"  (DELAY (ABSOLUTE (IOPATH (posedge CLK) Q ({CLOCK_TO_Q_NS}) ({CLOCK_TO_Q_NS}))))\n"
+            " )\n"
+            ")\n"
+        )
+    for cell, instance in flops:
+        name = instance + " " if instance.startswith("\\") else instance
+        lines.append(f'        $sdf_annotate("{work / (cell + ".sdf")}", {bench_top}.dut.{name});')
+    lines += ["    end", "", "endmodule", ""]
+    path = work / "clock_to_q_delays.v"
+    path.write_text("\n".join(lines))
+    return path, len(flops)
+
+
+def io_models_from_liberty(work):
+    """Write pad models from the pads' Liberty, for the RTL top whose ports are variables."""
+    require_tools("yosys")
+    require_files(IO_LIBERTY)
+    path = work / "sg13g2_io_liberty.v"
+    run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {IO_LIBERTY}; write_verilog -noattr {path}"],
+        work / "pads.log", 300, env={**os.environ, "TMPDIR": "/tmp"})
+    require_files(path)
+    return path
+
+
+def run(command, log, timeout, env=None, echo=None):
+    """Run a command, keep its output in a log, echo the lines that echo() picks, and return them all."""
+    lines = []
+    with open(log, "w") as record:
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                   env=env, cwd=ROOT, errors="replace")
+
+        # Kill the command at the time limit, even if it prints nothing
+        expired = threading.Event()
+
+        def expire():
+            expired.set()
+            process.kill()
+
+        timer = threading.Timer(timeout, expire)
+        timer.start()
+        try:
+            for line in process.stdout:
+                record.write(line)
+                lines.append(line.rstrip("\n"))
+                if echo is not None and echo(line):
+                    say("  " + line.rstrip())
+            status = process.wait()
+        finally:
+            timer.cancel()
+    if expired.is_set():
+        raise CheckError(f"{Path(command[0]).name} timed out after {timeout} s (log {log})")
+    if status != 0:
+        tail = "\n".join(lines[-15:])
+        raise CheckError(f"{Path(command[0]).name} exited with status {status} (log {log}):\n{tail}")
+    return lines
+
+
+def compile_bench(sources, tops, output, log, defines=(), specify=False, timeout=600):
+    require_tools("iverilog", "vvp")
+    command = ["iverilog", "-g2012", "-o", str(output), "-I", str(ROOT / "tb")]
+    if specify:
+        command.append("-gspecify")
+    for top in tops:
+        command += ["-s", top]
+    for define in defines:
+        command.append(f"-D{define}")
+    command += [str(source) for source in sources]
+    say(f"compiling {', '.join(tops)} ({len(sources)} files)")
+    started = time.monotonic()
+    run(command, log, timeout)
+    say(f"compiled in {time.monotonic() - started:.0f} s")
+
+
+def simulate(image, plusargs, log, timeout):
+    """Run vvp, echo the bench's progress and return (passed, verdict line)."""
+    command = ["vvp", "-n", str(image)] + list(plusargs)
+    started = time.monotonic()
+    lines = run(command, log, timeout, echo=lambda line: not line.startswith(("SDF", "VCD")))
+    verdicts = [line for line in lines if line.startswith("VERDICT ")]
+    if len(verdicts) != 1:
+        raise CheckError(f"the bench printed {len(verdicts)} verdict lines, not one (log {log})")
+    words = verdicts[0].split(maxsplit=2)
+    if len(words) < 2 or words[1] not in ("PASS", "FAIL"):
+        raise CheckError(f"unreadable verdict '{verdicts[0]}' (log {log})")
+    say(f"simulated in {time.monotonic() - started:.0f} s")
+    return words[1] == "PASS", (words[2] if len(words) > 2 else ""), lines
+
+
+def finish(name, passed, figure):
+    say(f"{name}: {'PASS' if passed else 'FAIL'} {figure}")
+    sys.exit(0 if passed else 1)
+
+
+def main_guard(name, body):
+    """Run a check's body, turning every error into a failure."""
+    started = time.monotonic()
+    try:
+        passed, figure = body()
+    except CheckError as error:
+        say(f"error: {error}")
+        passed, figure = False, "(could not run)"
+    except Exception as error:
+        say(f"error: {type(error).__name__}: {error}")
+        passed, figure = False, "(could not run)"
+    say(f"run time {time.monotonic() - started:.0f} s")
+    finish(name, passed, figure)
