@@ -1,0 +1,241 @@
+"""Static IR drop maps per rail."""
+import argparse
+import csv
+import re
+import subprocess
+import sys
+import tomllib
+from pathlib import Path
+
+import klayout.db as db
+import klayout.lay as lay
+
+COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
+
+# Colours from no drop up to the limit, and one for drops over it
+SCALE = [0x2b3a9e, 0x2f6fd0, 0x35a6d8, 0x4cc08a, 0x9ccf45, 0xe6d33a, 0xf09a2e, 0xe0452a]
+OVER = 0xb0129a
+
+# Ask OpenROAD for the die, the core, the SRAMs and the supply nets
+FACTS = """
+read_db {database}
+set block [ord::get_db_block]
+set units [expr {{double([$block getDbUnitsPerMicron])}}]
+proc box {{shape}} {{
+  return [list [expr {{[$shape xMin] / $::units}}] [expr {{[$shape yMin] / $::units}}] \\
+    [expr {{[$shape xMax] / $::units}}] [expr {{[$shape yMax] / $::units}}]]
+}}
+puts "FACT die [box [$block getDieArea]]"
+puts "FACT core [box [$block getCoreArea]]"
+foreach inst [$block getInsts] {{
+  if {{[[$inst getMaster] isBlock]}} {{
+    puts "FACT macro [$inst getName] [box [$inst getBBox]]"
+  }}
+}}
+foreach net [$block getNets] {{
+  if {{[$net getSigType] in {{POWER GROUND}}}} {{
+    puts "FACT supply [$net getName] [$net getSigType]"
+  }}
+}}
+exit
+"""
+
+
+def give_up(message):
+    print(f"cannot map: {message}")
+    print("IR drop maps: FAIL")
+    sys.exit(1)
+
+
+def layout_facts(database):
+    """Die and core boxes, SRAM boxes and supply net types from the database, in um."""
+    if not database.is_file():
+        give_up(f"no database {database}")
+    print(f"reading the die, the SRAMs and the supply nets from {database}")
+    result = subprocess.run(["openroad", "-no_init", "-threads", "4"], input=FACTS.format(database=database),
+                            capture_output=True, text=True)
+    facts = {"macros": [], "supplies": {}}
+    for line in result.stdout.splitlines():
+        words = line.split()
+        if words[:1] != ["FACT"]:
+            continue
+        if words[1] in ("die", "core"):
+            facts[words[1]] = [float(value) for value in words[2:6]]
+        elif words[1] == "macro":
+            facts["macros"].append([float(value) for value in words[3:7]])
+        elif words[1] == "supply":
+            facts["supplies"][words[2]] = words[3]
+    if result.returncode != 0 or "die" not in facts:
+        give_up(f"OpenROAD could not read {database}: {result.stderr.strip()[-300:]}")
+    print(f"die {facts['die'][2]:.0f} x {facts['die'][3]:.0f} um, {len(facts['macros'])} SRAMs, "
+          f"supplies {', '.join(f'{net} ({kind.lower()})' for net, kind in facts['supplies'].items())}")
+    return facts
+
+
+def supply_volts(run, net, given):
+    """The voltage that the run held the power nets at, from its script for the net."""
+    script = run / "ir" / f"{net}.tcl"
+    if script.is_file():
+        found = re.search(r'^set ::so::volts "?([0-9.]+)"?$', script.read_text(), re.M)
+        if found:
+            return float(found[1]), str(script)
+    if given:
+        return given, "--volts"
+    give_up(f"no supply voltage in {script}; give --volts")
+
+
+def read_voltages(path):
+    """Rows of (instance, x, y, volts) from OpenROAD's voltage file."""
+    if not path.is_file():
+        give_up(f"no voltage file {path}")
+    rows = []
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream)
+        header = next(reader, None)
+        if header != COLUMNS:
+            give_up(f"{path} does not start with the columns {','.join(COLUMNS)}")
+        for number, row in enumerate(reader, start=2):
+            try:
+                rows.append((row[0].replace("\\", ""), float(row[3]), float(row[4]), float(row[5])))
+            except (IndexError, ValueError):
+                give_up(f"{path} line {number} cannot be read: {','.join(row)}")
+    if not rows:
+        give_up(f"{path} holds no voltages")
+    return rows
+
+
+def draw(picture, facts, net, drops, worst, limit_mv, title, bin_um):
+    """Draw the largest drop in each square bin over the die, with the SRAM outlines."""
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("map")
+    levels = [layout.layer(index + 1, 0) for index in range(len(SCALE) + 1)]
+    outline = layout.layer(100, 0)
+    marker = layout.layer(101, 0)
+    words = layout.layer(102, 0)
+
+    # Fill each bin with the colour of its largest drop
+    bins = {}
+    for x, y, drop in drops:
+        key = (int(x // bin_um), int(y // bin_um))
+        bins[key] = max(bins.get(key, 0.0), drop)
+    for (column, row), drop in bins.items():
+        level = len(SCALE) if drop > limit_mv else min(len(SCALE) - 1, int(len(SCALE) * drop / limit_mv))
+        top.shapes(levels[level]).insert(db.DBox(column * bin_um, row * bin_um, (column + 1) * bin_um, (row + 1) * bin_um))
+
+    # Outline the die, the core and the SRAMs, and mark the worst drop
+    left, bottom, right, high = facts["die"]
+    for box in [facts["die"], facts["core"]] + facts["macros"]:
+        top.shapes(outline).insert(db.DBox(*box))
+    x, y = worst[1], worst[2]
+    top.shapes(marker).insert(db.DBox(x - 25, y - 25, x + 25, y + 25))
+    top.shapes(words).insert(db.DText("worst", db.DTrans(db.DVector(x + 30, y - 10))))
+
+    # Title and legend
+    size = (high - bottom) / 60
+    for line, text in enumerate(title):
+        top.shapes(words).insert(db.DText(text, db.DTrans(db.DVector(left, high + size * (1.5 * (len(title) - line) - 0.5)))))
+    step = limit_mv / len(SCALE)
+    key_left = right + size * 2
+    for index in range(len(SCALE) + 1):
+        low = high - size * 2 * (index + 1)
+        top.shapes(levels[index]).insert(db.DBox(key_left, low, key_left + size * 2, low + size * 1.6))
+        text = f"over {limit_mv:.1f} mV" if index == len(SCALE) else f"{index * step:.1f} to {(index + 1) * step:.1f} mV"
+        top.shapes(words).insert(db.DText(text, db.DTrans(db.DVector(key_left + size * 2.6, low + size * 0.4))))
+
+    # Render with a solid colour for each level
+    view = lay.LayoutView()
+    for name, value in [("background-color", "#ffffff"), ("grid-visible", "false"), ("text-visible", "true"),
+                        ("text-color", "#000000"), ("text-font", "0"), ("apply-text-trans", "true"),
+                        ("default-text-size", f"{size:.1f}")]:
+        view.set_config(name, value)
+    view.show_layout(layout, False)
+    view.clear_layers()
+    for index, colour in enumerate(SCALE + [OVER]):
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{index + 1}/0@1"
+        properties.fill_color = colour
+        properties.frame_color = colour
+        properties.dither_pattern = 0
+        view.insert_layer(view.end_layers(), properties)
+    for source, width in [("100/0@1", 1), ("101/0@1", 3), ("102/0@1", 1)]:
+        properties = lay.LayerPropertiesNode()
+        properties.source = source
+        properties.frame_color = 0x000000
+        properties.fill_color = 0x000000
+        properties.dither_pattern = 1
+        properties.width = width
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
+    view.zoom_box(db.DBox(left - size, bottom - size, right + size * 16, high + size * (1.5 * len(title) + 1)))
+    picture.parent.mkdir(parents=True, exist_ok=True)
+    view.save_image(str(picture), 1100, 1300)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--run", default="build/signoff_ir", help="folder of the sign-off run with --only power,ir")
+    parser.add_argument("--database", default="build/barbacena/final.odb")
+    parser.add_argument("--limits", default="signoff/barbacena.limits.toml")
+    parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--out", default="build/barbacena/ir", help="folder for the pictures")
+    parser.add_argument("--name", default="", help="word added to each picture's name, such as before")
+    parser.add_argument("--volts", type=float, help="supply voltage, where the run's script does not give it")
+    parser.add_argument("--bin", type=float, default=10.0, help="side of a map square in um")
+    arguments = parser.parse_args()
+
+    # Read the locked limit, a share of the supply
+    limits = Path(arguments.limits)
+    if not limits.is_file():
+        give_up(f"no limits file {limits}")
+    limit_pct = tomllib.loads(limits.read_text()).get("limits", {}).get("ir_drop_pct")
+    if not isinstance(limit_pct, (int, float)):
+        give_up(f"no [limits] ir_drop_pct in {limits}")
+    print(f"limit {limit_pct}% of the supply on each rail, from {limits}")
+
+    facts = layout_facts(Path(arguments.database))
+    run = Path(arguments.run)
+    misses = []
+    for net in arguments.nets:
+        kind = facts["supplies"].get(net)
+        if kind is None:
+            give_up(f"{net} is no supply net of the database")
+
+        # Read the rail's voltages and the supply they drop from
+        path = run / "ir" / f"{net}.voltage.csv"
+        print(f"reading {path}")
+        rows = read_voltages(path)
+        volts, source = supply_volts(run, net, arguments.volts)
+        print(f"{net}: {len(rows)} pins, supply {volts:g} V (from {source})")
+
+        # Drop below the supply on a power net, rise above 0 V on a ground net
+        drops = [(x, y, 1e3 * (volts - voltage if kind == "POWER" else voltage)) for _, x, y, voltage in rows]
+        index = max(range(len(rows)), key=lambda number: drops[number][2])
+        worst = rows[index]
+        worst_mv = drops[index][2]
+        worst_pct = 100 * worst_mv / 1e3 / volts
+        limit_mv = limit_pct / 100 * volts * 1e3
+        print(f"{net}: worst drop {worst_mv:.2f} mV ({worst_pct:.3f}% of {volts:g} V) at {worst[0]} "
+              f"({worst[1]:.1f}, {worst[2]:.1f}) um; limit {limit_mv:.2f} mV")
+        print(f"FIGURE ir_drop_{net.lower()}_mv {worst_mv:.3f}")
+        print(f"FIGURE ir_drop_{net.lower()}_pct {worst_pct:.4f}")
+        if worst_pct > limit_pct:
+            misses.append(f"{net} {worst_pct:.3f}% over {limit_pct}%")
+
+        # Draw the map
+        suffix = f"_{arguments.name}" if arguments.name else ""
+        picture = Path(arguments.out) / f"ir_{net.lower()}{suffix}.png"
+        title = [f"{net} static drop, {volts:g} V supply, {arguments.bin:g} um squares",
+                 f"worst {worst_mv:.2f} mV ({worst_pct:.3f}%) at ({worst[1]:.0f}, {worst[2]:.0f}) um, limit {limit_mv:.2f} mV ({limit_pct}%)"]
+        draw(picture, facts, net, drops, worst, limit_mv, title, arguments.bin)
+        print(f"wrote {picture}")
+
+    # Judge every rail
+    if misses:
+        print(f"IR drop maps: FAIL ({', '.join(misses)})")
+        sys.exit(1)
+    print(f"IR drop maps: PASS (every rail within {limit_pct}%)")
+
+
+if __name__ == "__main__":
+    main()
