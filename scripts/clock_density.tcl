@@ -1,7 +1,7 @@
 # Clock cells per 40 um square
 source flow/settings.tcl
 
-# Settings from the environment
+# Read the settings
 set database $design_dir/final.odb
 if {[info exists ::env(DATABASE)]} {
   set database $::env(DATABASE)
@@ -9,7 +9,7 @@ if {[info exists ::env(DATABASE)]} {
 set side_um 40.0
 set limit 6
 
-# Stop with a failure on anything that keeps the count from being made
+# Fail when nothing can be counted
 proc give_up {message} {
   puts "cannot count: $message"
   puts "clock cell density: FAIL"
@@ -19,7 +19,7 @@ if {![file exists $database]} {
   give_up "no database $database"
 }
 
-# Load the design with the functional constraints, which name every clock
+# Load the design and its clocks
 puts "reading $database"
 set corners slow
 source flow/views.tcl
@@ -28,16 +28,15 @@ read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# Mark the registers, whose clock pins end the clock network. Cells are keyed
-# by their database names.
+# Mark the registers and macros
 set registers {}
 foreach pin [all_registers -clock_pins] {
   dict set registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
 }
 puts "[dict size $registers] registers and macros with clock pins"
 
-# Tell whether an output drives a net with a load. The tree's dummy loads
-# carry a clock on their outputs but drive nothing.
+# Tell whether an output drives a load. The tree's dummy loads carry a clock
+# on their outputs but drive nothing.
 proc drives_load {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -51,7 +50,7 @@ proc drives_load {iterm} {
   return [expr {[llength [$net getBTerms]] > 0}]
 }
 
-# Gather every cell whose output carries a clock in the timer
+# Gather the cells that drive clocks
 set found {}
 foreach cell [get_cells *] {
   set inst [sta::sta_to_db_inst $cell]
@@ -67,8 +66,8 @@ foreach cell [get_cells *] {
 }
 puts "[dict size $found] cells drive clocks in the timer"
 
-# Add the cells between each generated clock's source pin and the register
-# that divides it, since the timer starts the generated clock only at that pin
+# Add the cells between the divider and the divided clock. The timer starts
+# a generated clock only at its source pin, so it sees no clock on them.
 foreach clock [all_clocks] {
   if {![get_property $clock is_generated]} {
     continue
@@ -87,7 +86,7 @@ foreach clock [all_clocks] {
   }
 }
 
-# Add the drivers of nets that the clock tree builder marked as clock nets
+# Add drivers of nets marked as clocks
 set marked 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -105,7 +104,7 @@ foreach net [$block getNets] {
 }
 puts "$marked more cells drive nets marked as clock nets"
 
-# Keep the standard cells, as points at their centres, and count them by cell type
+# Place standard cells by their centres
 set points {}
 set types {}
 dict for {name inst} $found {
@@ -127,9 +126,9 @@ foreach type [lsort [dict keys $types]] {
   puts [format "  %-20s %5d" $type [dict get $types $type]]
 }
 
-# Find the square that holds the most points. Some densest square has a point
-# on its left edge and one on its bottom edge, so only those squares are tried.
-# Edges count as inside.
+# Find the square holding the most points. Some densest square has a point on
+# its left edge and one on its bottom edge, so only those are tried. Points on
+# an edge count as inside.
 proc densest_square {points side} {
   set points [lsort -integer -index 0 $points]
   set count [llength $points]
@@ -164,8 +163,7 @@ foreach point [lsort -index 2 $points] {
   }
 }
 
-# Count the tree's dummy loads as well, for information. They load clock nets
-# but drive none, so the limit does not count them.
+# Count with the dummy loads, for information only
 set loaded $points
 foreach inst [$block getInsts] {
   if {![string match CORE* [[$inst getMaster] getType]] || [dict exists $found [$inst getName]]} {

@@ -1,7 +1,7 @@
 # Clock insertion delay and skew
 source flow/settings.tcl
 
-# Settings from the environment
+# Read the settings
 if {![info exists ::env(CORNER)] || $::env(CORNER) ni {slow fast}} {
   puts "CORNER must be slow or fast"
   puts "clock tree: FAIL (no corner)"
@@ -19,7 +19,7 @@ if {[info exists ::env(PARASITICS)]} {
 set max_insertion 3.5
 set max_skew 0.6
 
-# Stop with a failure on anything that keeps the figures from being measured
+# Fail when nothing can be measured
 proc give_up {message} {
   puts "cannot measure: $message"
   puts "clock tree at $::corner: FAIL"
@@ -37,8 +37,8 @@ source flow/views.tcl
 read_db $database
 set_thread_count 4
 
-# Annotate parasitics: extracted from the routing, read from a SPEF, or, for
-# development on an unrouted database only, estimated from placement
+# Annotate parasitics. Estimates from placement serve only for development
+# before routing.
 if {$parasitics eq "extract"} {
   puts "extracting parasitics with the flow's nominal rules"
   define_process_corner -ext_model_index 0 X
@@ -50,7 +50,7 @@ if {$parasitics eq "extract"} {
   source $platform_dir/setRC.tcl
 } elseif {[file exists $parasitics]} {
   puts "reading parasitics from $parasitics"
-  # Use the file's own hierarchy divider, since the netlist is flat and its names hold dots
+  # Take the divider from the file, since flat names hold dots
   set divider [lindex [exec grep -m1 {^\*DIVIDER} $parasitics] 1]
   sta::set_path_divider $divider
   read_spef $parasitics
@@ -59,16 +59,15 @@ if {$parasitics eq "extract"} {
   give_up "PARASITICS is neither extract, placement nor a SPEF file: $parasitics"
 }
 
-# Read the functional constraints with clocks propagated
+# Propagate clocks in mode func
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 if {$parasitics eq "placement"} {
   estimate_parasitics -placement
 }
 
-# Check that every net of the clock network has parasitics. The ports' own
-# nets to the pads are left out, since nothing in the core drives them, and so
-# are the outputs of the tree's dummy loads, which drive nothing.
+# Check the clock nets for parasitics. Port nets to the pads and the outputs
+# of the tree's dummy loads, which drive nothing, have none.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -98,9 +97,7 @@ if {[llength $bare]} {
   give_up "clock nets without parasitics, driven by [lrange $bare 0 4]"
 }
 
-# Collect the sinks of the clk tree: the clock pins of its registers, which
-# include those of the divided clock and those behind the clock gate, and every
-# clock pin of the SRAMs, BIST clocks included
+# Collect the SRAM clock pins, BIST clocks included
 set sram_pins {}
 foreach macro [get_cells -quiet -filter "ref_name == $sram_cell"] {
   foreach pin [get_pins -quiet -of_objects $macro -filter "direction == input"] {
@@ -109,6 +106,8 @@ foreach macro [get_cells -quiet -filter "ref_name == $sram_cell"] {
     }
   }
 }
+
+# Mark the registers of the divided clock
 set divided {}
 foreach clock [get_clocks -quiet east_div] {
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -116,9 +115,8 @@ foreach clock [get_clocks -quiet east_div] {
   }
 }
 
-# Find the registers behind each clock gate, through the tree buffers below it.
-# The database escapes brackets in names and the timer does not, so both drop
-# the backslashes.
+# Mark the registers behind each clock gate. The database escapes brackets in
+# names and the timer does not, so every name here drops the backslashes.
 set gated {}
 set block [ord::get_db_block]
 foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*"] {
@@ -146,7 +144,8 @@ foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*"] {
   }
 }
 
-# Sort the register clock pins into groups
+# Sort the clock pins of clk's registers into groups. They include those of
+# the divided clock and those behind the clock gate.
 set sram_names {}
 foreach pin $sram_pins {
   dict set sram_names [string map {\\ {}} [get_full_name $pin]] 1
@@ -171,7 +170,7 @@ set labels {
   sram "SRAM clock pins"
 }
 
-# Expect a group of gated registers for each clock gate and one for the divided clock
+# Check for every expected group
 set expected {registers sram}
 if {[llength [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*"]]} {
   lappend expected gated
@@ -185,7 +184,7 @@ dict for {group pins} $groups {
   }
 }
 
-# Read the latest rising arrival at each sink, counted from the clk port, late derate included
+# Read the latest rising arrivals, late derate included
 puts "clock arrivals at the $corner corner, rising edge, latest arrival from the clk port"
 set earliest {1e9 ""}
 set latest {-1e9 ""}
@@ -221,7 +220,7 @@ dict for {group pins} $groups {
   }
 }
 
-# Judge insertion delay and skew over every sink
+# Report insertion delay and skew
 set insertion [lindex $latest 0]
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 puts [format "earliest %.3f ns at %s" {*}$earliest]
@@ -229,8 +228,8 @@ puts [format "latest   %.3f ns at %s" {*}$latest]
 puts [format "FIGURE clock_insertion_%s_ns %.3f" $corner $insertion]
 puts [format "FIGURE clock_skew_%s_ns %.3f" $corner $skew]
 
-# Give the figures without the divided clock too, for information. Its
-# registers count in the judgement, because paths from clk end at them.
+# Report the figures without the divided clock, for information only. Its
+# registers count in the limits, because paths from clk end at them.
 if {[dict exists $ranges divided] && [dict size $ranges] > 1} {
   set others [dict remove $ranges divided]
   set low [tcl::mathfunc::min {*}[lmap {group range} $others {lindex $range 0}]]

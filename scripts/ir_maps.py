@@ -12,11 +12,11 @@ import klayout.lay as lay
 
 COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 
-# Colours from no drop up to the limit, and one for drops over it
+# Colours up to the limit, and over it
 SCALE = [0x2b3a9e, 0x2f6fd0, 0x35a6d8, 0x4cc08a, 0x9ccf45, 0xe6d33a, 0xf09a2e, 0xe0452a]
 OVER = 0xb0129a
 
-# Ask OpenROAD for the die, the core, the SRAMs and the supply nets
+# Layout facts from OpenROAD
 FACTS = """
 read_db {database}
 set block [ord::get_db_block]
@@ -104,7 +104,7 @@ def read_voltages(path):
     return rows
 
 
-def draw(picture, facts, net, drops, worst, limit_mv, title, bin_um):
+def draw(picture, facts, drops, worst, limit_mv, title, bin_um):
     """Draw the largest drop in each square bin over the die, with the SRAM outlines."""
     layout = db.Layout()
     layout.dbu = 0.001
@@ -114,7 +114,7 @@ def draw(picture, facts, net, drops, worst, limit_mv, title, bin_um):
     marker = layout.layer(101, 0)
     words = layout.layer(102, 0)
 
-    # Fill each bin with the colour of its largest drop
+    # Colour each bin by its largest drop
     bins = {}
     for x, y, drop in drops:
         key = (int(x // bin_um), int(y // bin_um))
@@ -123,15 +123,17 @@ def draw(picture, facts, net, drops, worst, limit_mv, title, bin_um):
         level = len(SCALE) if drop > limit_mv else min(len(SCALE) - 1, int(len(SCALE) * drop / limit_mv))
         top.shapes(levels[level]).insert(db.DBox(column * bin_um, row * bin_um, (column + 1) * bin_um, (row + 1) * bin_um))
 
-    # Outline the die, the core and the SRAMs, and mark the worst drop
+    # Outline die, core and SRAMs
     left, bottom, right, high = facts["die"]
     for box in [facts["die"], facts["core"]] + facts["macros"]:
         top.shapes(outline).insert(db.DBox(*box))
+
+    # Mark the worst drop
     x, y = worst[1], worst[2]
     top.shapes(marker).insert(db.DBox(x - 25, y - 25, x + 25, y + 25))
     top.shapes(words).insert(db.DText("worst", db.DTrans(db.DVector(x + 30, y - 10))))
 
-    # Title and legend
+    # Write the title and legend
     size = (high - bottom) / 60
     for line, text in enumerate(title):
         top.shapes(words).insert(db.DText(text, db.DTrans(db.DVector(left, high + size * (1.5 * (len(title) - line) - 0.5)))))
@@ -143,7 +145,7 @@ def draw(picture, facts, net, drops, worst, limit_mv, title, bin_um):
         text = f"over {limit_mv:.1f} mV" if index == len(SCALE) else f"{index * step:.1f} to {(index + 1) * step:.1f} mV"
         top.shapes(words).insert(db.DText(text, db.DTrans(db.DVector(key_left + size * 2.6, low + size * 0.4))))
 
-    # Render with a solid colour for each level
+    # Render the picture
     view = lay.LayoutView()
     for name, value in [("background-color", "#ffffff"), ("grid-visible", "false"), ("text-visible", "true"),
                         ("text-color", "#000000"), ("text-font", "0"), ("apply-text-trans", "true"),
@@ -184,7 +186,7 @@ def main():
     parser.add_argument("--bin", type=float, default=10.0, help="side of a map square in um")
     arguments = parser.parse_args()
 
-    # Read the locked limit, a share of the supply
+    # Read the locked limit
     limits = Path(arguments.limits)
     if not limits.is_file():
         give_up(f"no limits file {limits}")
@@ -201,14 +203,14 @@ def main():
         if kind is None:
             give_up(f"{net} is no supply net of the database")
 
-        # Read the rail's voltages and the supply they drop from
+        # Read the rail's voltages
         path = run / "ir" / f"{net}.voltage.csv"
         print(f"reading {path}")
         rows = read_voltages(path)
         volts, source = supply_volts(run, net, arguments.volts)
         print(f"{net}: {len(rows)} pins, supply {volts:g} V (from {source})")
 
-        # Drop below the supply on a power net, rise above 0 V on a ground net
+        # Find the worst drop. A ground net drops by rising above 0 V.
         drops = [(x, y, 1e3 * (volts - voltage if kind == "POWER" else voltage)) for _, x, y, voltage in rows]
         index = max(range(len(rows)), key=lambda number: drops[number][2])
         worst = rows[index]
@@ -227,7 +229,7 @@ def main():
         picture = Path(arguments.out) / f"ir_{net.lower()}{suffix}.png"
         title = [f"{net} static drop, {volts:g} V supply, {arguments.bin:g} um squares",
                  f"worst {worst_mv:.2f} mV ({worst_pct:.3f}%) at ({worst[1]:.0f}, {worst[2]:.0f}) um, limit {limit_mv:.2f} mV ({limit_pct}%)"]
-        draw(picture, facts, net, drops, worst, limit_mv, title, arguments.bin)
+        draw(picture, facts, drops, worst, limit_mv, title, arguments.bin)
         print(f"wrote {picture}")
 
     # Judge every rail

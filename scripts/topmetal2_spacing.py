@@ -49,7 +49,7 @@ def main():
     def scaled(value):
         return int(round(value / units))
 
-    # Merge TopMetal2 over the whole hierarchy, pads and SRAMs included
+    # Merge TopMetal2, pads and SRAMs included
     layer = layout.find_layer(*LAYER)
     if layer is None:
         give_up(f"no layer {LAYER[0]}/{LAYER[1]} in {path}")
@@ -59,14 +59,13 @@ def main():
         give_up(f"layer {LAYER[0]}/{LAYER[1]} is empty")
     print(f"TopMetal2 ({LAYER[0]}/{LAYER[1]}) of {top.name}: {metal.count()} merged shapes, {metal.area() * units * units:.0f} um2")
 
-    # Find the parts of lines wider than 5 um. Shrinking by half the width and
-    # growing back removes every part that is 5 um wide or less.
+    # Find the wide parts. Shrinking by half the width and growing back removes
+    # every part 5 um wide or less.
     wide = metal.sized(-scaled(WIDE / 2)).sized(scaled(WIDE / 2))
     wide_edges = wide.edges()
     print(f"{wide.count()} parts wider than {WIDE:g} um")
 
-    # Measure every facing pair of edges closer than 5 um, notches included, and
-    # keep those where at least one edge bounds a wide part
+    # Find close edges beside wide parts
     pairs = metal.space_check(scaled(SPACE), False, db.Region.Projection)
     close = db.EdgePairs()
     for pair in pairs.each():
@@ -74,8 +73,8 @@ def main():
             close.insert(pair)
     print(f"{pairs.count()} edge pairs closer than {SPACE:g} um, {close.count()} of them beside a wide part")
 
-    # Join the gaps between the pairs' edges, so that a run broken by a jog
-    # counts whole, and keep the gaps that run for over 50 um
+    # Keep the gaps over 50 um long. Joining the gaps counts a run broken by a
+    # jog whole.
     gaps = close.polygons()
     gaps.merge()
     violations = []

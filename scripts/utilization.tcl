@@ -1,7 +1,7 @@
 # Starting and final utilization
 source flow/settings.tcl
 
-# Settings from the environment
+# Read the settings
 set database $design_dir/final.odb
 if {[info exists ::env(DATABASE)]} {
   set database $::env(DATABASE)
@@ -12,7 +12,7 @@ if {[info exists ::env(FLOORPLAN_LOG)]} {
   set floorplan_log $::env(FLOORPLAN_LOG)
 }
 
-# Stop with a failure on anything that keeps the figures from being measured
+# Fail when nothing can be measured
 proc give_up {message} {
   puts "cannot measure: $message"
   puts "utilization: FAIL"
@@ -24,7 +24,7 @@ foreach file [list $database $floorplan_log] {
   }
 }
 
-# Read the areas that the floorplan sized the core with
+# Read the floorplan's areas
 puts "reading $floorplan_log"
 set stream [open $floorplan_log]
 set text [read $stream]
@@ -40,7 +40,7 @@ if {[regexp -line {^core widened from} $text line]} {
 }
 puts "floorplan: cells $start_cells um2, SRAMs $start_srams um2, core $planned_width x $planned_height um"
 
-# Sum the final areas: standard cells without fill and decap, and SRAMs
+# Sum the final areas
 puts "reading $database"
 read_db $database
 set block [ord::get_db_block]
@@ -73,7 +73,7 @@ if {$cells == 0 || $core_area <= 0} {
 puts [format "final: %d cells %.0f um2, fill and decap %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um" \
   $cells $cell_area $fill_area $sram_area $core_width $core_height]
 
-# Check that the core kept the floorplan's size
+# Check the core against the floorplan
 if {abs($core_width - $planned_width) > 0.01 || abs($core_height - $planned_height) > 0.01} {
   give_up "the core is $core_width x $core_height um, the floorplan made it $planned_width x $planned_height um"
 }
@@ -81,10 +81,10 @@ if {abs($sram_area - $start_srams) > 1.0} {
   give_up "the SRAMs cover $sram_area um2, the floorplan counted $start_srams um2"
 }
 
-# Starting utilization. The floorplan divides the areas by 0.52 and the height
-# in whole rows, then rounds the width up to whole sites, so the start lies
-# below 0.52 by at most 0.52 times one site over the core width. The areas in
-# the log are rounded to 1 um2, which moves the ratio by under 1e-6.
+# Work out the utilizations. The floorplan divides the areas by 0.52 and the
+# height in whole rows, then rounds the width up to whole sites, so the start
+# lies below 0.52 by at most 0.52 times one site over the core width. The log
+# rounds the areas to 1 um2, which moves the ratio by under 1e-6.
 set start [expr {($start_cells + $start_srams) / $core_area}]
 set tolerance [expr {$target * $site / $core_width + 1e-6}]
 set final_cells [expr {$cell_area / $core_area}]
@@ -96,7 +96,7 @@ puts [format "starting utilization %.5f against %.2f, tolerance -%.5f (one site 
   $start $target $tolerance $site $core_width]
 puts [format "final utilization %.4f with SRAMs, %.4f of standard cells alone" $final_all $final_cells]
 
-# Judge the start against 0.52, whatever a trial set in the flow's settings
+# Judge the start against 0.52, whatever a trial set
 if {$start < $target - $tolerance || $start > $target + 1e-6} {
   puts [format "utilization: FAIL (starting utilization %.5f is not %.2f within -%.5f)" $start $target $tolerance]
   exit 1
