@@ -19,12 +19,16 @@ floorplan_hash := $(call hash,flow/floorplan.tcl flow/views.tcl,$(synth_hash))
 macros_hash := $(call hash,flow/macros.tcl,$(floorplan_hash))
 pdn_hash := $(call hash,flow/pdn.tcl,$(macros_hash))
 global_hash := $(call hash,flow/place_global.tcl constraints/func.sdc,$(pdn_hash))
-placed_hash := $(call hash,flow/place_detail.tcl,$(global_hash))
+scan_hash := $(call hash,flow/scan.tcl,$(global_hash))
+placed_hash := $(call hash,flow/place_detail.tcl,$(scan_hash))
 cts_hash := $(call hash,flow/cts.tcl constraints/func.sdc,$(placed_hash))
+shift_hold_hash := $(call hash,flow/shift_hold.tcl constraints/shift.sdc,$(cts_hash))
+groute_hash := $(call hash,flow/route_global.tcl constraints/func.sdc,$(shift_hold_hash))
+route_hash := $(call hash,flow/route_detail.tcl,$(groute_hash))
 stamp = $(DESIGN_DIR)/stamps/$(1).$(call hash_of,$(1))
 hash_of = $($(1)_hash)
 
-.PHONY: all synth floorplan macros pdn global place cts check timing congestion image clean
+.PHONY: all synth floorplan macros pdn global scan place cts shift_hold groute route check timing congestion image clean
 all: place check
 
 synth: $(call stamp,synth)
@@ -33,7 +37,11 @@ macros: $(call stamp,macros)
 pdn: $(call stamp,pdn)
 place: $(call stamp,placed)
 global: $(call stamp,global)
+scan: $(call stamp,scan)
 cts: $(call stamp,cts)
+shift_hold: $(call stamp,shift_hold)
+groute: $(call stamp,groute)
+route: $(call stamp,route)
 
 # Run a stage, keep its log and leave its stamp
 define stage
@@ -59,11 +67,23 @@ $(call stamp,pdn): $(call stamp,macros)
 $(call stamp,global): $(call stamp,pdn)
 	$(call stage,global,$(OPENROAD) flow/place_global.tcl)
 
-$(call stamp,placed): $(call stamp,global)
+$(call stamp,scan): $(call stamp,global)
+	$(call stage,scan,$(OPENROAD) flow/scan.tcl)
+
+$(call stamp,placed): $(call stamp,scan)
 	$(call stage,placed,$(OPENROAD) flow/place_detail.tcl)
 
 $(call stamp,cts): $(call stamp,placed)
 	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
+
+$(call stamp,shift_hold): $(call stamp,cts)
+	$(call stage,shift_hold,$(OPENROAD) flow/shift_hold.tcl)
+
+$(call stamp,groute): $(call stamp,shift_hold)
+	$(call stage,groute,$(OPENROAD) flow/route_global.tcl)
+
+$(call stamp,route): $(call stamp,groute)
+	$(call stage,route,$(OPENROAD) flow/route_detail.tcl)
 
 # Hold the placed design to the floorplan targets
 check: $(call stamp,placed)
@@ -99,7 +119,7 @@ model-test:
 	python3 -m unittest -v model.test_model
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 gates: $(call stamp,placed)
 	@for mode in func mbist shift; do \

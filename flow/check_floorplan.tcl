@@ -248,28 +248,114 @@ foreach port [concat $scan_in_ports $scan_out_ports] wanted [list west west west
     fail "scan port $port is on the [side_of $pad] side, planned $wanted"
   }
 }
-set flops 0
-set scan_flops 0
-set no_twin {}
-set db [ord::get_db]
+# Every flip-flop must be a scan flop
+set flops {}
+set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^sg13g2_sdf} $master]} {
-    incr scan_flops
-  } elseif {[regexp {^sg13g2_(df\w+)$} $master -> kind]} {
-    incr flops
-    if {[$db findMaster sg13g2_s$kind] eq "NULL" && $master ni $no_twin} {
-      lappend no_twin $master
-    }
+    lappend flops $inst
+  } elseif {[regexp {^sg13g2_df} $master]} {
+    lappend plain [$inst getName]
   }
 }
-if {[llength $no_twin]} {
-  fail "flip-flops without a scan twin in the kit: $no_twin"
+if {[llength $plain]} {
+  fail "[llength $plain] flip-flops are not scan flops, such as [lindex $plain 0]"
 } else {
-  pass "$flops flip-flops, each with a scan twin in the kit"
+  pass "[llength $flops] flip-flops, each a scan flop"
 }
-if {$scan_flops == 0} {
-  puts "note scan is not inserted yet, so chain lengths and stitching are not checked"
+
+# Trace each chain back from its east pad: through the scan-out mux, then from
+# each scan flop's SCD through lockup latches to the flop ahead, until the west pad
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  return [$net getFirstOutput]
+}
+# Skip buffers and delay cells that repair put on a link
+proc through_buffers {driver} {
+  while {$driver ne "" && [regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+    set driver [driver_of [[$driver getInst] findITerm A]]
+  }
+  return $driver
+}
+set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+set on_chain [dict create]
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  regexp {^(\w+)\[(\d+)\]$} [lindex $scan_out_ports $chain] -> base bit
+  set pad [$block findInst u_pad_${base}_$bit]
+  set driver [through_buffers [driver_of [$pad findITerm c2p]]]
+  if {$driver eq "" || ![string match sg13g2_mux2* [[[$driver getInst] getMaster] getName]]} {
+    fail "chain $chain: east pad is not driven by a scan-out mux"
+    continue
+  }
+  set mux [$driver getInst]
+  set driver [through_buffers [driver_of [$mux findITerm A1]]]
+  set length 0
+  set latches 0
+  set head ""
+  while {$driver ne ""} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_dllrq* $master]} {
+      incr latches
+      set driver [through_buffers [driver_of [$inst findITerm D]]]
+      continue
+    }
+    if {![string match sg13g2_sdf* $master]} {
+      set head $inst
+      break
+    }
+    if {[dict exists $on_chain [$inst getName]]} {
+      fail "chain $chain passes [$inst getName] twice"
+      break
+    }
+    if {$length == 0 && [regexp {_sync[0-9]*\.first} [$inst getName]]} {
+      fail "chain $chain ends on the synchronizer's first stage [$inst getName]"
+    }
+    dict set on_chain [$inst getName] $chain
+    incr length
+    set driver [through_buffers [driver_of [$inst findITerm SCD]]]
+  }
+  regexp {^(\w+)\[(\d+)\]$} [lindex $scan_in_ports $chain] -> base bit
+  if {$head eq "" || [$head getName] ne "u_pad_${base}_$bit"} {
+    fail "chain $chain does not start at the [lindex $scan_in_ports $chain] pad"
+  }
+  lappend lengths $length
+  puts "chain $chain: $length flops, $latches lockup latches"
+}
+
+# Chains hold every flop, are balanced, and shift on scan_en
+set missing [expr {[llength $flops] - [dict size $on_chain]}]
+if {$missing} {
+  fail "$missing scan flops on no chain"
+} elseif {[llength $lengths] == $scan_chains} {
+  pass "every scan flop on one of $scan_chains chains"
+}
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  fail "chains are not balanced: $lengths flops"
+}
+set unshifted 0
+foreach inst $flops {
+  set net [[$inst findITerm SCE] getNet]
+  while {$net ne "NULL" && $net ne $scan_enable} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net ne $scan_enable} {
+    incr unshifted
+  }
+}
+if {$unshifted} {
+  fail "$unshifted scan flops whose scan enable is not the scan_en pad"
+} else {
+  pass "every scan flop shifts on the scan_en pad"
 }
 
 if {$failures} {

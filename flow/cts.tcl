@@ -17,9 +17,6 @@ set clock_leaf_size 8
 set clock_leaf_diameter 50
 set clock_buffer_distance 100
 
-# Hold margin over the corners' own checks
-set hold_margin 0.05
-
 # Build the tree from the clk pad. Non-default rules are left off, since
 # repair after the tree can stop on them (ODB-0445). Without
 # -no_insertion_delay the builder gives the SRAMs a tree of their own, which

@@ -4,6 +4,13 @@ source flow/views.tcl
 read_verilog $design_dir/synth.v
 link_design $top
 
+# Swap every flop for its scan twin before the core is sized, so that the
+# starting utilization counts the scan flops. The swap comes ahead of the power
+# grid, since scan_replace fails on a design that has one. The chains are
+# stitched after global placement.
+set_dft_config -max_chains $scan_chains
+scan_replace
+
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 

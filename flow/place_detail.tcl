@@ -1,7 +1,7 @@
 # Repair and detailed placement
 source flow/settings.tcl
 source flow/views.tcl
-read_db $design_dir/global.odb
+read_db $design_dir/scan.odb
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_thread_count $threads

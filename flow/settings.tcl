@@ -75,6 +75,16 @@ set threads 8
 set place_density 0.55
 set layer_adjustments {Metal1 0.8 Metal2 0.5 Metal3 0.4 Metal4 0.3 Metal5 0.3}
 
+# Hold margin over the corners' own checks in repair
+set hold_margin 0.05
+
+# Routing resources kept back on each layer in global routing. Metal2 carries the
+# cells' pins and the SRAM pins, so it is kept emptiest.
+set route_layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Row fill, without decap cells, which break Metal1 rules beside some cells
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # Highest utilization of the placed core, with repair buffers
 set max_utilization 0.60
 

@@ -2,9 +2,13 @@ include = "signoff/barbacena.limits.toml"
 design = "design.json"
 patience = 4
 
+# The database judged; -D layout=placed judges an earlier stage while working
+[vars]
+layout = "final"
+
 [files]
 synth = "build/barbacena/synth.v"
-odb = "build/barbacena/final.odb"
+odb = "build/barbacena/$layout.odb"
 gds = "build/barbacena/final.gds"
 
 [[mode]]
@@ -47,3 +51,55 @@ name = ["east_div"]
 modes = ["shift"]
 period_ns = 80.0
 optional = true
+
+# Scan added by the flow: flops swapped for scan flops before the floorplan,
+# chains stitched after global placement, each chain's end selected onto its
+# east pad by a mux on scan_en
+[[inserted]]
+hold = { scan_en = 0 }
+ports = []
+stage = "layout"
+reason = "scan chains are stitched by the flow after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join scan chains where they change clock tree"
+
+# Reset release, synchronized in each clock domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_reset_sync*", "u_core.u_west_reset_sync*", "u_core.u_spi_slave.u_ack_sync*"]
+modes = ["func", "mbist"]
+reason = "two-flop reset synchronizers in clk and west_clk, and the SPI acknowledge synchronizer cleared by rst_n"
+
+# SPI flops reset by the pad while spi_sck is stopped
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.*", "u_core.rd_addr", "u_core.u_register_file.wr_data", "u_core.rd_toggle", "u_core.u_register_file.u_write_sync.d"]
+modes = ["func", "mbist"]
+reason = "spi_sck runs only during a transfer, and a transfer starts at least 1 us after rst_n rises (interface, SPI timing), so the release meets no spi_sck edge"
+
+# Level and toggle synchronizers between the three clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.dp_clear", "u_core.fifo_overflow", "u_core.rd_ack_toggle", "u_core.rd_toggle", "u_core.ready", "u_core.u_input_fifo.rd_binary[3]", "u_core.u_input_fifo.rd_gray", "u_core.u_input_fifo.u_wr_gray_sync.d", "u_core.u_register_file.u_write_sync.d"]
+reason = "two-flop synchronizers: Gray FIFO pointers (the top pointer bit is the binary count's own), toggles of the SPI handshakes, datapath clear, FIFO ready and overflow levels"
+
+# Held words taken under a synchronized enable
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_input_fifo.words"]
+reason = "FIFO words are read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.rd_addr", "u_core.u_register_file.wr_data"]
+reason = "the SPI address and write data are held until the core has taken them on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.rd_data"]
+reason = "read data is held in the core until the SPI side has taken it on the synchronized acknowledge toggle"
