@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+# Scan chain flush on the netlist
+
+import argparse
+from collections import Counter
+
+from netlist_sim import (BOND_PAD_MODEL, CLOCK_TO_Q_NS, FINAL_NETLIST, FLOP_CELL, IO_MODELS, ROOT, SRAM_MODEL,
+                         STDCELL_MODELS, CheckError, check_netlist, compile_bench, main_guard, project_path, require_files,
+                         say, simulate, work_dir, write_delays)
+
+CHAINS = 4
+SCAN_FLOP = "sg13g2_sdfrbpq_1"
+LOCKUP_LATCH = "sg13g2_dllrq_1"
+
+
+def plain(name):
+    return name.replace("\\", "").strip()
+
+
+def read_chains(path):
+    """Read the chain list: chain, position, instance and cell on each line, in chain order."""
+    require_files(path)
+    chains = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 4 or not words[0].isdigit() or not words[1].isdigit():
+            raise CheckError(f"{path}:{number}: unreadable line '{line}'")
+        chain, position, instance, cell = int(words[0]), int(words[1]), plain(words[2]), words[3]
+        if cell not in (SCAN_FLOP, LOCKUP_LATCH):
+            raise CheckError(f"{path}:{number}: unexpected cell {cell}")
+        elements = chains.setdefault(chain, [])
+        if position != len(elements):
+            raise CheckError(f"{path}:{number}: position {position} of chain {chain} out of order")
+        elements.append((instance, cell))
+    if sorted(chains) != list(range(CHAINS)):
+        raise CheckError(f"{path} lists chains {sorted(chains)}, not 0 to {CHAINS - 1}")
+    return chains
+
+
+def check(arguments):
+    netlist = arguments.netlist
+    say(f"netlist {netlist}")
+    cells = check_netlist(netlist)
+    say(f"{len(cells)} kit cells")
+    require_files(STDCELL_MODELS, IO_MODELS, SRAM_MODEL, BOND_PAD_MODEL)
+    work = work_dir(arguments.work)
+
+    # Hold the chain list against the netlist
+    chains = read_chains(arguments.chains)
+    cell_of = {plain(instance): cell for cell, instance in cells}
+    lengths = []
+    for chain in range(CHAINS):
+        elements = chains[chain]
+        for instance, cell in elements:
+            if cell_of.get(instance) != cell:
+                raise CheckError(f"chain {chain}: {instance} is {cell_of.get(instance, 'missing')} in the netlist, listed as {cell}")
+        flops = sum(1 for _, cell in elements if cell == SCAN_FLOP)
+        latches = len(elements) - flops
+        lengths.append(flops)
+        say(f"chain {chain}: {flops} flops and {latches} lockup latches listed")
+    listed = {instance for elements in chains.values() for instance, cell in elements if cell == SCAN_FLOP}
+    flop_cells = Counter(cell for cell, _ in cells if FLOP_CELL.match(cell))
+    say(f"netlist flops: {', '.join(f'{count} {cell}' for cell, count in sorted(flop_cells.items()))}")
+    off_chain = sum(flop_cells.values()) - len(listed)
+
+    # Annotate the flops and build the bench
+    delays, flops = write_delays(cells, "scan_flush_tb", work)
+    say(f"{flops} flip-flops get {CLOCK_TO_Q_NS} ns from CLK to Q")
+    sources = [ROOT / "tb/scan_flush_tb.sv", delays, netlist, SRAM_MODEL, BOND_PAD_MODEL, STDCELL_MODELS, IO_MODELS]
+    image = work / "bench.vvp"
+    compile_bench(sources, ["scan_flush_tb", "clock_to_q_delays"], image, work / "compile.log", specify=True)
+
+    # Shift all four chains at once
+    plusargs = [f"+length{chain}={length}" for chain, length in enumerate(lengths)]
+    passed, detail, _ = simulate(image, plusargs, work / "simulate.log", arguments.timeout)
+    if off_chain != 0:
+        say(f"error: {off_chain} flops of the netlist are on no chain")
+        passed = False
+        detail += f"; {off_chain} flops on no chain"
+    return passed, detail
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Shift 0011 through every scan chain of the final netlist and check each chain's length")
+    parser.add_argument("--netlist", type=project_path, default=FINAL_NETLIST)
+    parser.add_argument("--chains", type=project_path, default=ROOT / "build/barbacena/scan_chains.txt")
+    parser.add_argument("--work", default="scan_flush")
+    parser.add_argument("--timeout", type=int, default=600)
+    arguments = parser.parse_args()
+    main_guard("scan flush", lambda: check(arguments))
+
+
+if __name__ == "__main__":
+    main()
