@@ -28,7 +28,7 @@ CLOCK_TO_Q_NS = 0.1
 # Flip-flops whose CLK to Q path takes the delay; latches and clock gates keep zero
 FLOP_CELL = re.compile(r"^sg13g2_s?df\w*_\d+$")
 
-INSTANCE_LINE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+INSTANCE_LINE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+|bondpad_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 
 
 class CheckError(Exception):
@@ -64,7 +64,7 @@ def work_dir(name):
 
 
 def netlist_cells(netlist):
-    """Return (cell, instance) for every kit cell instance of a flat netlist."""
+    """Return (cell, instance) for every kit cell, SRAM and bond pad of a flat netlist."""
     cells = []
     with open(netlist) as text:
         for line in text:
@@ -123,7 +123,7 @@ def io_models_from_liberty(work):
     return path
 
 
-def run(command, log, timeout, env=None, echo=None):
+def run(command, log, timeout, env=None, echo=None, prefix=""):
     """Run a command, keep its output in a log, echo the lines that echo() picks, and return them all."""
     lines = []
     with open(log, "w") as record:
@@ -144,15 +144,16 @@ def run(command, log, timeout, env=None, echo=None):
                 record.write(line)
                 lines.append(line.rstrip("\n"))
                 if echo is not None and echo(line):
-                    say("  " + line.rstrip())
+                    say("  " + prefix + line.rstrip())
             status = process.wait()
         finally:
             timer.cancel()
+    tool = Path(command[2] if command[0] == "stdbuf" else command[0]).name
     if expired.is_set():
-        raise CheckError(f"{Path(command[0]).name} timed out after {timeout} s (log {log})")
+        raise CheckError(f"{tool} timed out after {timeout} s (log {log})")
     if status != 0:
         tail = "\n".join(lines[-15:])
-        raise CheckError(f"{Path(command[0]).name} exited with status {status} (log {log}):\n{tail}")
+        raise CheckError(f"{tool} exited with status {status} (log {log}):\n{tail}")
     return lines
 
 
@@ -172,18 +173,22 @@ def compile_bench(sources, tops, output, log, defines=(), specify=False, timeout
     say(f"compiled in {time.monotonic() - started:.0f} s")
 
 
-def simulate(image, plusargs, log, timeout):
-    """Run vvp, echo the bench's progress and return (passed, verdict line)."""
+def simulate(image, plusargs, log, timeout, prefix=""):
+    """Run vvp, echo the bench's progress and return (passed, verdict detail, lines)."""
     command = ["vvp", "-n", str(image)] + list(plusargs)
+
+    # Ask for line buffering, so that progress shows as it comes
+    if shutil.which("stdbuf"):
+        command = ["stdbuf", "-oL"] + command
     started = time.monotonic()
-    lines = run(command, log, timeout, echo=lambda line: not line.startswith(("SDF", "VCD")))
+    lines = run(command, log, timeout, echo=lambda line: not line.startswith(("SDF", "VCD")), prefix=prefix)
     verdicts = [line for line in lines if line.startswith("VERDICT ")]
     if len(verdicts) != 1:
         raise CheckError(f"the bench printed {len(verdicts)} verdict lines, not one (log {log})")
     words = verdicts[0].split(maxsplit=2)
     if len(words) < 2 or words[1] not in ("PASS", "FAIL"):
         raise CheckError(f"unreadable verdict '{verdicts[0]}' (log {log})")
-    say(f"simulated in {time.monotonic() - started:.0f} s")
+    say(f"{prefix}simulated in {time.monotonic() - started:.0f} s")
     return words[1] == "PASS", (words[2] if len(words) > 2 else ""), lines
 
 
