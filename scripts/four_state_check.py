@@ -12,7 +12,7 @@ def check(arguments):
     netlist = arguments.netlist
     say(f"netlist {netlist}")
     cells = check_netlist(netlist)
-    say(f"{len(cells)} kit cells")
+    say(f"{len(cells)} cells")
     require_files(STDCELL_MODELS, IO_MODELS, SRAM_MODEL, BOND_PAD_MODEL)
     work = work_dir(arguments.work)
 

@@ -57,7 +57,7 @@ def check(arguments):
     # The clean run plants nothing
     if clean_planted:
         clean_passed = False
-        clean_detail = f"{len(clean_planted)} faults planted in the clean run"
+        clean_detail += f"; {len(clean_planted)} faults planted in the clean run"
     say(f"clean run: {'PASS' if clean_passed else 'FAIL'} {clean_detail}")
 
     # The fault run plants exactly one fault, in the SRAM whose bit is expected
@@ -65,12 +65,12 @@ def check(arguments):
     say(f"fault planted in {len(names)} of {len(macros)} SRAMs: {', '.join(names)}")
     if len(names) != 1:
         fault_passed = False
-        fault_detail = f"the pattern {arguments.fault} matched {len(names)} SRAMs, not one"
+        fault_detail += f"; the pattern {arguments.fault} matched {len(names)} SRAMs, not one"
     else:
         found = SRAM_NAME.search(names[0])
         if found is None or 2 * int(found.group(1)) + int(found.group(2)) != expected_bit:
             fault_passed = False
-            fault_detail = f"the fault went into {names[0]}, which is not BIST_RESULT bit {expected_bit}"
+            fault_detail += f"; the fault went into {names[0]}, which is not BIST_RESULT bit {expected_bit}"
     say(f"fault run: {'PASS' if fault_passed else 'FAIL'} {fault_detail}")
 
     figure = f"clean: {clean_detail}; fault in SRAM bit {expected_bit}: {fault_detail}"

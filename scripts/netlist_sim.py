@@ -21,8 +21,9 @@ FINAL_NETLIST = ROOT / "build/barbacena/final.v"
 WORK_ROOT = ROOT / "build/project_scripts"
 
 # Clock-to-output delay given to every flip-flop, in ns. The kit's models have
-# zero delays, so a flop behind a clock buffer would otherwise sample the new
-# value of a flop clocked a delta cycle earlier.
+# zero delays, so a flop whose clock passes more buffers than its data's
+# launching flop can sample the new value, launched a few delta cycles earlier
+# in the same time step.
 CLOCK_TO_Q_NS = 0.1
 
 # Flip-flops whose CLK to Q path takes the delay; latches and clock gates keep zero
@@ -157,15 +158,23 @@ def run(command, log, timeout, env=None, echo=None, prefix=""):
     return lines
 
 
-def compile_bench(sources, tops, output, log, defines=(), specify=False, timeout=600):
+def require_icarus():
+    """Check that the Icarus Verilog on PATH is version 13 or newer."""
     require_tools("iverilog", "vvp")
+    banner = subprocess.run(["iverilog", "-V"], capture_output=True, text=True).stdout.splitlines()
+    found = re.search(r"version (\d+)\.", banner[0]) if banner else None
+    if found is None or int(found.group(1)) < 13:
+        raise CheckError(f"Icarus Verilog 13 or newer is needed, PATH gives '{banner[0] if banner else 'nothing'}'")
+    return banner[0]
+
+
+def compile_bench(sources, tops, output, log, specify=False, timeout=600):
+    say(require_icarus())
     command = ["iverilog", "-g2012", "-o", str(output), "-I", str(ROOT / "tb")]
     if specify:
         command.append("-gspecify")
     for top in tops:
         command += ["-s", top]
-    for define in defines:
-        command.append(f"-D{define}")
     command += [str(source) for source in sources]
     say(f"compiling {', '.join(tops)} ({len(sources)} files)")
     started = time.monotonic()
@@ -181,7 +190,10 @@ def simulate(image, plusargs, log, timeout, prefix=""):
     if shutil.which("stdbuf"):
         command = ["stdbuf", "-oL"] + command
     started = time.monotonic()
-    lines = run(command, log, timeout, echo=lambda line: not line.startswith(("SDF", "VCD")), prefix=prefix)
+    lines = run(command, log, timeout, echo=lambda line: not line.startswith("SDF "), prefix=prefix)
+    annotation = [line for line in lines if line.startswith("SDF ")]
+    if annotation:
+        raise CheckError(f"the flop delays were not annotated: {annotation[0]} (log {log})")
     verdicts = [line for line in lines if line.startswith("VERDICT ")]
     if len(verdicts) != 1:
         raise CheckError(f"the bench printed {len(verdicts)} verdict lines, not one (log {log})")

@@ -2,6 +2,7 @@
 # Scan chain flush on the netlist
 
 import argparse
+import re
 from collections import Counter
 
 from netlist_sim import (BOND_PAD_MODEL, CLOCK_TO_Q_NS, FINAL_NETLIST, FLOP_CELL, IO_MODELS, ROOT, SRAM_MODEL,
@@ -15,6 +16,11 @@ LOCKUP_LATCH = "sg13g2_dllrq_1"
 
 def plain(name):
     return name.replace("\\", "").strip()
+
+
+def family(cell):
+    """Name a cell without its drive strength, because sizing may swap a scan flop for a stronger one."""
+    return re.sub(r"_\d+$", "", cell)
 
 
 def read_chains(path):
@@ -43,7 +49,7 @@ def check(arguments):
     netlist = arguments.netlist
     say(f"netlist {netlist}")
     cells = check_netlist(netlist)
-    say(f"{len(cells)} kit cells")
+    say(f"{len(cells)} cells")
     require_files(STDCELL_MODELS, IO_MODELS, SRAM_MODEL, BOND_PAD_MODEL)
     work = work_dir(arguments.work)
 
@@ -54,7 +60,7 @@ def check(arguments):
     for chain in range(CHAINS):
         elements = chains[chain]
         for instance, cell in elements:
-            if cell_of.get(instance) != cell:
+            if family(cell_of.get(instance, "missing")) != family(cell):
                 raise CheckError(f"chain {chain}: {instance} is {cell_of.get(instance, 'missing')} in the netlist, listed as {cell}")
         flops = sum(1 for _, cell in elements if cell == SCAN_FLOP)
         latches = len(elements) - flops

@@ -158,7 +158,7 @@ module scan_flush_tb;
             end
             if (measured != listed[chain]) begin
                 errors++;
-                $display("%t ERROR chain %0d: the first 1 came out after %0d shifts, so the chain holds %0d flops, not %0d", $realtime,
+                $display("%t ERROR chain %0d: the first 1 came out at strobe %0d, so the chain holds %0d flops, not %0d", $realtime,
                          chain, first_one, measured, listed[chain]);
             end
         end
