@@ -45,6 +45,17 @@ if {$parasitics eq "extract"} {
   if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
     give_up "extraction failed: $message"
   }
+
+  # Read the extraction back through a SPEF, since extraction alone leaves
+  # the timer without parasitics
+  set spef $design_dir/reports/clock_tree_$corner.spef
+  file mkdir [file dirname $spef]
+  file delete $spef
+  write_spef $spef
+  if {![file exists $spef] || [catch {read_spef $spef} message]} {
+    give_up "no parasitics written to $spef"
+  }
+  puts "wrote and read $spef"
 } elseif {$parasitics eq "placement"} {
   puts "DEVELOPMENT RUN: parasitics estimated from placement, not extracted"
   source $platform_dir/setRC.tcl
