@@ -9,6 +9,13 @@ set_case_analysis 0 [get_ports scan_en]
 # as a second clock at those registers unless the arc itself is disabled.
 set_disable_timing -from A1 -to X [get_cells {*.u_west_clock_mux.u_cell *.u_spi_clock_mux.u_cell}]
 
+# Scan data inputs. With scan_en held low every scan flop loads D, and its SCD
+# input has no effect on the flop (the cell's function), so the scan links and
+# scan inputs are timed in shift alone. The equivalence of the final netlist
+# with the RTL under scan_en low is the proof.
+set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdf*"]
+set_false_path -to [get_pins -of_objects $scan_flops -filter "name == SCD"]
+
 # Core clock from the north pad
 create_clock -name clk -period 7.5 [get_ports clk]
 

@@ -311,7 +311,7 @@ foreach pad [get_cells u_pad_east_*] {
   }
   foreach stage {0 1} {
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $name/c2p] \
-      -buffer_name ${name}_delay$stage -net_name ${name}_delay$stage
+      -buffer_name ${name}_delay$stage -net_name ${name}_delay${stage}_net
   }
 }
 

@@ -233,6 +233,19 @@ foreach chain $chains input $chain_inputs pad $chain_outputs {
 close $report
 puts "$latches lockup latches"
 
+# Buffer the scan enable. The functional constraints hold scan_en by case
+# analysis, so repair under them leaves its 4,600 loads on one net. Here only
+# the source clocks are declared, so that repair leaves the clock nets to the
+# tree builder and buffers scan_en by the Liberty limits.
+create_clock -name clk -period 7.5 [get_ports clk]
+create_clock -name west_clk -period 15.0 [get_ports west_clk]
+create_clock -name spi_sck -period 100.0 [get_ports spi_sck]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+repair_design
+puts "scan enable: [llength [$scan_enable getITerms]] loads on the pad's net after repair"
+
 # Tie the new cells' supplies
 global_connect
 

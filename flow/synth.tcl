@@ -43,6 +43,12 @@ foreach module [tee -q -s result.string select -list-mod sync_2ff*] {
   setattr -set keep 1 $module/t:\$*dff*
 }
 
+# Keep each SRAM's own BIST enable register. The twelve have equal inputs and
+# were merged into one, whose untimed net then ran to every SRAM.
+foreach module [tee -q -s result.string select -list-mod sram_256x16*] {
+  setattr -set keep 1 $module/t:\$*dff*
+}
+
 # Flatten and synthesize, with Booth multipliers and Kogge-Stone carry
 # lookahead, since the default ripple carry missed the core period by 1.3 ns
 # on the loop's 32-bit sums
