@@ -1,6 +1,7 @@
 """Static IR drop maps per rail."""
 import argparse
 import csv
+import os
 import re
 import subprocess
 import sys
@@ -177,10 +178,11 @@ def draw(picture, facts, drops, worst, limit_mv, title, bin_um):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", default="build/signoff_ir", help="folder of the sign-off run with --only power,ir")
-    parser.add_argument("--database", default="build/barbacena/final.odb")
+    design = Path(os.environ.get("DESIGN_DIR", "build/barbacena"))
+    parser.add_argument("--database", default=str(design / "final.odb"))
     parser.add_argument("--limits", default="signoff/barbacena.limits.toml")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
-    parser.add_argument("--out", default="build/barbacena/ir", help="folder for the pictures")
+    parser.add_argument("--out", default=str(design / "ir"), help="folder for the pictures")
     parser.add_argument("--name", default="", help="word added to each picture's name, such as before")
     parser.add_argument("--volts", type=float, help="supply voltage, where the run's script does not give it")
     parser.add_argument("--bin", type=float, default=10.0, help="side of a map square in um")
