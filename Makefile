@@ -7,6 +7,7 @@ THREADS ?= 8
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 export RTL_FILES HYPOTHESES THREADS DESIGN_DIR
 
 # Content stamps: each stage's stamp is named by a hash of its inputs and of the
@@ -25,10 +26,13 @@ cts_hash := $(call hash,flow/cts.tcl constraints/func.sdc,$(placed_hash))
 shift_hold_hash := $(call hash,flow/shift_hold.tcl constraints/shift.sdc,$(cts_hash))
 groute_hash := $(call hash,flow/route_global.tcl constraints/func.sdc,$(shift_hold_hash))
 route_hash := $(call hash,flow/route_detail.tcl,$(groute_hash))
+final_hash := $(call hash,flow/final.tcl,$(route_hash))
+gds_hash := $(call hash,flow/gds.py flow/fill.py,$(final_hash))
+views_hash := $(call hash,flow/handoff.tcl constraints/func.sdc,$(final_hash))
 stamp = $(DESIGN_DIR)/stamps/$(1).$(call hash_of,$(1))
 hash_of = $($(1)_hash)
 
-.PHONY: all synth floorplan macros pdn global scan place cts shift_hold groute route check timing congestion image clean
+.PHONY: all synth floorplan macros pdn global scan place cts shift_hold groute route final gds views signoff scripts check timing congestion image clean
 all: place check
 
 synth: $(call stamp,synth)
@@ -42,6 +46,9 @@ cts: $(call stamp,cts)
 shift_hold: $(call stamp,shift_hold)
 groute: $(call stamp,groute)
 route: $(call stamp,route)
+final: $(call stamp,final)
+gds: $(call stamp,gds)
+views: $(call stamp,views)
 
 # Run a stage, keep its log and leave its stamp
 define stage
@@ -84,6 +91,17 @@ $(call stamp,groute): $(call stamp,shift_hold)
 
 $(call stamp,route): $(call stamp,groute)
 	$(call stage,route,$(OPENROAD) flow/route_detail.tcl)
+
+$(call stamp,final): $(call stamp,route)
+	$(call stage,final,$(OPENROAD) flow/final.tcl)
+
+# Stream the GDS with the seal ring, then fill it
+$(call stamp,gds): $(call stamp,final)
+	$(call stage,gds,$(KLAYOUT_PYTHON) flow/gds.py $(DESIGN_DIR) && $(KLAYOUT_PYTHON) flow/fill.py $(DESIGN_DIR))
+
+# Hand-off views: LEF, Liberty and SPEF of each corner, netlist and SDC
+$(call stamp,views): $(call stamp,final)
+	$(call stage,views,for corner in slow typ fast; do CORNER=$$corner $(OPENROAD) flow/handoff.tcl || exit 1; done)
 
 # Hold the placed design to the floorplan targets
 check: $(call stamp,placed)
@@ -132,3 +150,53 @@ early: $(call stamp,placed)
 
 clean:
 	rm -rf $(DESIGN_DIR)
+
+# Whole sign-off: the chip to GDS and its views, the sign-off command in every
+# mode, and the project's own checks. Every part runs; the target fails at the
+# end if any part failed.
+SIGNOFF_OUT := build/signoff/barbacena
+signoff: $(call stamp,gds) $(call stamp,views)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory scripts || status=1; \
+	exit $$status
+
+# The project's own checks of what the sign-off command does not measure
+scripts: $(call stamp,gds)
+	@status=0; \
+	for check in scan-flush netlist-bist four-state east-latency clock-tree clock-density \
+	    topmetal2-spacing utilization ir-maps; do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: scan-flush netlist-bist four-state east-latency clock-tree clock-density topmetal2-spacing utilization ir-maps
+scan-flush:
+	python3 scripts/scan_flush_check.py --netlist $(DESIGN_DIR)/final.v --chains $(DESIGN_DIR)/scan_chains.txt
+
+netlist-bist:
+	python3 scripts/netlist_bist_check.py --netlist $(DESIGN_DIR)/final.v
+
+four-state:
+	python3 scripts/four_state_check.py --netlist $(DESIGN_DIR)/final.v
+
+east-latency:
+	python3 scripts/east_latency_check.py
+
+clock-tree:
+	CORNER=slow $(OPENROAD) scripts/clock_tree.tcl
+	CORNER=fast $(OPENROAD) scripts/clock_tree.tcl
+
+clock-density:
+	$(OPENROAD) scripts/clock_density.tcl
+
+topmetal2-spacing:
+	$(KLAYOUT_PYTHON) scripts/topmetal2_spacing.py $(DESIGN_DIR)/final.gds
+
+utilization:
+	$(OPENROAD) scripts/utilization.tcl
+
+# Static IR maps per rail from the sign-off run's power and drop figures
+ir-maps:
+	python3 scripts/ir_maps.py --run $(SIGNOFF_OUT) --out $(DESIGN_DIR)/ir

@@ -284,7 +284,7 @@ report_tns
 report_tns -min
 
 # Repair slew and capacitance on the nets the tree moved
-repair_design
+repair_design -slew_margin 60
 
 # Repair setup with buffering
 repair_timing -setup -repair_tns 100

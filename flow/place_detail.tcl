@@ -8,9 +8,12 @@ set_thread_count $threads
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 
-# Buffer long and heavily loaded nets, and size drivers for slew and capacitance
+# Buffer long and heavily loaded nets, and size drivers for slew and
+# capacitance. The kit allows 2.5 ns edges, at which a small gate still drives
+# a wire across a tile: fold outputs reached their registers with 1.9 ns edges
+# and lost over a nanosecond there, so repair aims at 40% of the limit.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 60
 
 # Repair setup paths at the slow corner; hold waits for the clock tree
 repair_timing -setup -repair_tns 100
