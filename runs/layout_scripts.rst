@@ -1,7 +1,7 @@
 Layout measurement scripts
 ==========================
 
-Five scripts measure the layout targets that ``signoff`` does not judge. They read the final database, GDS and sign-off IR run by default, print their progress and figures, and end with a PASS or FAIL line. Each exits non-zero on a miss, and also when it cannot measure (a missing or unreadable file, an empty result or a crash). None of the final inputs exists yet, because the chip is not routed. The runs below are development runs on earlier databases, and each script was also run once on a bad input to show that it fails.
+Five scripts measure the layout targets that ``signoff`` does not judge. They read the final database, GDS and sign-off IR run by default, print their progress and figures, and end with a PASS or FAIL line. Each exits non-zero on a miss, and also when it cannot measure (a missing or unreadable file, an empty result or a crash). None of the final inputs exists yet. The runs below are development runs on the first routed database and on earlier ones, and each script was also run once on a bad input to show that it fails.
 
 How each target is measured
 ---------------------------
@@ -19,11 +19,16 @@ How each target is measured
 Runs
 ----
 
-Times are wall-clock on 4 threads. The clock tree database is the six-hypothesis build before scan insertion, the same as in the clock tree record. The floorplan and power grid databases are the later build with scan flops swapped in before sizing. The GDS from the power grid was written with KLayout from its DEF, with the kit's cell layouts. The streamed GDS is of the clock tree database with filler cells, without metal fill or seal ring. The IR voltage files came from ``analyze_power_grid`` on the clock tree database at 1.2 V, with the timer's default activity, not the virus workload.
+Times are wall-clock on 4 threads. The routed database is the scan build after the first pass of detailed routing, before antenna repair, with the floorplan log of the same build. The clock tree database is the six-hypothesis build before scan insertion, the same as in the clock tree record. The floorplan and power grid databases are the later build with scan flops swapped in before sizing. The GDS of the routed and power grid databases were written with KLayout from their DEF, with the kit's cell layouts. The streamed GDS is of the clock tree database with filler cells, without metal fill or seal ring. The IR voltage files came from ``analyze_power_grid`` on the clock tree database at 1.2 V, with the timer's default activity, not the virus workload.
 
 ==================  ===================================================  =======================================================  ======
 Script              Input                                                Result                                                   Time
 ==================  ===================================================  =======================================================  ======
+clock_tree slow     routed database, extracted parasitics                FAIL: insertion 3.598 ns, skew 1.644 ns                  32.3 s
+clock_tree fast     routed database, extracted parasitics                PASS (figures only): insertion 1.599 ns, skew 0.719 ns   33.8 s
+clock_density       routed database                                      PASS: 6 in the densest square                            22.6 s
+utilization         routed database and its floorplan log                PASS: start 0.51980, final 0.5734 (0.2675 cells alone)   2.3 s
+topmetal2_spacing   GDS written from the routed database                 PASS: 0 violations                                       2.7 s
 clock_tree slow     clock tree database, placement parasitics            FAIL: insertion 4.767 ns, skew 2.650 ns                  9.6 s
 clock_tree fast     clock tree database, placement parasitics            PASS (figures only): insertion 2.232 ns, skew 1.173 ns   7.9 s
 clock_tree slow     placed database, no tree (bad input)                 FAIL: insertion 40.509 ns, skew 25.211 ns                6.1 s
@@ -44,26 +49,33 @@ ir_maps             ``tests/cases/layout/ir_hot_spot`` (bad input)       FAIL: V
 ir_maps             no sign-off IR run                                   FAIL: no voltage file                                    1.8 s
 ==================  ===================================================  =======================================================  ======
 
-The clock tree figures agree with the clock tree record. The slow corner fails only because of the 18 east port registers, which the divided clock reaches at 4.720 to 4.767 ns::
+On the routed database the slow corner fails only because of the 18 east port registers, which the divided clock reaches at 3.564 to 3.598 ns. Every other sink lies within 1.954 to 2.208 ns::
 
-  registers on clk                    4037 pins  2.117 to 2.418 ns
-  registers behind the clock gate      321 pins  2.142 to 2.375 ns
-  registers on the divided clock        18 pins  4.720 to 4.767 ns
-  SRAM clock pins                       48 pins  2.288 to 2.386 ns
-  for information, without the divided clock: insertion 2.418 ns, skew 0.301 ns
-  clock tree at slow over 4424 sinks: FAIL (insertion 4.767 ns over 3.5 ns, skew 2.650 ns over 0.6 ns)
+  extracting parasitics with the flow's nominal rules
+  648 drivers without parasitics, 0 of them on clock nets
+  clock arrivals at the slow corner, rising edge, latest arrival from the clk port
+    registers on clk                    4051 pins  1.954 to 2.208 ns
+    registers behind the clock gate      325 pins  1.957 to 2.149 ns
+    registers on the divided clock        18 pins  3.564 to 3.598 ns
+    SRAM clock pins                       48 pins  2.116 to 2.186 ns
+  for information, without the divided clock: insertion 2.208 ns, skew 0.254 ns
+  clock tree at slow over 4442 sinks: FAIL (insertion 3.598 ns over 3.5 ns, skew 1.644 ns over 0.6 ns)
 
-The density count finds 1,118 clock cells: 1,113 tree buffers, the three clock muxes, the report clock gate and the divider's ``sg13g2_buf_1`` fanout buffer. The clock tree stage counts 1,116, because it passes over the clock gate (a sequential cell in the database) and the fanout buffer (its net is not marked as a clock). The densest square holds six at (490.80, 1574.37) um, as the stage found. With the 525 dummy loads it would hold ten.
+On the clock tree database with placement parasitics, the figures agree with the clock tree record (east registers at 4.720 to 4.767 ns, the rest within 2.117 to 2.418 ns).
 
-The power grid GDS has 205 close edge pairs beside wide TopMetal2, and the streamed GDS 201, all shorter than 50 um. In the power grid GDS most are 3.6 um gaps 22.5 um long, and 2.0 um gaps a few um long. The pad ring's wide buses lie exactly 5.0 um apart, which the rule allows.
+The routed database's starting utilization is 0.51980. That is 0.00020 under 0.52, within the 0.00021 that one site of width allows: the areas give a core 1215.37 um wide, rounded up to 1215.84 um.
+
+On the routed database the density count finds 1,182 clock cells: 1,178 tree buffers, the three clock muxes and the report clock gate. The densest square holds six at (418.32, 1631.07) um, and would hold nine with the 570 dummy loads. On the clock tree database it finds 1,118, which are 1,113 tree buffers, the muxes, the gate and the divider's ``sg13g2_buf_1`` fanout buffer. The clock tree stage counted 1,116 there, because it passes over the clock gate (a sequential cell in the database) and the fanout buffer (its net is not marked as a clock). Both counts give six in the densest square.
+
+The routed and power grid GDS have 205 close edge pairs beside wide TopMetal2, and the streamed GDS 201, all shorter than 50 um. In the power grid GDS most are 3.6 um gaps 22.5 um long, and 2.0 um gaps a few um long. The pad ring's wide buses lie exactly 5.0 um apart, which the rule allows.
 
 Findings
 --------
 
-- The east port registers put insertion delay and skew over the limits at the slow corner, as the clock tree record already notes. The divider's fanout buffer alone takes about 1.05 ns.
-- The east data pads' delay cells share their names with their output nets (``u_pad_east_valid_1_delay14151``, for example). A SPEF reader takes such a net's internal nodes (``NAME:0``) for pins of the instance and drops them, and this was seen for all 32 of these nets. The clock tree stage names both with ``insert_buffer -buffer_name`` and ``-net_name`` set to the same word.
+- The east port registers put insertion delay and skew over the limits at the slow corner, as the clock tree record already notes. Without them the routed tree has 2.208 ns of insertion and 0.254 ns of skew.
+- ``extract_parasitics`` leaves the timer without parasitics until its SPEF is written and read back. On a small routed block the clock arrivals did not change after extraction, and 435 drivers stayed unannotated, until the SPEF was read.
 
 Not run
 -------
 
-Nothing here was measured on a routed layout. The trial route stopped at global routing with congestion (GRT-0116), so the extraction path was run only on the unrouted clock tree database, where it fails as it should, and on a small routed block, where it was found to need the SPEF read. The final database, the final GDS with seal ring and fill, and the sign-off run with ``--only power,ir`` do not exist yet, so no IR map of the virus workload has been drawn. The development IR files show the file format and the drawing, and their drops say nothing about the virus workload.
+The final database, the final GDS with seal ring and fill, and the sign-off run with ``--only power,ir`` do not exist yet. The routed database was taken before antenna repair, so its figures can still move. No IR map of the virus workload has been drawn. The development IR files show the file format and the drawing, and their drops say nothing about the virus workload. The SPEF that ``signoff`` writes for timing was not read, since no whole run has been made.
