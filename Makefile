@@ -26,13 +26,14 @@ cts_hash := $(call hash,flow/cts.tcl constraints/func.sdc,$(placed_hash))
 shift_hold_hash := $(call hash,flow/shift_hold.tcl constraints/shift.sdc,$(cts_hash))
 groute_hash := $(call hash,flow/route_global.tcl constraints/func.sdc,$(shift_hold_hash))
 route_hash := $(call hash,flow/route_detail.tcl,$(groute_hash))
-final_hash := $(call hash,flow/final.tcl,$(route_hash))
+antenna_hash := $(call hash,flow/route_antenna.tcl,$(route_hash))
+final_hash := $(call hash,flow/final.tcl,$(antenna_hash))
 gds_hash := $(call hash,flow/gds.py flow/fill.py,$(final_hash))
 views_hash := $(call hash,flow/handoff.tcl constraints/func.sdc,$(final_hash))
 stamp = $(DESIGN_DIR)/stamps/$(1).$(call hash_of,$(1))
 hash_of = $($(1)_hash)
 
-.PHONY: all synth floorplan macros pdn global scan place cts shift_hold groute route final gds views signoff scripts check timing congestion image clean
+.PHONY: all synth floorplan macros pdn global scan place cts shift_hold groute route antenna final gds views signoff scripts check timing congestion image clean
 all: place check
 
 synth: $(call stamp,synth)
@@ -46,6 +47,7 @@ cts: $(call stamp,cts)
 shift_hold: $(call stamp,shift_hold)
 groute: $(call stamp,groute)
 route: $(call stamp,route)
+antenna: $(call stamp,antenna)
 final: $(call stamp,final)
 gds: $(call stamp,gds)
 views: $(call stamp,views)
@@ -92,7 +94,10 @@ $(call stamp,groute): $(call stamp,shift_hold)
 $(call stamp,route): $(call stamp,groute)
 	$(call stage,route,$(OPENROAD) flow/route_detail.tcl)
 
-$(call stamp,final): $(call stamp,route)
+$(call stamp,antenna): $(call stamp,route)
+	$(call stage,antenna,$(OPENROAD) flow/route_antenna.tcl)
+
+$(call stamp,final): $(call stamp,antenna)
 	$(call stage,final,$(OPENROAD) flow/final.tcl)
 
 # Stream the GDS with the seal ring, then fill it

@@ -236,7 +236,7 @@ Test modes
      - 1
      - ``clk`` at 25 MHz clocks every flip-flop, four chains shift from ``west_fine0[3:0]`` to ``east_phase0[3:0]``
 
-In scan mode test clock multiplexers give the ``west_clk``, ``spi_sck`` and ``east_clk`` flip-flops the core clock, every internal reset comes from ``rst_n``, and the SRAMs are disabled. Clock gates (``sg13g2_slgcp_1``) take ``scan_en`` as their test enable. Chains are balanced by location, a lockup latch joins a chain where it changes clock tree, and no chain ends on a synchronizer's first stage.
+In scan mode test clock multiplexers give the ``west_clk``, ``spi_sck`` and ``east_clk`` flip-flops the core clock, every internal reset comes from ``rst_n``, and the SRAMs are disabled. Clock gates (``sg13g2_slgcp_1``) take ``scan_en`` as their test enable. Chains are balanced by location, a lockup latch joins a chain where it changes clock tree, and no chain ends on a synchronizer's first stage. Each chain's last flip-flop reaches its east pad through a multiplexer selected by ``scan_en``, so during capture (``scan_en`` = 0) the east pads show the east port registers. The flow inserts the scan flip-flops, chains and multiplexers, so the RTL has none of them. The chain order is in ``build/barbacena/scan_chains.txt`` after the scan stage.
 
 Floorplan
 =========
