@@ -40,8 +40,12 @@ set_false_path -hold -to [get_ports {east_valid[*] east_phase0[*] east_phase1[*]
 # their reset removal read 1.8 ns short here while each corner alone met it.
 set_false_path -hold -to [get_clocks east_div]
 
-# Repair setup and hold on the global routes, and route the changed nets again
+# Repair slew, capacitance and setup on the global routes, then hold, and
+# route the changed nets again. Routes around the SRAM tiles came out longer
+# than placement had estimated: a fold output gate drove 0.22 pF with a 2.9 ns
+# edge, which setup repair alone left as it was.
 global_route -start_incremental
+repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
