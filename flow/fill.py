@@ -44,9 +44,11 @@ if inside.is_empty() or die.empty():
     sys.exit("FAIL no seal ring in the unfilled GDS")
 
 # Collect the keep-outs around cells on scratch layers, as separate boxes, so
-# that each tile reads only those near it. Fill stays out of the pads, bond
-# pads and SRAMs, and Activ and GatPoly fill out of every cell. Metal keeps
-# 3 um from a bond pad, and Activ the pad rule's 11.2 um (Pad.d1R).
+# that each tile reads only those near it. Activ and GatPoly fill stay out of
+# every cell, and 11.2 um from a bond pad (Pad.d1R). Metal fill keeps 3 um from
+# a bond pad and stays off the SRAMs below Metal5, but goes into the I/O cells
+# as the kit's own fill scripts do: the pads carry little Metal2, and the
+# routed core leaves too little room to bring the die to 35% without them.
 scratch = layout.create_cell("keepouts")
 device_keepout = layout.insert_layer(db.LayerInfo(1000, 0))
 metal_keepout = layout.insert_layer(db.LayerInfo(1000, 1))
@@ -58,7 +60,7 @@ for instance in top.each_inst():
         continue
     box = instance.bbox()
     if name.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner")):
-        kind, margin, layers = "pad", 1.0, (metal_keepout, lower_keepout)
+        kind, margin, layers = "pad", 0.0, ()
     elif name.startswith("bondpad"):
         kind, margin, layers = "bond", 3.0, (metal_keepout, lower_keepout)
         scratch.shapes(device_keepout).insert(box.enlarged(um(11.2), um(11.2)))
@@ -97,7 +99,7 @@ device_blocks = [(1, 23), (5, 23)]
 # Metals and the density that fill brings each 200 um tile up to. The kit's
 # limits are 35% to 60% over the die and 25% to 75% in any 800 um window.
 # Metal1 and Metal2 aim higher, because the cells leave little room for
-# Metal1 fill and the pads carry little Metal2; the pad ring alone carries
+# Metal1 fill and the routes little for Metal2; the pad ring alone carries
 # 60% to 80% of Metal5, so Metal5 aims lower.
 metals = [(8, 0.65), (10, 0.65), (30, 0.50), (50, 0.50), (67, 0.40)]
 tile = 200.0
