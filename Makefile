@@ -190,8 +190,11 @@ east-latency:
 	python3 scripts/east_latency_check.py
 
 clock-tree:
-	CORNER=slow $(OPENROAD) scripts/clock_tree.tcl
-	CORNER=fast $(OPENROAD) scripts/clock_tree.tcl
+	@status=0; \
+	for corner in slow fast; do \
+	  CORNER=$$corner $(OPENROAD) scripts/clock_tree.tcl || status=1; \
+	done; \
+	exit $$status
 
 clock-density:
 	$(OPENROAD) scripts/clock_density.tcl

@@ -2129,7 +2129,9 @@ module barbacena_tb;
             if (east_rise_ps >= 0 && bench.now_ps() - east_rise_ps != 2 * period_ps)
                 bench.edge_error($sformatf("east_clk period %.3f ns", bench.ns_of(bench.now_ps() - east_rise_ps)));
         end
-        east_rise_ps = bench.now_ps();
+        // An edge while rst_n is low starts no period: a netlist from a random
+        // start can toggle east_clk before the reset acts
+        east_rise_ps = rst_n ? bench.now_ps() : -1;
     end
 
     always @(negedge rst_n) begin
