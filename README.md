@@ -2,56 +2,62 @@
 
 Barbacena-RC is a photon-timestamp ranging correlator for optical satellite terminals, built as one flat chip with its own pad ring in IHP SG13G2 at 133.33 MHz. Every 15 ns frame it takes up to two photon fine times from the detector's front end on the west pads, folds each photon into 256 phase bins under six Doppler rate hypotheses, accumulates one histogram per hypothesis and dwell in twelve 256x16 two-port SRAMs, and steers a second-order delay-and-rate loop from the best interpolated peak. Each photon also leaves on the east pads as its phase under the tracked hypothesis, at a fixed latency. An SPI slave carries configuration, dwell reports and memory BIST control. Loop, sequencer, configuration and fold phase registers are triplicated with voting.
 
-![Placed chip at six hypotheses](doc/images/placed.png)
+![Routed chip at six hypotheses](doc/images/routed.png)
 
-The picture shows the placed chip (commit 5d42715): the pad ring, two columns of three SRAM tiles flush with the core edges, and the logic in the spine and the tile channels.
+The picture shows the routed chip of the first whole sign-off run: the pad ring with its bond pads, two columns of three SRAM tiles flush with the core edges, and the logic in the spine and the tile channels.
 
 ## Targets and results
 
-The figures come from commit 5d42715 for the placement, commit a8604e9 with the clock-tree stage of commit 2265796 for the tree, and commit 599d6cf for the bench. The layout stops at the clock tree, with placement parasitics, so nothing below is signed off.
+The layout figures come from the first whole run of every stage to GDS, built by the flow of commit fe9f826 (`make gds views`, then `signoff run signoff/barbacena.toml`), and the bench figures from the same run. Later commits change the flow and constraints for the misses found there, and have not yet been run to GDS. The design is not signed off.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, slow corner, every mode | slack at least 0 | -0.35 ns in func and mbist after the clock tree (-0.33 ns placed with ideal clocks, within the trial-netlist goal of -0.375 ns), +20.29 ns in shift | `make timing STAGE=cts`; run records *Placement at six hypotheses* and *Clock tree* |
-| Hold, slow and fast corners | slack at least 0 | +0.05 ns in func and mbist at both corners after repair; -2.82 ns (slow) and -1.42 ns (fast) in shift, at the west inputs and the `rst_n` removal checks | `make timing STAGE=cts` |
-| Static IR drop per rail at the virus current | 1.6% | not run | |
-| Core clock skew / insertion delay | 0.6 ns / 3.5 ns | 0.301 ns / 2.418 ns at the slow corner, registers and SRAM clock pins, before routing | run record *Clock tree* |
-| Clock buffers or gates per 40 um square | 6 | 6 | run record *Clock tree* |
-| Photon to east register latency from the FIFO output | constant, at most 10 cycles | 9 cycles by design; the bench holds the west-pin to east-pin latency constant over every run | bench, every run |
+| Setup, slow corner, every mode | slack at least 0 | -3.35 ns in func and mbist (277 endpoints, fold arithmetic over long wires driven by small gates); shift met | `signoff run`, check slack |
+| Hold, slow and fast corners, every mode | slack at least 0 | -0.026 ns at the fast corner in func and mbist (4 SRAM address pins), -0.003 ns in shift (1 pin); met at the slow corner | `signoff run`, check slack |
+| Static IR drop per rail at the virus current | 1.6% (2% at 1.25 times the current) | VDD 0.397% (4.77 mV), VSS 0.381% (4.58 mV), at 1.2 V | `signoff run`, check ir; `make ir-maps` |
+| Core clock skew / insertion delay, slow corner | 0.6 ns / 3.5 ns | 0.254 ns / 2.208 ns over the `clk` registers and SRAM clock pins; with the 18 east port registers on the divided clock, 1.644 ns / 3.597 ns (missed) | `make clock-tree` |
+| Clock buffers or gates per 40 um square | 6 | 6, counting cells that drive a clock net; the tree's dummy loads are not counted, and with them a square holds 9 | `make clock-density` |
+| Photon to east register latency from the FIFO output | constant, at most 10 cycles | 9 cycles in every part of the run, across datapath and chip resets | `make east-latency` |
 | Throughput into every hypothesis | 1.0 photon a cycle | 1.0 | bench `test=workload` |
 | Photons lost | 0 | 0 | bench `test=workload` |
 | Report latency after the dwell end | 320 cycles | 168 | bench `test=workload` |
-| Cells | about 31,000 | 27,105 synthesized, 29,797 placed (six hypotheses, the count nearest 31,000) | run record *Trial synthesis and the number of hypotheses* |
+| Cells | about 31,000 | 27,139 synthesized, 34,740 in the final netlist with scan, tree, repair and tie cells (six hypotheses) | `signoff run`, check size |
+| Starting core utilization | 52% | 0.5198 (whole sites), 0.573 at the end with SRAMs | `make utilization` |
 
 ## Building and testing
 
-You need the installed tools of the machine image: `yosys` (with `read_slang`), `openroad`, `verilator`, `iverilog`, `klayout`, `python3`, GNU make, and the sign-off command `signoff`, which is the project's sign-off and the only judge of it. `.ci/run` checks for these and installs the Debian packages among them.
+You need the installed tools of the machine image: `yosys` (with `read_slang`), `openroad`, `verilator`, `iverilog` 13, `klayout` with its Python module (`$PYTHON_EXE`), `python3`, GNU make, and the sign-off command `signoff`, which is the project's sign-off and the only judge of it. `.ci/run` checks for these and installs the Debian packages among them.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the reference model's self-checks, `signoff run` on lock, design, bench and mutants, the flow through detailed placement with its gates (every mode's constraints read and checked, macros legal, supplies connected), the floorplan check, and `signoff run --early` on the placed design |
-| `make place`, `make cts` | Synthesis, floorplan and pad ring, SRAM placement, power grid, global and detailed placement, and the clock tree with timing repair, each stage into `build/barbacena/` and redone only when its inputs change |
-| `make timing`, `make congestion`, `make image` | Placed slow-corner timing of each mode, global-route congestion, and the layout picture |
+| `make ci` | The test command: the reference model's self-checks, `signoff run` on lock, design, bench, coverage and mutants, the flow through detailed placement with its gates (every mode's constraints read and checked, macros legal, supplies connected), the floorplan and scan-chain check, and `signoff run --early` on the placed design |
+| `make signoff` | Rebuilds every stage to GDS and the hand-off views, runs `signoff run signoff/barbacena.toml` in every mode into `build/signoff/barbacena`, then the project's own checks; fails at the end if any part failed |
+| `make scripts` | The project's own checks alone: scan flush of every chain and memory BIST with a planted fault on the final netlist, the four-state reset check in Icarus, the east latency, clock insertion and skew at both corners, clock cells per 40 um square, TopMetal2 wide-line spacing, utilization and the IR maps per rail |
+| `make place`, `make cts`, `make groute`, `make route`, `make gds`, `make views` | The stages, each into `build/barbacena/` and redone only when its inputs change: synthesis, floorplan with pad ring, SRAMs, power grid, global placement, scan stitching, detailed placement, clock tree, shift hold repair, global route, detailed route, antenna repair, final database and netlist, GDS with seal ring and fill, and LEF, Liberty, SPEF and SDC views |
+| `make timing STAGE=...` | Timing of each mode at one corner a session, with placement parasitics |
 | `python3 model/gen_cases.py` | Regenerates the model's directed cases in tests/cases |
 
-`make signoff`, which is to rebuild every stage to GDS and run the whole sign-off with the project's own scripts, does not exist yet.
+The IR maps of the first run are in doc/images (`ir_vdd_before.png`, `ir_vss_before.png`), the first of the pair before and after hot-spot repair.
 
 ## Layout of the repository
 
 | Path | Contents |
 |---|---|
-| doc/ | The specification (with floorplan and clocking), the interface (ports, registers, SPI, where requests meet) and the design review |
+| doc/ | The specification (with floorplan, clocking and test), the interface (ports, registers, SPI, where requests meet) and the design review |
 | rtl/ | The chip top with its pad ring, the core and its units, one module per file |
-| tb/ | The self-checking top-level testbench, its reference model and the SRAM simulation model with planted faults |
+| tb/ | The self-checking top-level testbench, its reference model, the benches of the project's own netlist checks, and the SRAM simulation model with planted faults |
 | model/ | The bit-exact frame-level reference model in Python, its self-checks and the case generator |
-| tests/cases/ | Directed cases written by the model, read by the testbench |
+| tests/cases/ | Directed cases written by the model, and drawn bad inputs of the layout checks |
 | constraints/ | SDC for the modes func, mbist and shift |
-| flow/ | The Yosys and OpenROAD scripts, one per stage, and the project's own checks |
+| flow/ | The Yosys and OpenROAD scripts, one per stage, the GDS scripts and the flow's own gates |
+| scripts/ | The project's own checks run by `make scripts` |
 | signoff/ | The sign-off configuration, the locked limits and the list of open items |
 | runs/ | The table of runs and a record of each run that decided something |
 
 ## Status
 
-Closed: the specification, interface and design review; the reference model and its cases; the full RTL at six hypotheses; the testbench, whose twelve runs pass with 98.4% line and 96.9% branch coverage and 28 of 30 and 19 of 20 mutants caught (the three survivors are argued unobservable at the pins in the run record *Testbench, coverage and mutants*); synthesis with the triplicated copies and reset synchronizers counted; the floorplan, pad ring, SRAM tiles, power grid, placement and a first clock tree; the landing checks.
+RTL freeze is declared at commit fe9f826: the RTL has not changed since commit 599d6cf, and coverage (98.4% of lines, 96.9% of branches) is part of `make ci`. Any later RTL change needs a reason from a report, a review or a failing test, recorded in runs/.
 
-Open, each listed in signoff/pending: scan insertion and the chain flush, routing, antennas, fill, seal ring and GDS, parasitic timing at both corners, IR drop, DRC and LVS, the final-netlist simulations, and a whole sign-off run. After the clock tree, setup is 0.35 ns short at the fold's output registers, shift-mode hold fails at the west inputs and the reset removal checks because the shift constraints do not yet follow the tree, and the placement's global-route estimate shows 84 overflows. The design is not signed off.
+Closed: the specification, interface and design review; the reference model and its cases; the full RTL at six hypotheses; the testbench with coverage and mutants; scan insertion (four chains of 1,153 flops, 12 lockup latches) with its flush on the final netlist; the clock tree, routing with no overflow and no router violation, antenna repair, fill, seal ring and GDS; LVS; the final-netlist BIST, four-state and latency checks; IR drop at 0.4%; a whole sign-off run in every mode.
+
+Open, each listed in signoff/pending with its figure: setup in func and mbist (-3.35 ns); hold at the fast corner (-0.026 ns) and in shift (-0.003 ns); slew at the SRAMs' tied pins, which one tie cell drives; the unbounded scan links between clocks and the exception that leaves the divided clock untimed inside; the insertion delay and skew of the east port registers on the divided clock; the tree's dummy loads in the clock-cell count; DRC (see signoff/pending); the record of figures. The sign-off command counts the bond pads' port pins on TopMetal2 as nets above Metal5 (a `tool:` row; the floorplan check holds every signal wire to Metal5). The flow changes after commit fe9f826 (a tie cell per tied pin, scan entries disabled in place of the false path to every SCD, early clocking of the divider and the clock gate, no dummy loads, slew repair on the global routes) are the first answer to these and have not been run to GDS.
