@@ -9,12 +9,37 @@ set_case_analysis 0 [get_ports scan_en]
 # as a second clock at those registers unless the arc itself is disabled.
 set_disable_timing -from A1 -to X [get_cells {*.u_west_clock_mux.u_cell *.u_spi_clock_mux.u_cell}]
 
-# Scan data inputs. With scan_en held low every scan flop loads D, and its SCD
-# input has no effect on the flop (the cell's function), so the scan links and
-# scan inputs are timed in shift alone. The equivalence of the final netlist
-# with the RTL under scan_en low is the proof.
-set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdf*"]
-set_false_path -to [get_pins -of_objects $scan_flops -filter "name == SCD"]
+# Scan links that change clock tree, and the chain inputs. With scan_en held
+# low every scan flop loads D and its SCD input has no effect (the cell's
+# function), but the timer checks SCD whatever SCE is: these links would be
+# unbounded crossings between the functional clocks. Their check arcs are
+# disabled; links inside one clock stay timed. The equivalence of the final
+# netlist with the RTL under scan_en low is the proof.
+proc scan_entries {start} {
+  set cells {}
+  set pins [list $start]
+  while {[llength $pins]} {
+    set pins [lassign $pins pin]
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[string match */SCD [get_full_name $load]]} {
+        lappend cells $cell
+      } elseif {[string match sg13g2_buf* [get_property $cell ref_name]] || [string match sg13g2_dlygate* [get_property $cell ref_name]]} {
+        lappend pins {*}[get_pins -of_objects $cell -filter "direction == output"]
+      }
+    }
+  }
+  return $cells
+}
+set scan_starts [get_pins -quiet {scan_lockup_*/Q u_pad_west_fine0_0/p2c u_pad_west_fine0_1/p2c u_pad_west_fine0_2/p2c u_pad_west_fine0_3/p2c}]
+set scan_entry_cells {}
+foreach start $scan_starts {
+  lappend scan_entry_cells {*}[scan_entries $start]
+}
+if {[llength $scan_entry_cells]} {
+  # Scan entries, as above
+  set_disable_timing -from CLK -to SCD $scan_entry_cells
+}
 
 # Core clock from the north pad
 create_clock -name clk -period 7.5 [get_ports clk]

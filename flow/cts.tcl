@@ -21,7 +21,8 @@ set clock_buffer_distance 100
 # repair after the tree can stop on them (ODB-0445). Without
 # -no_insertion_delay the builder gives the SRAMs a tree of their own, which
 # clocked their pins about 1.5 ns ahead of the registers; with it they share
-# the register tree.
+# the register tree. Dummy loads are left out: each is a clock buffer that
+# counts in the six allowed in a 40 um square.
 estimate_parasitics -placement
 clock_tree_synthesis \
   -buf_list $clock_buffers \
@@ -32,6 +33,7 @@ clock_tree_synthesis \
   -distance_between_buffers $clock_buffer_distance \
   -apply_ndr none \
   -no_insertion_delay \
+  -dont_use_dummy_load \
   -repair_clock_nets
 report_cts
 
@@ -227,6 +229,24 @@ proc mean_arrival {pins} {
   return [expr {$sum / max(1, [llength $pins])}]
 }
 
+# Walk up the tree buffers from a clock pin to the first net that arrives by
+# the target time
+proc earlier_net {clock_pin target} {
+  set net [$clock_pin getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set arrival [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise]
+    if {$arrival <= $target} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
 # Clock each clock gate earlier. The builder hangs the gate on a leaf like a
 # register and then builds its own tree below it, so the gated registers come
 # about 1.4 ns after the rest. Move the gate's clock pin up the tree to the
@@ -256,25 +276,31 @@ foreach gate $gates {
   set gate_arrival [get_property [get_pins [get_full_name $gate]/CLK] arrival_max_rise]
   set target [expr {$gate_arrival - ($gated_arrival - $main_arrival)}]
 
-  # Walk up the tree buffers to the first net that arrives by the target
   set clock_pin [$inst findITerm CLK]
-  set net [$clock_pin getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set arrival [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise]
-    if {$arrival <= $target} {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
+  set net [earlier_net $clock_pin $target]
   puts [format "clock gate %s: %d gated registers at %.2f ns, %d others at %.2f ns; clock pin moved from %.2f ns to net %s" \
     [get_full_name $gate] [llength $gated] $gated_arrival [dict size $ungated] $main_arrival $gate_arrival [$net getName]]
   $clock_pin disconnect
   $clock_pin connect $net
 }
+estimate_parasitics -placement
+
+# Clock the east divider earlier too. The east port registers hang below the
+# divider flop and the east clock mux, a clock-to-output and a tree of their
+# own after the divider's clock pin, and reached 3.6 ns from the pad at the
+# slow corner against 2.2 ns for the rest. Move the divider's clock pin up the
+# tree by the difference.
+set east_mux [sta::sta_to_db_inst [get_cells *.u_east_clock_mux.u_cell]]
+set divider [[[[$east_mux findITerm A0] getNet] getFirstOutput] getInst]
+set east_arrival [mean_arrival [all_registers -clock east_div -clock_pins]]
+set divider_pin [$divider findITerm CLK]
+set divider_arrival [get_property [get_pins [$divider getName]/CLK] arrival_max_rise]
+set target [expr {$divider_arrival - ($east_arrival - $main_arrival)}]
+set net [earlier_net $divider_pin $target]
+puts [format "east divider %s: east port registers at %.2f ns, others at %.2f ns; clock pin moved from %.2f ns to net %s" \
+  [$divider getName] $east_arrival $main_arrival $divider_arrival [$net getName]]
+$divider_pin disconnect
+$divider_pin connect $net
 estimate_parasitics -placement
 
 puts "before repair"

@@ -8,6 +8,12 @@ set_thread_count $threads
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 
+# Give every tied pin a tie cell of its own beside it. Synthesis ties all
+# constant pins to one cell, and the SRAMs' bit mask and delay pins alone are
+# over a thousand loads, which reached 7.5 ns edges after routing.
+repair_tie_fanout -separation 1 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
+repair_tie_fanout -separation 1 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
+
 # Buffer long and heavily loaded nets, and size drivers for slew and
 # capacitance. The kit allows 2.5 ns edges, at which a small gate still drives
 # a wire across a tile: fold outputs reached their registers with 1.9 ns edges

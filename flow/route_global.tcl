@@ -45,7 +45,7 @@ set_false_path -hold -to [get_clocks east_div]
 # than placement had estimated: a fold output gate drove 0.22 pF with a 2.9 ns
 # edge, which setup repair alone left as it was.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 60
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

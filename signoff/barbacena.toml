@@ -103,3 +103,8 @@ reason = "the SPI address and write data are held until the core has taken them 
 scheme = "qualified"
 from = ["u_core.rd_data"]
 reason = "read data is held in the core until the SPI side has taken it on the synchronized acknowledge toggle"
+
+# Output pads drive the 10 pF board load, which their Liberty limits lie below
+[[timing.macro_pin]]
+name = ["u_pad_east_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
+reason = "the specification's 10 pF board load on every output is above the pad's own capacitance limit, inside its delay tables"
