@@ -56,8 +56,10 @@ The IR maps of the first run are in doc/images (`ir_vdd_before.png`, `ir_vss_bef
 
 ## Status
 
-RTL freeze is declared at commit fe9f826: the RTL has not changed since commit 599d6cf, and coverage (98.4% of lines, 96.9% of branches) is part of `make ci`. Any later RTL change needs a reason from a report, a review or a failing test, recorded in runs/.
+RTL freeze is declared with this version: the RTL is that of commit 599d6cf, unchanged since, and coverage (98.4% of lines, 96.9% of branches) is part of `make ci`. Any later RTL change needs a reason from a report, a review or a failing test, recorded in runs/.
 
 Closed: the specification, interface and design review; the reference model and its cases; the full RTL at six hypotheses; the testbench with coverage and mutants; scan insertion (four chains of 1,153 flops, 12 lockup latches) with its flush on the final netlist; the clock tree, routing with no overflow and no router violation, antenna repair, fill, seal ring and GDS; LVS; the final-netlist BIST, four-state and latency checks; IR drop at 0.4%; a whole sign-off run in every mode.
 
-Open, each listed in signoff/pending with its figure: setup in func and mbist (-3.35 ns); hold at the fast corner (-0.026 ns) and in shift (-0.003 ns); slew at the SRAMs' tied pins, which one tie cell drives; the unbounded scan links between clocks and the exception that leaves the divided clock untimed inside; the insertion delay and skew of the east port registers on the divided clock; the tree's dummy loads in the clock-cell count; DRC (see signoff/pending); the record of figures. The sign-off command counts the bond pads' port pins on TopMetal2 as nets above Metal5 (a `tool:` row; the floorplan check holds every signal wire to Metal5). The flow changes after commit fe9f826 (a tie cell per tied pin, scan entries disabled in place of the false path to every SCD, early clocking of the divider and the clock gate, no dummy loads, slew repair on the global routes) are the first answer to these and have not been run to GDS.
+Open, each listed in signoff/pending with its figure from the first whole run: setup in func and mbist (-3.35 ns); hold at the fast corner (-0.026 ns) and in shift (-0.003 ns); slew at the SRAMs' tied pins, which one tie cell drove; the false path to every SCD, which left scan links between clocks unbounded and the divided clock untimed inside; Metal2 and Metal3 density after fill (DRC rules M2.j, M2Fil.h, M3Fil.h; every other rule clean); the insertion delay and skew of the east port registers on the divided clock; the tree's dummy loads, which the clock-cell count leaves out; the record of figures. The sign-off command counts the bond pads' port pins on TopMetal2 as nets above Metal5 (a `tool:` row; the floorplan check holds every signal wire to Metal5).
+
+Commit d4bf113 and later change the flow for these misses: a tie cell beside every tied pin, the SCD check disabled only where a chain enters or changes clock tree, slew repair on the global routes, the east divider clocked early, no dummy loads, and the output pads' board pins listed as macro pins. They pass the landing checks, which run the flow through placement, and have not yet been run to GDS.
