@@ -89,7 +89,7 @@ device_patterns = [
     (5.0, 7.0, [(ACTIV, (0.2, 0.0, 4.8, 5.0)), (POLY, (0.0, 0.2, 5.0, 4.8))]),
     (2.4, 3.6, [(ACTIV, (0.2, 0.0, 2.2, 2.4)), (POLY, (0.0, 0.2, 2.4, 2.2))]),
 ]
-metal_patterns = [(5.0, 6.0), (2.0, 3.0)]
+metal_patterns = [(5.0, 6.0), (2.0, 3.0), (1.0, 1.5)]
 
 # Device layers that keep Activ and GatPoly fill 1.1 um away (AFil.c, AFil.d,
 # GFil.d, GFil.e), and their no-fill layers
@@ -106,23 +106,29 @@ tile = 200.0
 
 
 def place(allowed, window, patterns, spacing):
-    """Footprints of each pattern on a die-wide grid, inside the allowed region."""
+    """Footprints of each pattern on a die-wide grid, inside the allowed region.
+
+    Each pattern is tried on its grid and on the grid shifted by half a pitch
+    in x, in y and in both, so that narrow room between wires is used too.
+    """
     placed = []
+    area = window.enlarged(-um(spacing / 2), -um(spacing / 2))
     for size, pitch, drawing in patterns:
-        area = window.enlarged(-um(spacing / 2), -um(spacing / 2))
         step = um(pitch)
-        first_x = die.left + -(-(area.left - die.left) // step) * step
-        first_y = die.bottom + -(-(area.bottom - die.bottom) // step) * step
-        candidates = db.Region()
-        for x in range(first_x, area.right - um(size) + 1, step):
-            for y in range(first_y, area.top - um(size) + 1, step):
-                candidates.insert(db.Box(x, y, x + um(size), y + um(size)))
-        chosen = candidates.inside(allowed)
-        for polygon in chosen.each():
-            corner = polygon.bbox().p1
-            placed.append([(target, (corner.x + um(left), corner.y + um(bottom), corner.x + um(right), corner.y + um(upper)))
-                           for target, (left, bottom, right, upper) in drawing])
-        allowed = allowed - chosen.sized(um(spacing))
+        for shift_x, shift_y in ((0, 0), (step // 2, 0), (0, step // 2), (step // 2, step // 2)):
+            origin_x, origin_y = die.left + shift_x, die.bottom + shift_y
+            first_x = origin_x + -(-(area.left - origin_x) // step) * step
+            first_y = origin_y + -(-(area.bottom - origin_y) // step) * step
+            candidates = db.Region()
+            for x in range(first_x, area.right - um(size) + 1, step):
+                for y in range(first_y, area.top - um(size) + 1, step):
+                    candidates.insert(db.Box(x, y, x + um(size), y + um(size)))
+            chosen = candidates.inside(allowed)
+            for polygon in chosen.each():
+                corner = polygon.bbox().p1
+                placed.append([(target, (corner.x + um(left), corner.y + um(bottom), corner.x + um(right), corner.y + um(upper)))
+                               for target, (left, bottom, right, upper) in drawing])
+            allowed = allowed - chosen.sized(um(spacing))
     return placed
 
 
