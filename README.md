@@ -8,21 +8,21 @@ The picture shows the routed chip of the first whole sign-off run: the pad ring 
 
 ## Targets and results
 
-The layout figures come from the first whole run of every stage to GDS, built by the flow of commit fe9f826 (`make gds views`, then `signoff run signoff/barbacena.toml`), and the bench figures from the same run. Later commits change the flow and constraints for the misses found there, and have not yet been run to GDS. The design is not signed off.
+Two builds reached GDS. The first whole sign-off run judged the flow of commit fe9f826 in every check (`make gds views`, then `signoff run signoff/barbacena.toml`). The second build, on the flow of commit d4bf113 that answers its misses, was judged in the checks that those changes touch; power, IR, DRC, LVS and the netlist simulations were not run on it. The design is not signed off.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Setup, slow corner, every mode | slack at least 0 | -3.35 ns in func and mbist (277 endpoints, fold arithmetic over long wires driven by small gates); shift met | `signoff run`, check slack |
-| Hold, slow and fast corners, every mode | slack at least 0 | -0.026 ns at the fast corner in func and mbist (4 SRAM address pins), -0.003 ns in shift (1 pin); met at the slow corner | `signoff run`, check slack |
-| Static IR drop per rail at the virus current | 1.6% (2% at 1.25 times the current) | VDD 0.397% (4.77 mV), VSS 0.381% (4.58 mV), at 1.2 V | `signoff run`, check ir; `make ir-maps` |
-| Core clock skew / insertion delay, slow corner | 0.6 ns / 3.5 ns | 0.254 ns / 2.208 ns over the `clk` registers and SRAM clock pins; with the 18 east port registers on the divided clock, 1.644 ns / 3.597 ns (missed) | `make clock-tree` |
-| Clock buffers or gates per 40 um square | 6 | 6, counting cells that drive a clock net; the tree's dummy loads are not counted, and with them a square holds 9 | `make clock-density` |
-| Photon to east register latency from the FIFO output | constant, at most 10 cycles | 9 cycles in every part of the run, across datapath and chip resets | `make east-latency` |
-| Throughput into every hypothesis | 1.0 photon a cycle | 1.0 | bench `test=workload` |
-| Photons lost | 0 | 0 | bench `test=workload` |
-| Report latency after the dwell end | 320 cycles | 168 | bench `test=workload` |
-| Cells | about 31,000 | 27,139 synthesized, 34,740 in the final netlist with scan, tree, repair and tie cells (six hypotheses) | `signoff run`, check size |
-| Starting core utilization | 52% | 0.5198 (whole sites), 0.573 at the end with SRAMs | `make utilization` |
+| Target | Limit | First whole run (fe9f826) | Second build (d4bf113) | Run |
+|---|---|---|---|---|
+| Setup, slow corner, every mode | slack at least 0 | -3.35 ns in func and mbist, fold paths with long weakly driven wires; shift met | -1.34 ns in func and mbist (BIST compare and fold paths); recovery -0.58 ns | `signoff run`, check slack |
+| Hold, slow and fast corners, every mode | slack at least 0 | -0.026 ns at the fast corner (4 SRAM address pins), -0.003 ns in shift | -0.0045 ns at the fast corner (1 pin) | `signoff run`, check slack |
+| Static IR drop per rail at the virus current | 1.6% (2% at 1.25 times the current) | VDD 0.397% (4.77 mV), VSS 0.381% (4.58 mV), at 1.2 V | not run | `signoff run`, check ir; `make ir-maps` |
+| Core clock skew / insertion delay, slow corner | 0.6 ns / 3.5 ns | 1.644 ns / 3.597 ns with the 18 east port registers on the divided clock; 0.254 ns / 2.208 ns without them | 1.931 ns / 2.397 ns: east registers in line, the divider flop itself clocked at 0.466 ns | `make clock-tree` |
+| Clock buffers or gates per 40 um square | 6 | 6 counting cells that drive a clock net; 9 with the tree's dummy loads | 6, no dummy loads | `make clock-density` |
+| Photon to east register latency from the FIFO output | constant, at most 10 cycles | 9 cycles across datapath and chip resets | (RTL unchanged) | `make east-latency` |
+| Throughput into every hypothesis | 1.0 photon a cycle | 1.0 | (RTL unchanged) | bench `test=workload` |
+| Photons lost | 0 | 0 | (RTL unchanged) | bench `test=workload` |
+| Report latency after the dwell end | 320 cycles | 168 | (RTL unchanged) | bench `test=workload` |
+| Cells | about 31,000 | 27,139 synthesized, 34,740 in the final netlist with scan, tree, repair and tie cells | | `signoff run`, check size |
+| Starting core utilization | 52% | 0.5198 (whole sites), 0.573 at the end with SRAMs | | `make utilization` |
 
 ## Building and testing
 
@@ -60,6 +60,4 @@ RTL freeze is declared with this version: the RTL is that of commit 599d6cf, unc
 
 Closed: the specification, interface and design review; the reference model and its cases; the full RTL at six hypotheses; the testbench with coverage and mutants; scan insertion (four chains of 1,153 flops, 12 lockup latches) with its flush on the final netlist; the clock tree, routing with no overflow and no router violation, antenna repair, fill, seal ring and GDS; LVS; the final-netlist BIST, four-state and latency checks; IR drop at 0.4%; a whole sign-off run in every mode.
 
-Open, each listed in signoff/pending with its figure from the first whole run: setup in func and mbist (-3.35 ns); hold at the fast corner (-0.026 ns) and in shift (-0.003 ns); slew at the SRAMs' tied pins, which one tie cell drove; the false path to every SCD, which left scan links between clocks unbounded and the divided clock untimed inside; Metal2 and Metal3 density after fill (DRC rules M2.j, M2Fil.h, M3Fil.h; every other rule clean); the insertion delay and skew of the east port registers on the divided clock; the tree's dummy loads, which the clock-cell count leaves out; the record of figures. The sign-off command counts the bond pads' port pins on TopMetal2 as nets above Metal5 (a `tool:` row; the floorplan check holds every signal wire to Metal5).
-
-Commit d4bf113 and later change the flow for these misses: a tie cell beside every tied pin, the SCD check disabled only where a chain enters or changes clock tree, slew repair on the global routes, the east divider clocked early, no dummy loads, and the output pads' board pins listed as macro pins. They pass the landing checks, which run the flow through placement, and have not yet been run to GDS.
+Open, each listed in signoff/pending with its figure: setup (-1.34 ns) and recovery (-0.58 ns) at the slow corner and hold (-0.0045 ns) at the fast corner on the second build; two SRAM outputs over their capacitance limit; the east divider's clock pin, moved too far up the tree (its own edge and skew); Metal2 and Metal3 density after fill in the first run (rules M2.j, M2Fil.h, M3Fil.h, every other rule clean), which the fill of commit 5a8d4a4 answers; the record of figures. The sign-off command counts the bond pads' port pins on TopMetal2 as nets above Metal5 (a `tool:` row; the floorplan check holds every signal wire to Metal5). An ECO stage on the routed database was tried and stopped in setup repair (RSZ-0074), and is not part of the flow. The run records *First whole sign-off run* and *Second build to GDS* give the details.
