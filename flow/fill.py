@@ -200,12 +200,17 @@ with multiprocessing.get_context("fork").Pool(workers) as pool:
         report(f"column at {column * dbu:.0f} um filled")
 report(f"{count} fill shapes")
 
-# Report the global densities, drawn and with fill, over the die
-names = {1: "Activ", 5: "GatPoly", 8: "Metal1", 10: "Metal2", 30: "Metal3", 50: "Metal4", 67: "Metal5"}
-for layer, name in names.items():
+# Report the global densities, drawn and with fill, against the kit's limits
+# over the die (AFil.g, GFil.g, Mn.j and Mn.k); the windows are the deck's
+limits = {1: ("Activ", 35, 55), 5: ("GatPoly", 15, 100), 8: ("Metal1", 35, 60), 10: ("Metal2", 35, 60),
+          30: ("Metal3", 35, 60), 50: ("Metal4", 35, 60), 67: ("Metal5", 35, 60)}
+misses = []
+for layer, (name, least, most) in limits.items():
     before = 100.0 * drawn_total[layer] / die.area()
     after = 100.0 * (drawn_total[layer] + added_total[layer]) / die.area()
     report(f"{name:8s} density {before:5.1f}% drawn, {after:5.1f}% with fill")
+    if not least <= after <= most:
+        misses.append(f"{name} {after:.1f}%")
 
 # Drop the scratch layers and write the filled GDS
 layout.delete_cell(scratch.cell_index())
@@ -215,3 +220,6 @@ options = db.SaveLayoutOptions()
 options.write_context_info = False
 layout.write(output, options)
 report(f"wrote {output}")
+if misses:
+    report(f"FAIL density outside the kit's limits: {', '.join(misses)}")
+    sys.exit(1)

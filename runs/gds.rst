@@ -18,7 +18,7 @@ gds         ``python3 flow/gds.py $(DESIGN_DIR)``                 ``final.def``,
 fill        ``python3 flow/fill.py $(DESIGN_DIR)``                ``final_nofill.gds``                          ``final.gds``                                                   7.5 min
 ==========  ====================================================  ============================================  ==============================================================  =========
 
-The kit's DRC was run for development with ``run_drc.py --path=final.gds --topcell=barbacena --mp=4 --disable_extra_rules --no_density`` and, for density alone, ``--density_only --density_thr=4``. Without ``--density_thr`` the density run takes every core of the machine. ``fill.py`` runs four processes.
+The kit's DRC was run for development with ``run_drc.py --path=final.gds --topcell=barbacena --mp=4 --disable_extra_rules --no_density`` and, for density alone, ``--density_only --density_thr=4``. Without ``--density_thr`` the density run takes every core of the machine. ``fill.py`` runs four processes, prints the density of each layer over the die before and after fill, and fails when one is outside the kit's limits over the die; with the Metal1 minimum raised to 50% for a trial it stopped with ``FAIL density outside the kit's limits: Metal1 44.9%``. Its figures have matched the kit's density deck to 0.1% on every run.
 
 What is streamed
 ----------------
@@ -47,7 +47,7 @@ Activ and GatPoly are the tight layers. With fill kept off every cell, only abou
 
 Two versions of the metal fill failed on the routed database, although both had passed before routing:
 
-- With the I/O cells kept clear of fill, Metal2 reached 31.3% of the die by the fill script's own count, which has matched the kit's density deck to 0.1% on every run. The routed core leaves little room for Metal2 fill, and the pads carry only 13% of Metal2. Letting fill into the I/O cells gave 43.9%.
+- With the I/O cells kept clear of fill, Metal2 reached 31.3% of the die by the fill script's own count. The routed core leaves little room for Metal2 fill, and the pads carry only 13% of Metal2. Letting fill into the I/O cells gave 43.9%.
 - The four 800 um windows over the middle of the core then held 22.1% to 23.4% of Metal2 and 23.2% to 23.9% of Metal3, against 25% (M2Fil.h and M3Fil.h, four markers each). About 0.1 mm2 of each such window had room only for fill narrower than 2 um between the wires. The shifted grids and the 1 um squares fixed it, at the cost of 7.5 minutes instead of 2.6 and 721,636 fill shapes instead of about 375,000.
 
 =========  ============  ==============  =================
