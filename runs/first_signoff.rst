@@ -45,7 +45,7 @@ antenna      pass
 power        pass
 ir           pass, VDD 4.77 mV (0.397%), VSS 4.58 mV (0.381%) at 1.2 V
 lvs          pass, the kit's pads, fillers and the SRAM as black boxes
-drc          see signoff/pending
+drc          density only: Metal2 31.3% against the 35% global minimum (M2.j), four 800 um windows under 25% on Metal2 and Metal3 (M2Fil.h, M3Fil.h); 879 Pad.fR markers of the kit's bond pads noted, not counted
 corners      pass
 parasitics   pass
 slack        setup -3.345 ns in func and mbist at the slow corner, hold -0.026 ns in func and mbist at the fast corner, hold -0.003 ns in shift at the fast corner
@@ -64,6 +64,8 @@ The setup miss is in the fold, where small gates drive long wires. The worst pat
                                       -3.3454   slack (VIOLATED)
 
 Three gates with 2 to 2.4 ns edges take 6.3 ns of the 7.5 ns period. Placement repair had aimed at 40% of the kit's 2.5 ns slew limit, but repair on the global routes and after routing worked at the full limit, and the wires came out longer than estimated.
+
+The same database was filled again with the fill of commit 5a8d4a4 (``python3 flow/fill.py build/barbacena``, 7.5 minutes; Metal2 46.3%, Metal3 44.2%) and judged by ``signoff run --only drc``, which passed in 47 minutes with no counted marker.
 
 The slew miss comes from synthesis, which ties every constant pin to one tie cell: the SRAMs' bit-mask, delay and unused pins form one net. The gate-level failure is the bench's: it measured an east_clk period from an edge seen while ``rst_n`` was low. The bench now starts no period in reset, and ``signoff run --only gatesim`` then passed every run on the same final netlist (24 of 25 items, the remaining one only the open-items row).
 

@@ -58,6 +58,6 @@ The IR maps of the first run are in doc/images (`ir_vdd_before.png`, `ir_vss_bef
 
 RTL freeze is declared with this version: the RTL is that of commit 599d6cf, unchanged since, and coverage (98.4% of lines, 96.9% of branches) is part of `make ci`. Any later RTL change needs a reason from a report, a review or a failing test, recorded in runs/.
 
-Closed: the specification, interface and design review; the reference model and its cases; the full RTL at six hypotheses; the testbench with coverage and mutants; scan insertion (four chains of 1,153 flops, 12 lockup latches) with its flush on the final netlist; the clock tree, routing with no overflow and no router violation, antenna repair, fill, seal ring and GDS; LVS; the final-netlist BIST, four-state and latency checks; IR drop at 0.4%; a whole sign-off run in every mode.
+Closed: the specification, interface and design review; the reference model and its cases; the full RTL at six hypotheses; the testbench with coverage and mutants; scan insertion (four chains of 1,153 flops, 12 lockup latches) with its flush on the final netlist; the clock tree, routing with no overflow and no router violation, antenna repair, fill, seal ring and GDS; DRC (the first run's GDS failed only the Metal2 and Metal3 density rules, and with the fill of commit 5a8d4a4 the same database passes `signoff run --only drc`); LVS; the final-netlist BIST, four-state and latency checks; IR drop at 0.4%; a whole sign-off run in every mode.
 
-Open, each listed in signoff/pending with its figure: setup (-1.34 ns) and recovery (-0.58 ns) at the slow corner and hold (-0.0045 ns) at the fast corner on the second build; two SRAM outputs over their capacitance limit; the east divider's clock pin, moved too far up the tree (its own edge and skew); Metal2 and Metal3 density after fill in the first run (rules M2.j, M2Fil.h, M3Fil.h, every other rule clean), which the fill of commit 5a8d4a4 answers; the record of figures. The sign-off command counts the bond pads' port pins on TopMetal2 as nets above Metal5 (a `tool:` row; the floorplan check holds every signal wire to Metal5). An ECO stage on the routed database was tried and stopped in setup repair (RSZ-0074), and is not part of the flow. The run records *First whole sign-off run* and *Second build to GDS* give the details.
+Open, each listed in signoff/pending with its figure: setup (-1.34 ns) and recovery (-0.58 ns) at the slow corner and hold (-0.0045 ns) at the fast corner on the second build; two SRAM outputs over their capacitance limit; the east divider's clock pin, moved too far up the tree (its own edge and skew); the record of figures. The sign-off command counts the bond pads' port pins on TopMetal2 as nets above Metal5 (a `tool:` row; the floorplan check holds every signal wire to Metal5). An ECO stage on the routed database was tried and stopped in setup repair (RSZ-0074), and is not part of the flow. The run records *First whole sign-off run* and *Second build to GDS* give the details.
