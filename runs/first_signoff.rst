@@ -65,7 +65,7 @@ The setup miss is in the fold, where small gates drive long wires. The worst pat
 
 Three gates with 2 to 2.4 ns edges take 6.3 ns of the 7.5 ns period. Placement repair had aimed at 40% of the kit's 2.5 ns slew limit, but repair on the global routes and after routing worked at the full limit, and the wires came out longer than estimated.
 
-The same database was filled again with the fill of commit 5a8d4a4 (``python3 flow/fill.py build/barbacena``, 7.5 minutes; Metal2 46.3%, Metal3 44.2%) and judged by ``signoff run --only drc``, which passed in 47 minutes with no counted marker.
+The same database was filled again with the fill of commit 5a8d4a4 (``python3 flow/fill.py build/barbacena``, 7.5 minutes; Metal2 46.3%, Metal3 44.2%) and judged by ``signoff run --only drc``, which passed in 44 minutes with no counted marker.
 
 The slew miss comes from synthesis, which ties every constant pin to one tie cell: the SRAMs' bit-mask, delay and unused pins form one net. The gate-level failure is the bench's: it measured an east_clk period from an edge seen while ``rst_n`` was low. The bench now starts no period in reset, and ``signoff run --only gatesim`` then passed every run on the same final netlist (24 of 25 items, the remaining one only the open-items row).
 

@@ -14,6 +14,8 @@ Clock tree, H = 6       a8604e9  clock tree  -0.35 ns   -0.79 ns   +0.05 ns   no
 Scan placement          a2894b4  placement   -0.03 ns   -0.03 ns   not run    not run      not run  524,486          Scan insertion
 Clock tree with scan    a2894b4  clock tree  -0.14 ns   -1.03 ns   +0.14 ns   not run      not run  598,316          Scan insertion
 Global route            c49f432  global rt.  -1.23 ns   -43.5 ns   -0.03 ns   0            not run  603,607          First whole sign-off run
-Routed, whole sign-off  fe9f826  GDS         -3.35 ns   -130.1 ns  -0.026 ns  0            open     603,803          First whole sign-off run
+Routed, whole sign-off  fe9f826  GDS         -3.35 ns   -130.1 ns  -0.026 ns  0            9        603,803          First whole sign-off run
 Second build to GDS     d4bf113  GDS         -1.34 ns   -68.75 ns  -0.005 ns  0            not run  not read         Second build to GDS
 ======================  =======  ==========  =========  =========  =========  ===========  =======  ===============  ============================================
+
+The first whole run's nine DRC markers were all density rules; the same database with the fill of commit 5a8d4a4 has none.
