@@ -18,6 +18,8 @@ Antenna repair         25 nets over the rule after routing, 0 after one round of
 GDS                    seal ring in the top cell, tiled fill of Activ, GatPoly and Metal1 to Metal5
 =====================  ==========================================================================
 
+The stages were made one at a time with their make targets, not by one ``make signoff``. The antenna stage was run by hand with the committed ``flow/route_antenna.tcl`` on the routed database, and the stamps of the detailed route and antenna stages were then set by hand, since splitting the stage out of the detailed route had changed the route stage's inputs but not its work.
+
 Two runs failed on the way. The first detailed route stopped at once with DRT-0509, because the layer options of ``detailed_route`` are now given by ``set_routing_layers`` alone. The second routed clean, then stopped in antenna repair with DPL-0036: the diodes found no room in rows that were already filled. Antenna repair is now a stage of its own that takes the fill out, places the diodes and fills again.
 
 Sign-off

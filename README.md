@@ -37,6 +37,8 @@ You need the installed tools of the machine image: `yosys` (with `read_slang`), 
 | `make timing STAGE=...` | Timing of each mode at one corner a session, with placement parasitics |
 | `python3 model/gen_cases.py` | Regenerates the model's directed cases in tests/cases |
 
+The constraints set no clock-path slew limit, so the project runs no clock-slew check of its own; the sign-off command's clocks check holds every clock pin to 150 ps at the typical corner. `make signoff` has not yet been run from a clean checkout in one go: the two builds above were made stage by stage with the same make targets.
+
 The IR maps of the first run are in doc/images (`ir_vdd_before.png`, `ir_vss_before.png`), the first of the pair before and after hot-spot repair.
 
 ## Layout of the repository
