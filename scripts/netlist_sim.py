@@ -1,4 +1,4 @@
-# Netlist simulation helpers
+# Shared steps of the netlist simulations
 
 import os
 import re
