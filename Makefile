@@ -167,16 +167,17 @@ signoff: $(call stamp,gds) $(call stamp,views)
 	exit $$status
 
 # The project's own checks of what the sign-off command does not measure
+project_checks := scan-flush netlist-bist four-state east-latency clock-tree clock-density \
+  topmetal2-spacing utilization ir-maps
 scripts: $(call stamp,gds)
 	@status=0; \
-	for check in scan-flush netlist-bist four-state east-latency clock-tree clock-density \
-	    topmetal2-spacing utilization ir-maps; do \
+	for check in $(project_checks); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
-.PHONY: scan-flush netlist-bist four-state east-latency clock-tree clock-density topmetal2-spacing utilization ir-maps
+.PHONY: $(project_checks)
 scan-flush:
 	python3 scripts/scan_flush_check.py --netlist $(DESIGN_DIR)/final.v --chains $(DESIGN_DIR)/scan_chains.txt
 
