@@ -20,6 +20,16 @@ GDS                    seal ring in the top cell, tiled fill of Activ, GatPoly a
 
 The stages were made one at a time with their make targets, not by one ``make signoff``. The antenna stage was run by hand with the committed ``flow/route_antenna.tcl`` on the routed database, and the stamps of the detailed route and antenna stages were then set by hand, since splitting the stage out of the detailed route had changed the route stage's inputs but not its work.
 
+Global routing trials
+---------------------
+
+A trial global route of the earlier clock-tree database (commit a8604e9, before scan), with Metal2 0.65 and Metal3 0.5 kept back, ended after 68 of 100 congestion iterations::
+
+   Total          2001974        362689           18.12%             3 /  7 / 1129
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+About 1,040 of the 1,129 overflows were single nets in cells of no capacity beside the pad rows, where about twenty nets from the pads beside the SRAM tiles ran along the gap between the pad rows and the core. A probe of the scan placement with 20 iterations left 30, all in that gap, at Metal2 and Metal4 capacities of 17 per cell. An adjustment by region over the gap gave negative resource reductions of over 2,000% (a fault of the tool with regions that cover the pads), so Metal2's reserve went down from 0.65 to 0.5 for the whole chip instead, and the real global route then had no overflow.
+
 Two runs failed on the way. The first detailed route stopped at once with DRT-0509, because the layer options of ``detailed_route`` are now given by ``set_routing_layers`` alone. The second routed clean, then stopped in antenna repair with DPL-0036: the diodes found no room in rows that were already filled. Antenna repair is now a stage of its own that takes the fill out, places the diodes and fills again.
 
 Sign-off

@@ -11,11 +11,15 @@ Placement, H = 5        93e7cbc  placement   +0.01 ns   0          -0.28 ns   0 
 Trial synthesis, H = 6  5d42715  synthesis   not timed  not timed  not timed  not run      not run  415,374          Trial synthesis and the number of hypotheses
 Placement, H = 6        5d42715  placement   -0.33 ns   -0.44 ns   -0.26 ns   84           not run  437,864          Placement at six hypotheses
 Clock tree, H = 6       a8604e9  clock tree  -0.35 ns   -0.79 ns   +0.05 ns   not run      not run  510,458          Clock tree
+Clock tree, bad repair  bc9b31c  clock tree  -1.16 ns   -29.6 ns   -4.41 ns   not run      not run  not read         Scan insertion
 Scan placement          a2894b4  placement   -0.03 ns   -0.03 ns   not run    not run      not run  524,486          Scan insertion
 Clock tree with scan    a2894b4  clock tree  -0.14 ns   -1.03 ns   +0.14 ns   not run      not run  598,316          Scan insertion
+Trial global route      bc9b31c  global rt.  not timed  not timed  not timed  1,129        not run  510,458          First whole sign-off run
+Global route probe      bc9b31c  global rt.  not timed  not timed  not timed  30           not run  not read         First whole sign-off run
 Global route            c49f432  global rt.  -1.23 ns   -43.5 ns   -0.03 ns   0            not run  603,607          First whole sign-off run
 Routed, whole sign-off  fe9f826  GDS         -3.35 ns   -130.1 ns  -0.026 ns  0            9        603,803          First whole sign-off run
 Second build to GDS     d4bf113  GDS         -1.34 ns   -68.75 ns  -0.005 ns  0            not run  not read         Second build to GDS
+ECO on second build     d4bf113  routed      -0.66 ns   -11.2 ns   0.00 ns    0            not run  not read         Second build to GDS
 ======================  =======  ==========  =========  =========  =========  ===========  =======  ===============  ============================================
 
-The first whole run's nine DRC markers were all density rules; the same database with the fill of commit 5a8d4a4 has none.
+The bad-repair clock tree ran with a scan stage that repaired with no constraints and buffered the clock nets, changed before commit b417fcb; its figures are from the stage's own session, both corners loaded. The trial route ran on the clock-tree database of commit a8604e9; the probe and the ECO stopped short of a database of their own, and the ECO's figures are with nominal extraction, both corners in one session. The first whole run's nine DRC markers were all density rules; the same database with the fill of commit 5a8d4a4 has none.
