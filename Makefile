@@ -159,10 +159,12 @@ clean:
 # Whole sign-off: the chip to GDS and its views, the sign-off command in every
 # mode, and the project's own checks. Every part runs; the target fails at the
 # end if any part failed.
+# Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/barbacena
+SIGNOFF_FLAGS ?=
 signoff: $(call stamp,gds) $(call stamp,views)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory scripts || status=1; \
 	exit $$status
 
