@@ -23,7 +23,8 @@ global_hash := $(call hash,flow/place_global.tcl constraints/func.sdc,$(pdn_hash
 scan_hash := $(call hash,flow/scan.tcl,$(global_hash))
 placed_hash := $(call hash,flow/place_detail.tcl,$(scan_hash))
 cts_hash := $(call hash,flow/cts.tcl constraints/func.sdc,$(placed_hash))
-shift_hold_hash := $(call hash,flow/shift_hold.tcl constraints/shift.sdc,$(cts_hash))
+east_hold_hash := $(call hash,flow/east_hold.tcl constraints/func.sdc,$(cts_hash))
+shift_hold_hash := $(call hash,flow/shift_hold.tcl constraints/shift.sdc,$(east_hold_hash))
 groute_hash := $(call hash,flow/route_global.tcl constraints/func.sdc,$(shift_hold_hash))
 route_hash := $(call hash,flow/route_detail.tcl,$(groute_hash))
 antenna_hash := $(call hash,flow/route_antenna.tcl,$(route_hash))
@@ -33,7 +34,7 @@ views_hash := $(call hash,flow/handoff.tcl constraints/func.sdc,$(final_hash))
 stamp = $(DESIGN_DIR)/stamps/$(1).$(call hash_of,$(1))
 hash_of = $($(1)_hash)
 
-.PHONY: all synth floorplan macros pdn global scan place cts shift_hold groute route antenna final gds views signoff scripts check timing congestion image clean
+.PHONY: all synth floorplan macros pdn global scan place cts east_hold shift_hold groute route antenna final gds views signoff scripts check timing congestion image clean
 all: place check
 
 synth: $(call stamp,synth)
@@ -44,6 +45,7 @@ place: $(call stamp,placed)
 global: $(call stamp,global)
 scan: $(call stamp,scan)
 cts: $(call stamp,cts)
+east_hold: $(call stamp,east_hold)
 shift_hold: $(call stamp,shift_hold)
 groute: $(call stamp,groute)
 route: $(call stamp,route)
@@ -85,7 +87,13 @@ $(call stamp,placed): $(call stamp,scan)
 $(call stamp,cts): $(call stamp,placed)
 	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
 
-$(call stamp,shift_hold): $(call stamp,cts)
+# Hold into the divided clock, at each corner alone
+$(call stamp,east_hold): $(call stamp,cts)
+	$(call stage,east_hold,for corner in fast slow; do \
+	  input=east_hold; [ $$corner = fast ] && input=cts; \
+	  CORNER=$$corner INPUT=$$input $(OPENROAD) flow/east_hold.tcl || exit 1; done)
+
+$(call stamp,shift_hold): $(call stamp,east_hold)
 	$(call stage,shift_hold,$(OPENROAD) flow/shift_hold.tcl)
 
 $(call stamp,groute): $(call stamp,shift_hold)

@@ -253,7 +253,7 @@ The west row holds the 20 photon pads with ``west_clk`` in the middle, the east 
 Power and clock distribution
 ============================
 
-The grid uses Metal5, TopMetal1 and TopMetal2, with a core ring on TopMetal1 and TopMetal2 fed from the ten core supply pads. Metal5 straps cross each SRAM's Metal4 supply pins, and the Metal5 tracks between them are left for the signals that cross the SRAMs. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for over 50 um. The clock tree starts at the north ``clk`` pad, runs down the spine and branches to each tile and to the SRAM clock pins, within 3.5 ns of insertion delay and 0.6 ns of skew. Leaves have at most eight sinks, and no 40 um square holds more than six clock buffers or gates.
+The grid uses Metal5, TopMetal1 and TopMetal2, with a core ring on TopMetal1 and TopMetal2 fed from the ten core supply pads. Metal5 straps cross each SRAM's Metal4 supply pins, and the Metal5 tracks between them are left for the signals that cross the SRAMs. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for over 50 um. The clock tree starts at the north ``clk`` pad, runs down the spine and branches to each tile and to the SRAM clock pins, within 3.5 ns of insertion delay and 0.6 ns of skew. The east port registers on the divided clock are a clock of their own. Their insertion delay from the ``clk`` pad is held to the same 3.5 ns and their skew among themselves to 0.6 ns, and the paths between them and ``clk`` are timed like any other. The divider flip-flop sits beside the east clock multiplexer and is clocked 0.4 to 0.5 ns ahead of the latest ``clk`` register, which brings the east port registers to within about half a nanosecond after the rest. Leaves have at most eight sinks, and no 40 um square holds more than six clock buffers or gates.
 
 Sizes and margins
 =================

@@ -230,7 +230,8 @@ proc mean_arrival {pins} {
 }
 
 # Walk up the tree buffers from a clock pin to the first net that arrives by
-# the target time
+# the target time. The walk ends at the root buffer's output, so that no clock
+# pin lands on the pad's own net.
 proc earlier_net {clock_pin target} {
   set net [$clock_pin getNet]
   while {1} {
@@ -242,7 +243,12 @@ proc earlier_net {clock_pin target} {
     if {$arrival <= $target} {
       break
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    set input [[[$driver getInst] findITerm A] getNet]
+    set upper [$input getFirstOutput]
+    if {$upper eq "NULL" || ![string match sg13g2_buf_* [[[$upper getInst] getMaster] getName]]} {
+      break
+    }
+    set net $input
   }
   return $net
 }
@@ -285,20 +291,32 @@ foreach gate $gates {
 }
 estimate_parasitics -placement
 
-# Clock the east divider earlier too. The east port registers hang below the
-# divider flop and the east clock mux, a clock-to-output and a tree of their
-# own after the divider's clock pin, and reached 3.6 ns from the pad at the
-# slow corner against 2.2 ns for the rest. Move the divider's clock pin up the
-# tree by the difference.
+# Clock the east divider a little earlier. The east port registers hang below
+# the divider flop, its clock-to-output, the east clock mux and a tree of
+# their own, about 0.9 ns after its clock pin at the slow corner. Move the
+# divider's clock pin up the tree to a net that leaves it 0.4 to 0.5 ns ahead
+# of the latest register, inside the skew limit.
 set east_mux [sta::sta_to_db_inst [get_cells *.u_east_clock_mux.u_cell]]
 set divider [[[[$east_mux findITerm A0] getNet] getFirstOutput] getInst]
-set east_arrival [mean_arrival [all_registers -clock east_div -clock_pins]]
+if {![[$divider getMaster] isSequential]} {
+  puts "the east clock mux is driven by [$divider getName], not by the divider flop"
+  exit 1
+}
 set divider_pin [$divider findITerm CLK]
+set divided_pins {}
+foreach pin [all_registers -clock east_div -clock_pins] {
+  dict set divided_pins [get_full_name $pin] 1
+}
+set latest_arrival 0.0
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  if {![dict exists $divided_pins [get_full_name $pin]]} {
+    set latest_arrival [expr {max($latest_arrival, [get_property $pin arrival_max_rise])}]
+  }
+}
 set divider_arrival [get_property [get_pins [$divider getName]/CLK] arrival_max_rise]
-set target [expr {$divider_arrival - ($east_arrival - $main_arrival)}]
-set net [earlier_net $divider_pin $target]
-puts [format "east divider %s: east port registers at %.2f ns, others at %.2f ns; clock pin moved from %.2f ns to net %s" \
-  [$divider getName] $east_arrival $main_arrival $divider_arrival [$net getName]]
+set net [earlier_net $divider_pin [expr {$latest_arrival - 0.4}]]
+puts [format "east divider %s: latest register at %.2f ns; clock pin moved from %.2f ns to net %s" \
+  [$divider getName] $latest_arrival $divider_arrival [$net getName]]
 $divider_pin disconnect
 $divider_pin connect $net
 estimate_parasitics -placement
@@ -309,11 +327,15 @@ report_worst_slack -min
 report_tns
 report_tns -min
 
-# Repair slew and capacitance on the nets the tree moved
-repair_design -slew_margin 60
+# Repair slew and capacitance on the nets the tree moved. The capacitance
+# margin covers the SRAM outputs, whose 64 fF limit two long nets broke once
+# extracted.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
-# Repair setup with buffering
-repair_timing -setup -repair_tns 100
+# Repair setup with buffering and a margin. Placement parasitics read long
+# nets short: on the second build the worst path lost 1.8 ns between this
+# stage and global routing, where repair is slow.
+repair_timing -setup -setup_margin 0.8 -repair_tns 100
 
 # Leave the east port hold checks out of the repair. With both corners in one
 # session the forwarded clock at the east_clk pin takes the slow latency while
@@ -321,6 +343,12 @@ repair_timing -setup -repair_tns 100
 # the timing report, one corner a session, holds them to the real check.
 set east_outputs [get_ports {east_valid[*] east_phase0[*] east_phase1[*]}]
 set_false_path -hold -to $east_outputs
+
+# Leave the east port registers out too. The divided clock takes the slow
+# latency up to its divider at the fast corner as well, and the registers read
+# 2.6 ns short of hold, which repair could not mend. They are repaired one
+# corner a session in the next stage.
+set_false_path -hold -to [get_clocks east_div]
 
 # Repair hold at both corners
 repair_timing -hold -hold_margin $hold_margin

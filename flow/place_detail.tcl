@@ -14,12 +14,38 @@ set_dont_use $dont_use_cells
 repair_tie_fanout -separation 1 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
 repair_tie_fanout -separation 1 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
 
+# Hang the east clock mux on the divider flop's own net, give the divider's
+# data loads a buffer of their own, and keep repair off the divider's net.
+# Fanout repair had put one buffer ahead of both the mux and the sequencer's
+# slot phase 0.9 mm away, which made the divided clock 1.7 ns late.
+set east_mux [get_cells *.u_east_clock_mux.u_cell]
+set mux_iterm [[sta::sta_to_db_inst $east_mux] findITerm A0]
+set divider_net [$mux_iterm getNet]
+set divider [[$divider_net getFirstOutput] getInst]
+while {![[$divider getMaster] isSequential]} {
+  set divider_net [[$divider findITerm A] getNet]
+  set divider [[$divider_net getFirstOutput] getInst]
+}
+$mux_iterm disconnect
+$mux_iterm connect $divider_net
+set mux_pin [get_full_name [get_pins [get_full_name $east_mux]/A0]]
+set divider_loads {}
+foreach pin [get_pins -of_objects [get_nets [$divider_net getName]] -filter "direction == input"] {
+  if {[get_full_name $pin] ne $mux_pin} {
+    lappend divider_loads $pin
+  }
+}
+insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $divider_loads \
+  -buffer_name east_divider_fanout -net_name east_divider_fanout_net
+set_dont_touch [get_nets [$divider_net getName]]
+puts "east divider [$divider getName]: [llength $divider_loads] data loads moved behind east_divider_fanout"
+
 # Buffer long and heavily loaded nets, and size drivers for slew and
 # capacitance. The kit allows 2.5 ns edges, at which a small gate still drives
 # a wire across a tile: fold outputs reached their registers with 1.9 ns edges
 # and lost over a nanosecond there, so repair aims at 40% of the limit.
 estimate_parasitics -placement
-repair_design -slew_margin 60
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Repair setup paths at the slow corner; hold waits for the clock tree
 repair_timing -setup -repair_tns 100

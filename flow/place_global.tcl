@@ -18,4 +18,13 @@ set_dont_use $dont_use_cells
 # required-time step, so setup is repaired after this step instead.
 global_placement -density $place_density -routability_driven -pad_left 1 -pad_right 1
 
+# Put the east divider beside the east clock mux. Placed by its other load,
+# the sequencer's slot phase, it sat 1 mm from the mux, and the divided clock
+# crossed the die on a data net.
+set east_mux [sta::sta_to_db_inst [get_cells *.u_east_clock_mux.u_cell]]
+set divider [[[[$east_mux findITerm A0] getNet] getFirstOutput] getInst]
+lassign [$east_mux getLocation] mux_x mux_y
+$divider setLocation $mux_x [expr {$mux_y + round($row_height * [[ord::get_db_block] getDbUnitsPerMicron])}]
+puts "east divider [$divider getName] moved beside [$east_mux getName]"
+
 write_db $design_dir/global.odb

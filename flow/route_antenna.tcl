@@ -8,18 +8,16 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Check the routed wires, and where a net still breaks the antenna rules put a
 # diode beside its gates and route again, up to twice. The rows are full of
 # fill cells, so they come out first and go back afterwards.
-for {set round 1} {$round <= 2} {incr round} {
-  set violations [check_antennas]
-  puts "antenna check $round: $violations nets"
-  if {$violations == 0} {
-    break
-  }
+set violations [check_antennas]
+puts "antenna check 1: $violations nets"
+for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
   remove_fillers
   repair_antennas -ratio_margin 30 -iterations 5
   detailed_placement
   filler_placement $fill_cells
   global_connect
   detailed_route -output_drc $design_dir/reports/antenna_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [check_antennas]
+  puts "antenna check [expr {$round + 1}]: $violations nets"
 }
-puts "antenna check after repair: [check_antennas] nets"
 write_db $design_dir/antenna.odb

@@ -44,10 +44,13 @@ set_false_path -hold -to [get_clocks east_div]
 # route the changed nets again. Routes around the SRAM tiles came out longer
 # than placement had estimated: a fold output gate drove 0.22 pF with a 2.9 ns
 # edge, which setup repair alone left as it was.
+# The setup margin covers the slow corner's extraction, which reads about
+# 0.4 ns more than these estimates on the longest paths, and the hold margin
+# the fast corner's, which left one SRAM address 4.5 ps short at 0.05 ns.
 global_route -start_incremental
-repair_design -slew_margin 60
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin 0.4 -repair_tns 100
+repair_timing -hold -hold_margin [expr {$hold_margin + 0.03}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $design_dir/reports/congestion_repair.rpt
 

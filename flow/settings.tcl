@@ -75,7 +75,10 @@ set threads 8
 set place_density 0.55
 set layer_adjustments {Metal1 0.8 Metal2 0.5 Metal3 0.4 Metal4 0.3 Metal5 0.3}
 
-# Hold margin over the corners' own checks in repair
+# Repair margins. Slew and capacitance repair keep 60% and 20% below the
+# limits, and hold repair 0.05 ns over the corners' own checks.
+set slew_margin 60
+set cap_margin 20
 set hold_margin 0.05
 
 # Routing resources kept back on each layer in global routing. Metal2 carries the

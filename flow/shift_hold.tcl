@@ -1,7 +1,7 @@
 # Hold repair in scan shift
 source flow/settings.tcl
 source flow/views.tcl
-read_db $design_dir/cts.odb
+read_db $design_dir/east_hold.odb
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 source $platform_dir/setRC.tcl

@@ -6,7 +6,7 @@ Five scripts measure the layout targets that ``signoff`` does not judge. They re
 How each target is measured
 ---------------------------
 
-``scripts/clock_tree.tcl`` runs one corner a session (``CORNER=slow`` or ``fast``), because with both corners loaded the divided clock takes the slow latency up to its divider. It reads the functional constraints with clocks propagated and takes the latest rising arrival, late derate included, at every sink of the ``clk`` tree. The sinks are the clock pins of every register of ``clk``, those behind the report clock gate, the east port registers on the divided clock, and all four clock pins of each SRAM (``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and ``B_BIST_CLK``). The clock gate's own clock pin is not a sink. The east registers count in both limits, because their clock comes from the ``clk`` pad through the divider and paths from ``clk`` end at them. Their insertion delay includes the divider. The figures without them are printed for information. The limits (3.5 ns insertion, 0.6 ns skew) are judged at the slow corner, and the fast corner's figures are only reported. By default, parasitics are extracted from the routing with the flow's nominal rules, written to a SPEF and read back. ``extract_parasitics`` alone leaves the timer unannotated, which was seen on a small routed block. ``PARASITICS=FILE.spef`` reads a SPEF instead. ``PARASITICS=placement`` estimates parasitics from placement and marks the run as development only. The script fails if any clock net driven by a cell has no parasitics.
+``scripts/clock_tree.tcl`` runs one corner a session (``CORNER=slow`` or ``fast``), because with both corners loaded the divided clock takes the slow latency up to its divider. It reads the functional constraints with clocks propagated and takes the latest rising arrival, late derate included, at every sink of the ``clk`` tree. The sinks are the clock pins of every register of ``clk``, those behind the report clock gate, the east port registers on the divided clock, and all four clock pins of each SRAM (``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and ``B_BIST_CLK``). The clock gate's own clock pin is not a sink. The east registers count in the insertion limit, which includes the divider, and have a skew limit of their own: the divided clock is a clock of its own behind the divider flop, its clock-to-output and the east clock mux, and sign-off times the paths between it and ``clk``. The spread over both clocks together is printed for information. The first version of the script held the east registers to the ``clk`` skew as well, and the rows below with the routed database were made with it. The limits (3.5 ns insertion, 0.6 ns skew) are judged at the slow corner, and the fast corner's figures are only reported. By default, parasitics are extracted from the routing with the flow's nominal rules, written to a SPEF and read back. ``extract_parasitics`` alone leaves the timer unannotated, which was seen on a small routed block. ``PARASITICS=FILE.spef`` reads a SPEF instead. ``PARASITICS=placement`` estimates parasitics from placement and marks the run as development only. The script fails if any clock net driven by a cell has no parasitics.
 
 ``scripts/clock_density.tcl`` counts every cell that drives a clock net, registers excluded. Such a cell either has an output that carries a clock in the timer (mode ``func``) and drives a load, drives a net marked as a clock net, or sits between the divider and the divided clock's source pin. The clock gate therefore counts, and so does the divider's fanout buffer. The tree's dummy loads do not count, because they drive nothing, but the densest square with them is printed for information. Squares of 40 um may lie anywhere, and a cell lies in a square when its centre does, edges included.
 

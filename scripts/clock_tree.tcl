@@ -231,21 +231,33 @@ dict for {group pins} $groups {
   }
 }
 
-# Report insertion delay and skew
+# Report insertion delay over every sink from the clk pad, and skew for each
+# clock on its own. The divided clock is a clock of its own behind the divider
+# flop, a clock-to-output and a mux later than clk's registers, so its
+# registers get a skew of their own. Sign-off times the paths between the two
+# clocks.
+proc spread {ranges} {
+  set low [tcl::mathfunc::min {*}[lmap {group range} $ranges {lindex $range 0}]]
+  set high [tcl::mathfunc::max {*}[lmap {group range} $ranges {lindex $range 1}]]
+  return [list $low $high]
+}
 set insertion [lindex $latest 0]
-set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+set core_ranges [dict remove $ranges divided]
+if {[dict size $core_ranges] == 0} {
+  give_up "no sinks of clk itself"
+}
+lassign [spread $core_ranges] core_low core_high
+set skew [expr {$core_high - $core_low}]
 puts [format "earliest %.3f ns at %s" {*}$earliest]
 puts [format "latest   %.3f ns at %s" {*}$latest]
 puts [format "FIGURE clock_insertion_%s_ns %.3f" $corner $insertion]
 puts [format "FIGURE clock_skew_%s_ns %.3f" $corner $skew]
-
-# Report the figures without the divided clock, for information only. Its
-# registers count in the limits, because paths from clk end at them.
-if {[dict exists $ranges divided] && [dict size $ranges] > 1} {
-  set others [dict remove $ranges divided]
-  set low [tcl::mathfunc::min {*}[lmap {group range} $others {lindex $range 0}]]
-  set high [tcl::mathfunc::max {*}[lmap {group range} $others {lindex $range 1}]]
-  puts [format "for information, without the divided clock: insertion %.3f ns, skew %.3f ns" $high [expr {$high - $low}]]
+set divided_skew 0.0
+if {[dict exists $ranges divided]} {
+  lassign [dict get $ranges divided] divided_low divided_high
+  set divided_skew [expr {$divided_high - $divided_low}]
+  puts [format "FIGURE divided_clock_skew_%s_ns %.3f" $corner $divided_skew]
+  puts [format "for information, over both clocks together: %.3f to %.3f ns" [lindex $earliest 0] $insertion]
 }
 if {$parasitics eq "placement"} {
   puts "these figures rest on placement parasitics and judge no layout"
@@ -261,9 +273,12 @@ if {$insertion > $max_insertion} {
 if {$skew > $max_skew} {
   lappend misses [format "skew %.3f ns over %.1f ns" $skew $max_skew]
 }
+if {$divided_skew > $max_skew} {
+  lappend misses [format "divided clock skew %.3f ns over %.1f ns" $divided_skew $max_skew]
+}
 if {[llength $misses]} {
   puts "clock tree at $corner over $total sinks: FAIL ([join $misses {, }])"
   exit 1
 }
-puts [format "clock tree at %s over %d sinks: PASS (insertion %.3f <= %.1f ns, skew %.3f <= %.1f ns)" \
-  $corner $total $insertion $max_insertion $skew $max_skew]
+puts [format "clock tree at %s over %d sinks: PASS (insertion %.3f <= %.1f ns, skew %.3f and %.3f <= %.1f ns)" \
+  $corner $total $insertion $max_insertion $skew $divided_skew $max_skew]

@@ -33,7 +33,7 @@ You need the installed tools of the machine image: `yosys` (with `read_slang`), 
 | `make ci` | The test command: the reference model's self-checks, `signoff run` on lock, design, bench, coverage and mutants, the flow through detailed placement with its gates (every mode's constraints read and checked, macros legal, supplies connected), the floorplan and scan-chain check, and `signoff run --early` on the placed design |
 | `make signoff` | Rebuilds every stage to GDS and the hand-off views, runs `signoff run signoff/barbacena.toml` in every mode into `build/signoff/barbacena`, then the project's own checks; fails at the end if any part failed. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make scripts` | The project's own checks alone: scan flush of every chain and memory BIST with a planted fault on the final netlist, the four-state reset check in Icarus, the east latency, clock insertion and skew at both corners, clock cells per 40 um square, TopMetal2 wide-line spacing, utilization and the IR maps per rail |
-| `make place`, `make cts`, `make groute`, `make route`, `make gds`, `make views` | The stages, each into `build/barbacena/` and redone only when its inputs change: synthesis, floorplan with pad ring, SRAMs, power grid, global placement, scan stitching, detailed placement, clock tree, shift hold repair, global route, detailed route, antenna repair, final database and netlist, GDS with seal ring and fill, and LEF, Liberty, SPEF and SDC views |
+| `make place`, `make cts`, `make groute`, `make route`, `make gds`, `make views` | The stages, each into `build/barbacena/` and redone only when its inputs change: synthesis, floorplan with pad ring, SRAMs, power grid, global placement, scan stitching, detailed placement, clock tree, hold repair into the divided clock at each corner alone, shift hold repair, global route, detailed route, antenna repair, final database and netlist, GDS with seal ring and fill, and LEF, Liberty, SPEF and SDC views |
 | `make timing STAGE=...` | Timing of each mode at one corner a session, with placement parasitics |
 | `python3 model/gen_cases.py` | Regenerates the model's directed cases in tests/cases |
 
