@@ -1,6 +1,7 @@
 # Clock tree and timing repair
 source flow/settings.tcl
 source flow/views.tcl
+source flow/buffer_chains.tcl
 read_db $design_dir/placed.odb
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
@@ -336,6 +337,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # nets short: on the second build the worst path lost 1.8 ns between this
 # stage and global routing, where repair is slow.
 repair_timing -setup -setup_margin 0.8 -repair_tns 100
+remove_buffer_chains
 
 # Leave the east port hold checks out of the repair. With both corners in one
 # session the forwarded clock at the east_clk pin takes the slow latency while

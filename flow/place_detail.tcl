@@ -1,6 +1,7 @@
 # Repair and detailed placement
 source flow/settings.tcl
 source flow/views.tcl
+source flow/buffer_chains.tcl
 read_db $design_dir/scan.odb
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
@@ -49,6 +50,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Repair setup paths at the slow corner; hold waits for the clock tree
 repair_timing -setup -repair_tns 100
+remove_buffer_chains
 
 # Legalize, size what legalization slowed without new buffers, and legalize again
 set_placement_padding -global -left 1 -right 1

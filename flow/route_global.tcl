@@ -1,6 +1,7 @@
 # Global routing, repair and antenna diodes
 source flow/settings.tcl
 source flow/views.tcl
+source flow/buffer_chains.tcl
 read_db $design_dir/shift_hold.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -17,6 +18,11 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_dont_use $dont_use_cells
+
+# Remove repair buffer chains left by the earlier stages. remove_buffers
+# crashes once the global router holds routes in the session, so this comes
+# first.
+remove_buffer_chains
 
 # Route globally
 file mkdir $design_dir/reports
