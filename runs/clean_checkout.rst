@@ -1,0 +1,92 @@
+Whole sign-off from a clean checkout
+====================================
+
+``make signoff SIGNOFF_FLAGS=--record`` was run on fresh clones of main, each in an empty build folder, eight threads, with nothing done by hand. Each run rebuilt the chip from synthesis to GDS and the hand-off views, ran ``signoff run signoff/barbacena.toml`` in every mode and corner, and then every project script. The clones were made outside the project's usual place, so the sign-off command found no locked limits to compare and reported ``lock`` as not applicable. ``signoff lock`` in the project's own checkout compares them.
+
+Run on commit acf0985
+---------------------
+
+This commit has the flow of the second build (d4bf113), and the run came within 0.02 ns of that build's figures. ``make signoff`` took 2 h 39 min. The flow reached the views in 1 h 40 min, of which global routing with its repair took 52 min and detailed routing with antenna repair 32 min. In the sign-off run DRC took 48 min and LVS 20 min. The verdict::
+
+  SIGNOFF FAIL barbacena (not signed off): 24 passed; failed: record; open: routing, slack, clocks, electrical;
+  not applicable: lock, frozen, rebuilt, levels, faults
+
+The record check failed only because the pending row for the record was still listed. The run wrote runs/signoff.csv, and with that file a row is not needed.
+
+=======================  =========================================================================================
+Check                    Result
+=======================  =========================================================================================
+slack                    setup -1.352 ns in func and mbist, ``u_mbist_controller.expect_odd`` to ``bank_fail[9]``, 269 endpoints;
+                         recovery -0.588 ns, ``u_reset_sync0.second`` to ``peak_count[17]``, 64 endpoints;
+                         hold -0.005 ns at the fast corner, ``engine_state[1]`` to an SRAM ``B_ADDR[0]``
+electrical               ``u_bank_gen[2].u_bank.u_sram0`` ``B_DOUT[7]`` 91.4 fF and ``B_DOUT[5]`` 68.4 fF against 64 fF, slow corner
+clocks                   the divider's clock pin on the pad's net: 420 ps edge at the typical corner, 1.815 ns from the mean in shift
+routing                  the ports' TopMetal2 pins on the bond pads, 48 nets (the ``tool:`` row)
+drc, lvs, antenna        pass, no marker
+power, ir                136.6 mW; worst drop 4.50 mV (0.375%) on VDD and 4.28 mV (0.356%) on VSS at 1.2 V
+bench, gatesim, equiv    pass; coverage 98.4% of lines and 96.9% of branches, mutants 93.3%
+=======================  =========================================================================================
+
+Every project script passed except the clock tree check, which failed at the slow corner with a skew of 1.931 ns, the divider flop being clocked at 0.465 ns and the rest at 2.109 to 2.396 ns.
+
+Run on commit 4f4ff06
+---------------------
+
+This commit moves the east divider flop beside the east clock multiplexer after global placement, hangs the multiplexer on the flop's own net (held from repair) with the flop's data loads behind a buffer of their own, and clocks the flop 0.4 to 0.5 ns ahead of the latest ``clk`` register. The walk up the tree now stops at the root buffer's output. Hold into the divided clock is repaired one corner a session in a new stage, ``east_hold``, because with both corners loaded the east port registers read 2.6 ns short of hold and repair could not mend them. Repair keeps a 20% capacitance margin, a setup margin of 0.8 ns after the tree and 0.4 ns at global route, and 0.08 ns of hold margin at global route.
+
+``make signoff`` took 2 h 48 min, the flow 1 h 52 min of it (global routing 60 min). Against the run on acf0985:
+
+=====================================  ===========================  ===========================
+Item                                   acf0985                      4f4ff06
+=====================================  ===========================  ===========================
+Setup, func and mbist, slow            -1.352 ns, 269 endpoints     -1.536 ns, 318 endpoints
+Recovery, slow                         -0.588 ns, 64 endpoints      -0.199 ns, 8 endpoints
+Hold, fast                             -0.0050 ns, 1 endpoint       -0.0026 ns, 1 endpoint
+SRAM output capacitance                91.4 fF (limit 64)           met
+Clock-pin slew, typical                420 ps (limit 150)           123 ps
+Port skew in shift                     1.815 ns (limit 1.2)         1.106 ns
+Project clock tree check, slow         FAIL, skew 1.931 ns          PASS, insertion 2.995 ns, skew 0.425 ns
+=====================================  ===========================  ===========================
+
+The electrical and clocks checks failed only on their pending rows, which listed nothing that still failed. The clock tree check now holds each clock to the skew limit on its own (``clk`` 1.852 to 2.277 ns, divided clock 2.959 to 2.995 ns at the slow corner) and every sink to the insertion limit. The setup margins did not help, and setup got worse. The reported worst paths at the slow corner pass 76 ``rebuffer`` cells.
+
+Run on commit 4a48ce3
+---------------------
+
+On the global routes of a trial build at 4f4ff06's settings, the worst loop path ran through 44 single-fanout ``rebuffer`` cells in one spot, 5.5 ns at the slow corner, and a fold path through 33. This commit removes every repair buffer that drives or is driven by another one, after setup repair in placement and after the clock tree, and again before global routing. ``remove_buffers`` crashed inside the global router (signal 11 in ``GlobalRouter::removeNet``) once the router held routes in the session, even after ``-end_incremental``, so chains that setup repair builds at global route stay. The stage logs count 119 buffers removed in placement, 453 after the tree and none before global routing.
+
+``make signoff`` took 2 h 33 min, the flow 1 h 40 min of it (global routing 53 min).
+
+=====================================  ===========================  ===========================
+Item                                   4f4ff06                      4a48ce3
+=====================================  ===========================  ===========================
+Setup, func and mbist, slow            -1.536 ns, 318 endpoints,    -1.422 ns, 186 endpoints,
+                                       84.5 ns in all               60.7 ns in all
+Recovery, slow                         -0.199 ns, 8 endpoints       -0.544 ns, 56 endpoints
+Hold, fast                             -0.0026 ns in func           -0.040 ns in shift, met in func
+Clock-pin slew, typical                123 ps                       156 ps at ``scan_lockup_1_6``
+Port skew in shift (limit 1.2 ns)      1.106 ns                     1.114 ns
+Project clock tree check, slow         insertion 2.995 ns,          insertion 3.155 ns,
+                                       skew 0.425 ns                skew 0.446 ns
+Cell area                              610,393 um2                  605,926 um2
+=====================================  ===========================  ===========================
+
+The verdict::
+
+  SIGNOFF FAIL barbacena (not signed off): 24 passed; failed: electrical, record; open: routing, slack, clocks;
+  not applicable: lock, frozen, rebuilt, levels, faults
+
+Electrical and record failed only on pending rows that listed nothing still failing. The run wrote runs/signoff.csv, which is committed with this record. DRC, LVS, antennas, IR (4.50 mV, 0.375%, on VDD), power (136.5 mW) and every project script passed.
+
+The worst setup path is the BIST expected data. ``expect_odd`` in the BIST controller at the north of the spine drives the compare of every bank through a tree of small fanout buffers (``sg13g2_buf_1`` and ``_2``), most of them loaded with 0.12 to 0.33 pF and taking 0.7 to 1.0 ns each, and the compare's last gate (``sg13g2_a22oi_1``) drives 0.16 pF to ``bank_fail[9]`` with a 2.0 ns edge. The recovery misses run through the same kind of tree from the reset synchronizer. The crossing from the SPI read address to the read data (a 7.5 ns bound) misses by 0.94 ns, and the fold's product sums and the loop's rate registers by up to 1.1 ns. The expected data changes in every cycle of a two-operation March element, so the compare is a true single-cycle path and needs no exception.
+
+What was tried and left out
+---------------------------
+
+These ran on builds of the working tree, four threads, and are not in the flow:
+
+- Slew repair at 20% of the kit's limit in place of 40%, in placement: 2,496 buffers instead of 698, 1.7% more cell area, and the placed worst slack went from -0.02 to -0.31 ns.
+- Each fanout and wire buffer of slew repair sized by the span of its net (``_4`` from 60 um, ``_8`` from 150 um, ``_16`` from 400 um), in placement: 3,494 buffers resized, 3.6% more area, placed worst slack -0.70 ns.
+- Timing-driven global placement: with two reweighting rounds it stopped in the second with the timer's assertion in ``RequiredCmp::requiredsSave``, as before; one virtual round completed and was not carried further.
+
+The next step is repair on the routed chip with extracted parasitics, as a scripted ECO stage, where the weak drivers of long and broadcast nets can be seen as they are.

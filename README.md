@@ -8,21 +8,23 @@ The picture shows the routed chip of the first whole sign-off run: the pad ring 
 
 ## Targets and results
 
-Two builds reached GDS. The first whole sign-off run judged the flow of commit fe9f826 in every check (`make gds views`, then `signoff run signoff/barbacena.toml`). The second build, on the flow of commit d4bf113 that answers its misses, was judged in the checks that those changes touch; power, IR, DRC, LVS and the netlist simulations were not run on it. The design is not signed off.
+The figures below come from whole runs of `make signoff` on fresh clones of main, each from an empty build folder with nothing done by hand: the rebuild to GDS and views, `signoff run signoff/barbacena.toml` in every mode and corner, and every project script. The run on commit 4a48ce3 judges the flow of this version; the run on commit acf0985 judged the flow of the second build. The design is not signed off: setup and recovery miss at the slow corner, one shift hold path misses at the fast corner, and one lockup latch's clock edge is 6 ps over the clocks check's limit. The run records *Whole sign-off from a clean checkout*, *First whole sign-off run* and *Second build to GDS* give the details.
 
-| Target | Limit | First whole run (fe9f826) | Second build (d4bf113) | Run |
+| Target | Limit | Whole run on 4a48ce3 (this flow) | Whole run on acf0985 | Run |
 |---|---|---|---|---|
-| Setup, slow corner, every mode | slack at least 0 | -3.35 ns in func and mbist, fold paths with long weakly driven wires; shift met | -1.34 ns in func and mbist (BIST compare and fold paths); recovery -0.58 ns | `signoff run`, check slack |
-| Hold, slow and fast corners, every mode | slack at least 0 | -0.026 ns at the fast corner (4 SRAM address pins), -0.003 ns in shift | -0.0045 ns at the fast corner (1 pin) | `signoff run`, check slack |
-| Static IR drop per rail at the virus current | 1.6% (2% at 1.25 times the current) | VDD 0.397% (4.77 mV), VSS 0.381% (4.58 mV), at 1.2 V | not run | `signoff run`, check ir; `make ir-maps` |
-| Core clock skew / insertion delay, slow corner | 0.6 ns / 3.5 ns | 1.644 ns / 3.597 ns with the 18 east port registers on the divided clock; 0.254 ns / 2.208 ns without them | 1.931 ns / 2.397 ns: east registers in line, the divider flop itself clocked at 0.466 ns | `make clock-tree` |
-| Clock buffers or gates per 40 um square | 6 | 6 counting cells that drive a clock net; 9 with the tree's dummy loads | 6, no dummy loads | `make clock-density` |
-| Photon to east register latency from the FIFO output | constant, at most 10 cycles | 9 cycles across datapath and chip resets | (RTL unchanged) | `make east-latency` |
-| Throughput into every hypothesis | 1.0 photon a cycle | 1.0 | (RTL unchanged) | bench `test=workload` |
-| Photons lost | 0 | 0 | (RTL unchanged) | bench `test=workload` |
-| Report latency after the dwell end | 320 cycles | 168 | (RTL unchanged) | bench `test=workload` |
-| Cells | about 31,000 | 27,139 synthesized, 34,740 in the final netlist with scan, tree, repair and tie cells | | `signoff run`, check size |
-| Starting core utilization | 52% | 0.5198 (whole sites), 0.573 at the end with SRAMs | | `make utilization` |
+| Setup, slow corner, every mode | slack at least 0 | -1.42 ns in func and mbist, 186 endpoints (BIST expected data across the die, fold and loop paths); recovery -0.54 ns; shift met | -1.35 ns, 269 endpoints; recovery -0.59 ns | `signoff run`, check slack |
+| Hold, slow and fast corners, every mode | slack at least 0 | func and mbist met; -0.040 ns in shift at the fast corner (1 path) | -0.005 ns at the fast corner (1 SRAM address pin) | `signoff run`, check slack |
+| Static IR drop per rail at the virus current | 1.6% (2% at 1.25 times the current) | 0.375% (4.50 mV) worst rail at 1.2 V | 0.375% (4.50 mV) | `signoff run`, check ir; `make ir-maps` |
+| Core clock skew / insertion delay, slow corner | 0.6 ns / 3.5 ns | 0.446 ns over `clk`'s sinks, 0.034 ns over the divided clock's; 3.155 ns | 1.931 ns (divider flop clocked from the pad's net); 2.396 ns | `make clock-tree` |
+| Clock buffers or gates per 40 um square | 6 | 6 | 6 | `make clock-density` |
+| Photon to east register latency from the FIFO output | constant, at most 10 cycles | 9 cycles across datapath and chip resets | 9 cycles | `make east-latency` |
+| Throughput into every hypothesis | 1.0 photon a cycle | 1.0 | 1.0 | bench `test=workload` |
+| Photons lost | 0 | 0 | 0 | bench `test=workload` |
+| Report latency after the dwell end | 320 cycles | 168 | 168 | bench `test=workload` |
+| Cells | about 31,000 | 27,190 synthesized, 35,399 placed with scan, tree, repair and tie cells | 27,190 and 35,508 | `signoff run`, check size |
+| Starting core utilization | 52% | 0.5198 (whole sites), 0.574 at the end with SRAMs | 0.5198 | `make utilization` |
+
+Both runs passed DRC, LVS, antennas, the power grid, equivalence, crossings, the benches on RTL and netlist, coverage (98.4% of lines, 96.9% of branches) and mutants (93.3%); power is 136.6 mW. Every project script passed on 4a48ce3; on acf0985 all but the clock tree check.
 
 ## Building and testing
 
@@ -37,9 +39,9 @@ You need the installed tools of the machine image: `yosys` (with `read_slang`), 
 | `make timing STAGE=...` | Timing of each mode at one corner a session, with placement parasitics |
 | `python3 model/gen_cases.py` | Regenerates the model's directed cases in tests/cases |
 
-The constraints set no clock-path slew limit, so the project runs no clock-slew check of its own; the sign-off command's clocks check holds every clock pin to 150 ps at the typical corner. `make signoff` has not yet been run from a clean checkout in one go: the two builds above were made stage by stage with the same make targets.
+The constraints set no clock-path slew limit, so the project runs no clock-slew check of its own; the sign-off command's clocks check holds every clock pin to 150 ps at the typical corner.
 
-The IR maps of the first run are in doc/images (`ir_vdd_before.png`, `ir_vss_before.png`), the first of the pair before and after hot-spot repair.
+The IR maps of the run on 4a48ce3 are in doc/images (`ir_vdd_before.png`, `ir_vss_before.png`), the first of the pair before and after hot-spot repair.
 
 ## Layout of the repository
 
@@ -60,6 +62,6 @@ The IR maps of the first run are in doc/images (`ir_vdd_before.png`, `ir_vss_bef
 
 RTL freeze is declared with this version: the RTL is that of commit 599d6cf, unchanged since, and coverage (98.4% of lines, 96.9% of branches) is part of `make ci`. Any later RTL change needs a reason from a report, a review or a failing test, recorded in runs/.
 
-Closed: the specification, interface and design review; the reference model and its cases; the full RTL at six hypotheses; the testbench with coverage and mutants; scan insertion (four chains of 1,153 flops, 12 lockup latches) with its flush on the final netlist; the clock tree, routing with no overflow and no router violation, antenna repair, fill, seal ring and GDS; DRC (the first run's GDS failed only the Metal2 and Metal3 density rules, and with the fill of commit 5a8d4a4 the same database passes `signoff run --only drc`); LVS; the final-netlist BIST, four-state and latency checks; IR drop at 0.4%; a whole sign-off run in every mode.
+Closed: the specification, interface and design review; the reference model and its cases; the full RTL at six hypotheses; the testbench with coverage and mutants; scan insertion (four chains of 1,153 flops, 12 lockup latches) with its flush on the final netlist; the clock tree within its skew and insertion limits; routing with no overflow and no router violation, antenna repair, fill, seal ring and GDS; DRC and LVS; the SRAM output capacitance; the final-netlist BIST, four-state and latency checks; IR drop at 0.38%; `make signoff` from a clean checkout in one go, with the figures recorded in runs/signoff.csv.
 
-Open, each listed in signoff/pending with its figure: setup (-1.34 ns) and recovery (-0.58 ns) at the slow corner and hold (-0.0045 ns) at the fast corner on the second build; two SRAM outputs over their capacitance limit; the east divider's clock pin, moved too far up the tree (its own edge and skew); the record of figures. The sign-off command counts the bond pads' port pins on TopMetal2 as nets above Metal5 (a `tool:` row; the floorplan check holds every signal wire to Metal5). An ECO stage on the routed database was tried and stopped in setup repair (RSZ-0074), and is not part of the flow. The run records *First whole sign-off run* and *Second build to GDS* give the details.
+Open, each listed in signoff/pending with its figure: setup (-1.42 ns) and recovery (-0.54 ns) at the slow corner, and one shift hold path (-0.040 ns) at the fast corner. The worst paths are high-fanout nets that repair builds from its smallest buffers (the reset tree, the BIST expected data across the die) and a gate that drives 0.16 pF with a 2.0 ns edge at the slow corner, left so by repair at global route; the fold's sums and the loop's triplicated registers follow. One lockup latch's clock pin has a 156 ps edge at the typical corner against 150 ps. The sign-off command counts the bond pads' port pins on TopMetal2 as nets above Metal5 (a `tool:` row, tried again with signoff 1.6d; the floorplan check holds every signal wire to Metal5). An ECO stage on the routed database was tried and stopped in setup repair (RSZ-0074), and is not part of the flow. The run records *Whole sign-off from a clean checkout*, *First whole sign-off run* and *Second build to GDS* give the details.
