@@ -49,6 +49,11 @@ ir_maps             ``tests/cases/layout/ir_hot_spot`` (bad input)       FAIL: V
 ir_maps             no sign-off IR run                                   FAIL: no voltage file                                    1.8 s
 ==================  ===================================================  =======================================================  ======
 
+The version that holds each clock to the skew limit on its own was run on the final databases of two earlier builds, two threads, nominal extraction. On the second build, whose divider flop was clocked from the pad's net at 0.466 ns, it fails on the skew of ``clk`` (1.931 ns), with the divided clock's registers at 2.110 to 2.144 ns. On the first whole run's database it fails on insertion: the divided clock's registers came at 3.563 to 3.597 ns, while ``clk``'s sinks spread over 0.257 ns::
+
+  clock tree at slow over 4442 sinks: FAIL (skew 1.931 ns over 0.6 ns)
+  clock tree at slow over 4442 sinks: FAIL (insertion 3.597 ns over 3.5 ns)
+
 On the routed database the slow corner fails only because of the 18 east port registers, which the divided clock reaches at 3.564 to 3.598 ns. Every other sink lies within 1.954 to 2.208 ns::
 
   extracting parasitics with the flow's nominal rules
