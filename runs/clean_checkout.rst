@@ -53,7 +53,7 @@ The electrical and clocks checks failed only on their pending rows, which listed
 Run on commit 4a48ce3
 ---------------------
 
-On the global routes of a trial build at 4f4ff06's settings, the worst loop path ran through 44 single-fanout ``rebuffer`` cells in one spot, 5.5 ns at the slow corner, and a fold path through 33. This commit removes every repair buffer that drives or is driven by another one, after setup repair in placement and after the clock tree, and again before global routing. ``remove_buffers`` crashed inside the global router (signal 11 in ``GlobalRouter::removeNet``) once the router held routes in the session, even after ``-end_incremental``, so chains that setup repair builds at global route stay. The stage logs count 119 buffers removed in placement, 453 after the tree and none before global routing.
+On the global routes of a trial build with 4f4ff06's repair margins (built from the working tree, before the divider's own net was kept from repair), the worst loop path ran through 44 single-fanout ``rebuffer`` cells in one spot, 5.5 ns at the slow corner, and a fold path through 33. Removing the 919 chained buffers from that build's global-route database and routing again took setup WNS from -1.13 to -1.06 ns and TNS from -41.3 to -22.5 ns at the slow corner. This commit removes every repair buffer that drives or is driven by another one, after setup repair in placement and after the clock tree, and again before global routing. ``remove_buffers`` crashed inside the global router (signal 11 in ``GlobalRouter::removeNet``) once the router held routes in the session, even after ``-end_incremental``, so chains that setup repair builds at global route stay. The stage logs count 119 buffers removed in placement, 453 after the tree and none before global routing.
 
 ``make signoff`` took 2 h 33 min, the flow 1 h 40 min of it (global routing 53 min).
 

@@ -20,9 +20,14 @@ Global route            c49f432  global rt.  -1.23 ns   -43.5 ns   -0.03 ns   0 
 Routed, whole sign-off  fe9f826  GDS         -3.35 ns   -130.1 ns  -0.026 ns  0            9        603,803          First whole sign-off run
 Second build to GDS     d4bf113  GDS         -1.34 ns   -68.75 ns  -0.005 ns  0            not run  not read         Second build to GDS
 ECO on second build     d4bf113  routed      -0.66 ns   -11.2 ns   0.00 ns    0            not run  not read         Second build to GDS
+Trial, margins at GR    tree     global rt.  -1.13 ns   -41.3 ns   -0.04 ns   0            not run  not read         Whole sign-off from a clean checkout
+Trial, chains removed   tree     global rt.  -1.06 ns   -22.5 ns   not read   0            not run  not read         Whole sign-off from a clean checkout
+Trial, slew target 20%  tree     placement   -0.31 ns   -0.39 ns   not run    not run      not run  not read         Whole sign-off from a clean checkout
+Trial, buffers by span  tree     placement   -0.70 ns   -8.82 ns   not run    not run      not run  not read         Whole sign-off from a clean checkout
+Trial, timing-driven    tree     placement   not timed  not timed  not timed  not run      not run  not read         Whole sign-off from a clean checkout
 Clean run, old flow     acf0985  GDS         -1.35 ns   -68.6 ns   -0.005 ns  0            0        605,768          Whole sign-off from a clean checkout
 Clean run, divider      4f4ff06  GDS         -1.54 ns   -84.5 ns   -0.003 ns  0            0        610,393          Whole sign-off from a clean checkout
 Clean run, chains       4a48ce3  GDS         -1.42 ns   -60.7 ns   -0.040 ns  0            0        605,926          Whole sign-off from a clean checkout
 ======================  =======  ==========  =========  =========  =========  ===========  =======  ===============  ============================================
 
-The bad-repair clock tree ran with a scan stage that repaired with no constraints and buffered the clock nets, changed before commit b417fcb; its figures are from the stage's own session, both corners loaded. The trial route ran on the clock-tree database of commit a8604e9; the probe and the ECO stopped short of a database of their own, and the ECO's figures are with nominal extraction, both corners in one session. The clean runs' hold figures are the worst in any mode: on 4a48ce3 a shift path, with func and mbist met. The first whole run's nine DRC markers were all density rules; the same database with the fill of commit 5a8d4a4 has none.
+The bad-repair clock tree ran with a scan stage that repaired with no constraints and buffered the clock nets, changed before commit b417fcb; its figures are from the stage's own session, both corners loaded. The trial route ran on the clock-tree database of commit a8604e9; the probe and the ECO stopped short of a database of their own, and the ECO's figures are with nominal extraction, both corners in one session. Rows marked ``tree`` ran from the working tree on four threads and are described in the record, the two at global route with the slow corner alone loaded (hold from the stage's own session); the timing-driven placement stopped with the timer's assertion. The clean runs' hold figures are the worst in any mode: on 4a48ce3 a shift path, with func and mbist met. The first whole run's nine DRC markers were all density rules; the same database with the fill of commit 5a8d4a4 has none.

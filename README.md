@@ -4,7 +4,7 @@ Barbacena-RC is a photon-timestamp ranging correlator for optical satellite term
 
 ![Routed chip at six hypotheses](doc/images/routed.png)
 
-The picture shows the routed chip of the first whole sign-off run: the pad ring with its bond pads, two columns of three SRAM tiles flush with the core edges, and the logic in the spine and the tile channels.
+The picture shows the routed chip of the whole run on commit 4a48ce3, drawn by flow/layout_image.py from its final DEF: the pad ring with its bond pads, two columns of three SRAM tiles flush with the core edges, and the logic in the spine and the tile channels.
 
 ## Targets and results
 
