@@ -28,7 +28,7 @@ shift_hold_hash := $(call hash,flow/shift_hold.tcl constraints/shift.sdc,$(east_
 groute_hash := $(call hash,flow/route_global.tcl constraints/func.sdc,$(shift_hold_hash))
 route_hash := $(call hash,flow/route_detail.tcl,$(groute_hash))
 antenna_hash := $(call hash,flow/route_antenna.tcl,$(route_hash))
-eco_hash := $(call hash,flow/eco.tcl flow/extract.tcl flow/hold_list.tcl flow/parasitics.tcl constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc,$(antenna_hash))
+eco_hash := $(call hash,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl constraints/func.sdc,$(antenna_hash))
 final_hash := $(call hash,flow/final.tcl,$(eco_hash))
 gds_hash := $(call hash,flow/gds.py flow/fill.py,$(final_hash))
 views_hash := $(call hash,flow/handoff.tcl constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc,$(final_hash))
@@ -110,23 +110,12 @@ $(call stamp,route): $(call stamp,groute)
 $(call stamp,antenna): $(call stamp,route)
 	$(call stage,antenna,$(OPENROAD) flow/route_antenna.tcl)
 
-# Hold and setup at every register data pin, one session for each mode at each
-# corner, three at a time; each writes its list to reports/ and its log to logs/
-hold_lists = printf '%s %s\n' func slow func typ func fast mbist slow mbist typ mbist fast \
-	  shift slow shift typ shift fast | xargs -n 2 -P 3 sh -c 'MODE=$$0 CORNER=$$1 INPUT=$(1) \
-	  openroad -no_init -threads 2 -exit flow/hold_list.tcl > $(DESIGN_DIR)/logs/hold_$(1)_$$0_$$1.log 2>&1 || \
-	  { tail -5 $(DESIGN_DIR)/logs/hold_$(1)_$$0_$$1.log; exit 255; }' && \
-	  grep -h "register data pins" $(DESIGN_DIR)/logs/hold_$(1)_*.log
-
 # Last timing repair on the extracted wires, and the changed nets routed again.
 # Extraction runs in sessions of its own, before the repair and after it; the
-# last one fails where setup or hold came out worse. The hold lists of the
-# routed chip steer the repair's delay cells; those of the repaired chip are
-# written for the record.
+# last one fails where setup or hold came out worse.
 $(call stamp,eco): $(call stamp,antenna)
-	$(call stage,eco,INPUT=antenna $(OPENROAD) flow/extract.tcl && $(call hold_lists,antenna) && \
-	  $(OPENROAD) flow/eco.tcl && INPUT=eco REFERENCE=antenna $(OPENROAD) flow/extract.tcl && \
-	  $(call hold_lists,eco))
+	$(call stage,eco,INPUT=antenna $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl && \
+	  INPUT=eco REFERENCE=antenna $(OPENROAD) flow/extract.tcl)
 
 $(call stamp,final): $(call stamp,eco)
 	$(call stage,final,$(OPENROAD) flow/final.tcl)

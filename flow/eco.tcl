@@ -87,65 +87,6 @@ report_worst_slack -min -digits 3
 if {[sta::worst_slack -min] < 0.0} {
   repair_timing -hold
 }
-
-# Delay the register data pins that miss hold, or come within the ECO's
-# margin of it, in any mode at any corner. The lists come from sessions that
-# each load one mode and one corner with the extracted wires, as sign-off
-# times them, so the divided clock's hold is judged here and not by the
-# repair above. Each pin takes as many delay cells of its own as the shortfall
-# needs at 0.24 ns a cell, the cell's least delay at the fast corner, and only
-# where its worst setup slack keeps 0.3 ns after 0.7 ns a cell, the cell's
-# delay at the slow corner with margin.
-set eco_hold_margin [expr {$hold_margin + 0.05}]
-set hold_worst [dict create]
-set setup_worst [dict create]
-foreach mode {func mbist shift} {
-  foreach corner {slow typ fast} {
-    set list_file $design_dir/reports/hold_antenna_${mode}_$corner.txt
-    set file [open $list_file]
-    set lines [split [read $file] "\n"]
-    close $file
-    foreach line $lines {
-      if {$line eq "" || [string index $line 0] eq "#"} {
-        continue
-      }
-      if {[llength $line] != 3} {
-        error "unparsed line in $list_file: $line"
-      }
-      lassign $line pin hold setup
-      if {![dict exists $hold_worst $pin] || $hold < [dict get $hold_worst $pin]} {
-        dict set hold_worst $pin $hold
-      }
-      if {![dict exists $setup_worst $pin] || $setup < [dict get $setup_worst $pin]} {
-        dict set setup_worst $pin $setup
-      }
-    }
-  }
-}
-if {[dict size $hold_worst] == 0} {
-  error "the hold lists name no pins"
-}
-set delay_cells 0
-set short_pins 0
-dict for {pin hold} $hold_worst {
-  if {$hold >= $eco_hold_margin} {
-    continue
-  }
-  incr short_pins
-  set count [expr {int(ceil(($eco_hold_margin - $hold) / 0.24))}]
-  set setup [dict get $setup_worst $pin]
-  if {$setup - 0.7 * $count < 0.3} {
-    puts "hold at $pin ([format %.3f $hold] ns) is left: setup slack [format %.3f $setup] ns does not allow $count delay cells"
-    continue
-  }
-  puts "hold at $pin [format %.3f $hold] ns, setup [format %.3f $setup] ns: $count delay cells"
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
-      -buffer_name eco_hold_delay_$delay_cells -net_name eco_hold_delay_${delay_cells}_net
-    incr delay_cells
-  }
-}
-puts "$short_pins register data pins below [format %.2f $eco_hold_margin] ns of hold in some mode and corner; $delay_cells delay cells added"
 puts "repair took [expr {[clock seconds] - $start}] s"
 
 # Legalize with every cell of unchanged master locked, so that only new and

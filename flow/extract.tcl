@@ -9,18 +9,15 @@ set_thread_count $threads
 file mkdir $design_dir/reports
 set start [clock seconds]
 
-# Leave out the east port checks and the divided clock's hold, as in the
+# Leave out the east port hold checks and the divided clock's, as in the
 # repair: with both corners in one session the divided clock takes the slow
-# latency against fast data there. Sign-off times each corner alone; so do
-# the hold lists, which cover the divided clock's registers.
+# latency against fast data there. Sign-off times each corner alone.
 set_false_path -hold -to [get_ports {east_valid[*] east_phase0[*] east_phase1[*]}]
-set_false_path -setup -to [get_ports {east_valid[*] east_phase0[*] east_phase1[*]}]
 set_false_path -hold -to [get_clocks east_div]
 
 # Extract with the kit's rules and write one SPEF a corner. The rules give
 # nominal values; the slow corner takes 12% more capacitance and the fast one
-# 12% less, as the sign-off extraction does. The typical SPEF is written for
-# the hold lists, which time each corner in a session of its own.
+# 12% less, as the sign-off extraction does.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set nominal $design_dir/$name.spef
 write_spef $nominal
@@ -28,14 +25,12 @@ set file [open $nominal]
 set text [read $file]
 close $file
 file delete $nominal
-foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
+foreach {corner scale} {slow 1.12 fast 0.88} {
   set spef $design_dir/${name}_$corner.spef
   set file [open $spef w]
   puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
   close $file
-  if {$corner in $corners} {
-    read_spef -corner $corner $spef
-  }
+  read_spef -corner $corner $spef
 }
 puts "extraction of $name took [expr {[clock seconds] - $start}] s"
 
@@ -60,10 +55,8 @@ dict for {key value} $figures {
 }
 close $file
 
-# Compare with the reference database. Setup must not get worse by more than
-# 5 ps, and hold must not fall below zero or below the reference. The 5 ps
-# allow for coupling to the rerouted nets beside a path that the repair did
-# not touch: an ECO with delay cells on 18 pins moved an untouched path by 2 ps.
+# Compare with the reference database. Setup must not get worse, and hold
+# must not fall below zero or below the reference.
 if {[info exists ::env(REFERENCE)]} {
   set reference_name $::env(REFERENCE)
   set file [open $design_dir/reports/${reference_name}_slack.txt]
@@ -71,7 +64,7 @@ if {[info exists ::env(REFERENCE)]} {
   close $file
   set worse {}
   foreach key {setup setup_total} {
-    if {[dict get $figures $key] < [dict get $reference $key] - 0.005} {
+    if {[dict get $figures $key] < [dict get $reference $key]} {
       lappend worse "$key [format %.4f [dict get $figures $key]] against [dict get $reference $key]"
     }
   }
