@@ -106,11 +106,68 @@ proc densest_square {points side} {
   return $best
 }
 
+# Find a spot for a tree buffer at (x, y): the nearest, in rings of steps of
+# half a square, inside the core by a square's side and clear of the macros by
+# the given margin, with room for one more clock cell. In the strict search a
+# spot has room when its 80 um neighbourhood holds fewer than the limit, so
+# that no 40 um square around it can go over. In the exact search it has room
+# when no 40 um square within that neighbourhood, the moved cell counted at
+# the spot, holds more than the limit. Returns {x y} or "".
+proc clock_cell_spot {cells inst x y core macros side limit max_ring margin exact} {
+  set step [expr {$side / 2}]
+  for {set ring 1} {$ring <= $max_ring} {incr ring} {
+    for {set dx -$ring} {$dx <= $ring} {incr dx} {
+      for {set dy -$ring} {$dy <= $ring} {incr dy} {
+        if {max(abs($dx), abs($dy)) != $ring} {
+          continue
+        }
+        set px [expr {$x + $dx * $step}]
+        set py [expr {$y + $dy * $step}]
+        if {$px < [$core xMin] + $side || $px > [$core xMax] - $side
+            || $py < [$core yMin] + $side || $py > [$core yMax] - $side} {
+          continue
+        }
+        set blocked 0
+        foreach box $macros {
+          if {$px > [$box xMin] - $margin && $px < [$box xMax] + $margin
+              && $py > [$box yMin] - $margin && $py < [$box yMax] + $margin} {
+            set blocked 1
+            break
+          }
+        }
+        if {$blocked} {
+          continue
+        }
+        set near {}
+        foreach cell $cells {
+          if {abs([lindex $cell 0] - $px) <= $side && abs([lindex $cell 1] - $py) <= $side
+              && [lindex $cell 2] ne $inst} {
+            lappend near $cell
+          }
+        }
+        if {$exact} {
+          lappend near [list $px $py $inst]
+          set room [expr {[lindex [densest_square $near $side] 0] <= $limit}]
+        } else {
+          set room [expr {[llength $near] < $limit}]
+        }
+        if {$room} {
+          return [list $px $py]
+        }
+      }
+    }
+  }
+  return ""
+}
+
 # Move tree buffers out of any 40 um square that holds more than six clock
 # cells. The tree builder stacks the upper branch points of the H-tree near the
-# middle of the spine. Each move takes the nearest spot, in steps of 20 um, whose
-# 80 um neighbourhood holds fewer than six clock cells, so that no 40 um square
-# around the new spot can go over; legalization then settles it on a row.
+# middle of the spine. Each move takes a tree buffer of the densest square to
+# the nearest spot with room (strict search, up to 160 um away, 20 um clear of
+# the SRAMs); legalization then settles it on a row. Where no buffer of the
+# square finds such a spot, as in a 100 um channel between two SRAMs crowded
+# with the west tree and far-pin chains, the exact search looks up to 320 um
+# away and 10 um clear of the SRAMs, which is the halo and one row more.
 proc spread_clock_cells {block side limit} {
   set core [$block getCoreArea]
   set macros {}
@@ -119,7 +176,10 @@ proc spread_clock_cells {block side limit} {
       lappend macros [$inst getBBox]
     }
   }
-  set step [expr {$side / 2}]
+  set units [$block getDbUnitsPerMicron]
+  set searches [list \
+    [list 8 [expr {$side / 2}] 0] \
+    [list 16 [expr {int(10 * $units)}] 1]]
   set moves 0
   while {1} {
     set cells [clock_cells $block]
@@ -128,64 +188,41 @@ proc spread_clock_cells {block side limit} {
       break
     }
 
-    # Take a tree buffer from the densest square
-    set moved ""
+    # The tree buffers of the densest square
+    set candidates {}
     foreach cell $cells {
       lassign $cell x y inst
       if {$x >= $left && $x <= $left + $side && $y >= $bottom && $y <= $bottom + $side
           && [string match clkbuf* [$inst getName]]} {
-        set moved $cell
-        break
+        lappend candidates $cell
       }
     }
-    if {$moved eq ""} {
+    if {$candidates eq {}} {
       puts "densest square holds $count clock cells and no tree buffer to move"
       break
     }
-    lassign $moved x y inst
 
-    # Search rings of spots around it for one with room
+    # Take the first that finds a spot, in the strict search and then the exact one
     set target ""
-    for {set ring 1} {$ring <= 8 && $target eq ""} {incr ring} {
-      for {set dx -$ring} {$dx <= $ring && $target eq ""} {incr dx} {
-        for {set dy -$ring} {$dy <= $ring} {incr dy} {
-          if {max(abs($dx), abs($dy)) != $ring} {
-            continue
-          }
-          set px [expr {$x + $dx * $step}]
-          set py [expr {$y + $dy * $step}]
-          if {$px < [$core xMin] + $side || $px > [$core xMax] - $side
-              || $py < [$core yMin] + $side || $py > [$core yMax] - $side} {
-            continue
-          }
-          set blocked 0
-          foreach box $macros {
-            if {$px > [$box xMin] - $step && $px < [$box xMax] + $step
-                && $py > [$box yMin] - $step && $py < [$box yMax] + $step} {
-              set blocked 1
-              break
-            }
-          }
-          if {$blocked} {
-            continue
-          }
-          set near 0
-          foreach cell $cells {
-            if {abs([lindex $cell 0] - $px) <= $side && abs([lindex $cell 1] - $py) <= $side
-                && [lindex $cell 2] ne $inst} {
-              incr near
-            }
-          }
-          if {$near < $limit} {
-            set target [list $px $py]
-            break
-          }
+    foreach search $searches {
+      lassign $search max_ring margin exact
+      foreach cell $candidates {
+        lassign $cell x y inst
+        set target [clock_cell_spot $cells $inst $x $y $core $macros $side $limit $max_ring $margin $exact]
+        if {$target ne ""} {
+          break
         }
+      }
+      if {$target ne ""} {
+        break
       }
     }
     if {$target eq ""} {
-      puts "no room near [$inst getName]"
+      puts "no room near the [llength $candidates] tree buffers of the densest square"
       break
+    }
+    if {$exact} {
+      puts "moved [$inst getName] by the exact search to ([expr {[lindex $target 0] / $units}], [expr {[lindex $target 1] / $units}]) um"
     }
     lassign [$inst getLocation] lx ly
     $inst setLocation [expr {$lx + [lindex $target 0] - $x}] [expr {$ly + [lindex $target 1] - $y}]
