@@ -180,10 +180,48 @@ Every project script passed: scan flush and capture of all four chains, the fina
 The die area is unchanged, since synthesis and floorplan are those of 3ad86fe. Commit d751c32 narrows the margin between the pads and the core from 60 to 52 um. A build of the project checkout with that margin and the flow of af50d6d gave a 1992 by 2620 um die (5.219 mm2), 0.00 ns of placed setup slack, and at global route no overflow (16.1% of the resources used) and +0.36 ns of estimated setup slack after repair. Neither d28c5fc nor d751c32 has had a whole run.
 
 
+Run on commit 2a00f70
+---------------------
+
+This commit adds to the run on af50d6d the east hold margin and the chain-head delay cells of commit d28c5fc and the 52 um margin between the pads and the core of commit d751c32. ``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone beside the locked limits. The flow reached the views in 1 h 06 min: global routing with its repair 34 min, detailed routing 12 min, antenna repair 4 min (three rounds, 21 nets, then 1, then none) and the ECO 6 min. In the sign-off run DRC took 27 min and LVS 17 min. The verdict::
+
+  SIGNOFF FAIL barbacena (not signed off): 27 passed; failed: slack, goals;
+  not applicable: frozen, rebuilt, levels, faults, record
+
+Both failures were the pending rows themselves: ``nothing fails under the pending row barbacena:slack: remove the row``, and the same for ``barbacena:goals:die_area_um2``. Every check of the sign-off command passed.
+
+=====================================  ===========================  ===========================
+Item                                   af50d6d                      2a00f70
+=====================================  ===========================  ===========================
+Setup, func and mbist, slow            +0.473 ns                    +0.734 ns
+Recovery, slow                         +1.029 ns                    +1.256 ns
+Hold, worst of any mode and corner     -0.081 ns (slow, into the    +0.036 ns (removal in shift,
+                                       east port registers)         fast); register hold +0.036 ns
+Hold into the east port registers      -0.081 ns slow               +0.525 ns slow, +0.284 ns typical,
+                                                                    +0.150 ns fast (worst listed)
+Output hold, east pads, fast           +0.169 ns                    +0.154 ns
+Port skew in shift (limit 1.2 ns)      0.862 ns                     0.770 ns
+Port skew of west_clk (limit 0.5 ns)   0.478 ns                     0.304 ns
+Clock-pin edge, typical (150 ps)       61 ps                        67 ps
+Project clock tree check, slow         insertion 3.463 ns,          insertion 3.277 ns,
+                                       skew 0.585 ns                skew 0.546 ns
+Clock cells in a 40 um square          6                            **7**
+Die area (goal 5.25 mm2)               5.282 mm2                    5.219 mm2 (1992 x 2620 um)
+Cell area                              649,820 um2                  654,160 um2
+Power, workload, typical               139.6 mW                     140.2 mW
+IR drop, VDD / VSS                     0.385% / 0.345%              0.420% / 0.349%
+=====================================  ===========================  ===========================
+
+The east hold margin held: the east port registers meet hold at every corner, and one chain head took a delay cell. The die is 5.219 mm2. DRC, LVS, antennas, routing, the power grid, equivalence, crossings, the benches on RTL and netlists, coverage (98.4% of lines, 96.8% of branches) and mutants (29 of 30, 19 of 20) passed.
+
+Every project script passed but one: scan flush and capture of all four chains, the final-netlist BIST (0000 clean, 0080 with the planted fault, 10,271 cycles), the forced upsets on RTL and netlist, the four-state check, the east latency (9 cycles), the clock tree, TopMetal2 spacing, utilization (0.51990) and the IR maps passed. The clock density check failed with seven clock cells in the square at (409, 1268) um: four buffers of the west tree and the first buffers of three far-pin chains, in the 100 um channel between the two SRAMs of bank 1. The tree stage's log shows why: ``no room near clkbuf_5_1_0_u_core.u_input_fifo.u_rd_gray_sync.clk``. The spread took only the first tree buffer of the densest square and stopped when that one found no spot. Commit 47f7fc8 tries every tree buffer of the square, and where none has room, an exact search up to 320 um away and 10 um clear of the SRAMs. Its tree stage, rerun at eight threads on this run's placed database, moved eight tree buffers in its far-buffer round instead of six, all by the first search, and left six clock cells in the densest square, also after both hold stages; their slacks were unchanged. The same commit empties the pending list.
+
 What was tried and left out
 ---------------------------
 
 These ran on builds of the working tree, four threads, and are not in the flow:
+
+- Delay cells in the ECO from single-corner hold lists (commit 83a2ed9, taken out again in a9cc57f): nine sessions, one for each mode at each corner with that corner alone and the extracted wires, listed the hold and setup slack of every register data pin (9,648), and the ECO gave each pin below 0.10 ns of hold a delay cell where setup allowed. On the routed database of the run on af50d6d the lists matched the sign-off command's figures to the picosecond (-0.081 ns slow into ``core_east_phase1[5]``, -0.028 ns fast at the head of chain 0); 18 pins took a delay cell, and the repaired chip read +0.100 ns of hold at every corner in every mode. ``signoff run --only timing`` on that database: setup +0.471 ns, hold +0.0098 ns, every slack item met. The run on 2a00f70 then met hold without it, so the flow that ran stays.
 
 - Slew repair at 20% of the kit's limit in place of 40%, in placement: 2,496 buffers instead of 698, 1.7% more cell area, and the placed worst slack went from -0.02 to -0.31 ns.
 - Each fanout and wire buffer of slew repair sized by the span of its net (``_4`` from 60 um, ``_8`` from 150 um, ``_16`` from 400 um), in placement: 3,494 buffers resized, 3.6% more area, placed worst slack -0.70 ns.
