@@ -59,7 +59,7 @@ These are the faults found in the plan before design work, each shown by a faili
    * - 12. ``*_BIST_EN`` has no Liberty arc, so long nets to the SRAMs were never timed.
      - minor
      - Each SRAM's BIST enable comes from a register in its wrapper, beside it.
-     - ``*_BIST_EN`` has no timing check, so no sign-off timing run can cover it, and the layout check is the cover. ``flow/check_floorplan.tcl`` requires each SRAM's enable register within one tile channel (100 um) of its ``A_BIST_EN`` and ``B_BIST_EN`` pins. On the placed database of the whole run on commit 4a48ce3 it fails for ``u_bank_gen[3].u_bank.u_sram1``, whose register lies 178 um from the pins on the far side of its SRAM, and passes for the other eleven. This miss is open
+     - ``*_BIST_EN`` has no timing check, so no sign-off timing run can cover it, and the layout check is the cover. ``flow/check_floorplan.tcl`` requires each SRAM's enable register within one tile channel (100 um) of its ``A_BIST_EN`` and ``B_BIST_EN`` pins. On the placed database of the whole run on commit 4a48ce3 it failed for ``u_bank_gen[3].u_bank.u_sram1``, whose register lay 178 um from the pins on the far side of its SRAM, and passed for the other eleven. On the placed database of the whole run on commit 2a00f70 it passes: all 24 enable pins lie within 100 um of their registers. The check runs in the flow's gates of ``make ci`` and ``make check``.
    * - 13. The west row is full at 24 pads, so the I/O fillers beside supply pads add height.
      - minor
      - The die height includes the fillers.
