@@ -6,7 +6,7 @@ Barbacena-RC is one flat chip with its own pad ring in IHP SG13G2. The die is 1,
 
 .. note::
 
-   Every figure in this note comes from the whole run on commit af50d6d, built from a clean checkout (``make signoff``, recorded in *Runs* and *Whole sign-off from a clean checkout*), unless a figure names another source. That run's die was 2,016 um wide. The pad positions are those of the current floorplan, in which the margin between the pads and the core is 8 um narrower. The chip is not yet signed off, and these figures will be renewed from the release run.
+   Every figure in this note comes from the recorded sign-off run on commit c872f0b (``make signoff SIGNOFF_FLAGS=--record``, recorded in *Runs* and *Whole sign-off from a clean checkout*), unless a figure names another source. That run ended ``SIGNOFF PASS``.
 
 Pads
 ====
@@ -121,25 +121,25 @@ IOVSS   pad buffer ground   4      0 V
 
 Connect every supply pad. The core grid is fed only from the ten core supply pads, one VDD and one VSS on each of the west, east and north sides and two of each on the south side. The core ring on TopMetal1 and TopMetal2 joins them.
 
-The static IR drop at the virus workload (139.6 mW, see `Power`_) is 4.62 mV (0.385%) on VDD and 4.14 mV (0.345%) on VSS at 1.2 V, against a limit of 1.6% at that current (2% at 1.25 times it). The worst points are in the spine, between the two lower tile rows on VDD and in the upper spine on VSS. The analysis takes ideal supplies at the pads, so the package and board drop add to it, and it leaves out the pads' own current. IOVDD and IOVSS feed no core cell and were not analysed.
+The static IR drop at the virus workload (140.2 mW, see `Power`_) is 5.04 mV (0.420%) on VDD and 4.19 mV (0.349%) on VSS at 1.2 V, against a limit of 1.6% at that current (2% at 1.25 times it). The worst points are in the spine beside the upper tile row, at (1186, 1912) um on VDD and at (817, 2007) um on VSS. The analysis takes ideal supplies at the pads, so the package and board drop add to it, and it leaves out the pads' own current. IOVDD and IOVSS feed no core cell and were not analysed.
 
 Power
 =====
 
-At the virus workload (bench run ``test=workload``: both lanes full, random fine times, a dwell end every 512 frames), in functional mode at the typical corner (1.2 V, 25 C), the chip draws 139.6 mW:
+At the virus workload (bench run ``test=workload``: both lanes full, random fine times, a dwell end every 512 frames), in functional mode at the typical corner (1.2 V, 25 C), the chip draws 140.2 mW:
 
 =====================  ============
 Part                   Power (mW)
 =====================  ============
-Clock network          30.7
+Clock network          31.2
 Sequential cells       26.1
-Combinational cells    5.0
+Combinational cells    5.1
 SRAMs                  29.4
 Pads                   48.4
-Total                  139.6
+Total                  140.2
 =====================  ============
 
-Of the total, 92.4 mW is internal, 47.3 mW switching and 0.01 mW leakage. SRAM power comes from their Liberty. Glitches are not counted, because the activity comes from a simulation without cell delays.
+Of the total, 92.8 mW is internal, 47.4 mW switching and 0.01 mW leakage. SRAM power comes from their Liberty. Glitches are not counted, because the activity comes from a simulation without cell delays.
 
 Clocks
 ======
@@ -168,7 +168,7 @@ Clocks
      - east 12
      - east port registers and the pad; ``clk`` divided by two
 
-``clk`` must be exactly twice the rate of ``west_clk`` and come from the same oscillator, at any phase. ``spi_sck`` runs only during a transfer. ``west_clk`` may stop between frames. The timing assumes 225 ps of setup and 50 ps of hold uncertainty on every clock and a 0.5 ns edge at every input. In the run on commit af50d6d the clock tree from the ``clk`` pad reaches the ``clk`` registers in 1.864 to 2.449 ns at the slow corner, 0.585 ns of skew (``make clock-tree``), and the east port registers in 3.211 to 3.463 ns.
+``clk`` must be exactly twice the rate of ``west_clk`` and come from the same oscillator, at any phase. ``spi_sck`` runs only during a transfer. ``west_clk`` may stop between frames. The timing assumes 225 ps of setup and 50 ps of hold uncertainty on every clock and a 0.5 ns edge at every input. In the run on commit c872f0b the clock tree from the ``clk`` pad reaches the ``clk`` registers in 1.878 to 2.443 ns at the slow corner, 0.565 ns of skew (``make clock-tree``), and the east port registers in 2.856 to 3.204 ns.
 
 Resets
 ======
@@ -223,7 +223,7 @@ Every output is timed into 10 pF. The budgets are given at the pins:
 
 SPI launches and samples both directions on rising ``spi_sck`` edges one period apart, because half a period cannot carry ``spi_miso`` through a 10 pF load. A read has one dummy byte between the address and the data. *Barbacena-RC interface* gives the protocol and the registers.
 
-In the sign-off run on commit af50d6d, with extracted parasitics, the output paths meet their budgets at every corner. The worst output setup slack is +4.517 ns at the slow corner and +6.433 ns at the fast corner (``east_phase1[4]``), and the worst output hold slack is +1.186 ns at the slow corner (``east_valid[1]``), +0.506 ns at the typical and +0.169 ns at the fast corner (``east_phase0[0]``). The run gives the worst output, not each one, so ``irq`` and ``spi_miso`` have at least these slacks.
+In the sign-off run on commit c872f0b, with extracted parasitics, the output paths meet their budgets at every corner. The worst output setup slack is +4.511 ns at the slow corner and +6.420 ns at the fast corner (``east_phase1[6]``), and the worst output hold slack is +1.100 ns at the slow corner, +0.463 ns at the typical and +0.146 ns at the fast corner (``east_phase0[6]``). The run gives the worst output, not each one, so ``irq`` and ``spi_miso`` have at least these slacks.
 
 Test modes
 ==========
@@ -249,7 +249,7 @@ The four chains run from ``west_fine0[3:0]`` (scan in) to ``east_phase0[3:0]`` (
 #. Lower ``scan_en`` and give one ``clk`` pulse to capture.
 #. Raise ``scan_en`` and shift out for 1,205 cycles. The last flip-flop of each chain is on its ``east_phase0`` pin before the first shift edge.
 
-The chain order is in ``scan_chains.txt`` of the hand-off folder, position 0 next to the scan input. The SRAMs are disabled in scan mode, so scan does not test them. During capture the east pads show the east port registers. In the run on commit af50d6d the final-netlist flush (``make scan-flush``) passed on all four chains over 1,405 shifts. The final-netlist capture simulation (``make scan-capture``) on that run's netlist also passed: after one capture pulse every flip-flop shifted out the value of its D input, or its held value where its clock gate was off.
+The chain order is in ``scan_chains.txt`` of the hand-off folder, position 0 next to the scan input. The SRAMs are disabled in scan mode, so scan does not test them. During capture the east pads show the east port registers. In the run on commit c872f0b the final-netlist flush (``make scan-flush``) passed on all four chains over 1,405 shifts. The final-netlist capture simulation (``make scan-capture``) on that run's netlist also passed: after one capture pulse every flip-flop shifted out the value of its D input, or its held value where its clock gate was off.
 
 Memory BIST
 -----------
@@ -262,7 +262,7 @@ Memory BIST runs March C- with solid and checkerboard backgrounds through both p
 #. Read ``STATUS.BIST_FAIL`` (bit 2) and ``BIST_RESULT`` (0x1C and 0x1D, little-endian). Bit 2 ``h`` + ``b`` is set when SRAM ``b`` of hypothesis ``h`` failed.
 #. Write 0x02 to ``STATUS`` to clear ``BIST_DONE`` and ``irq``, and wait for ``READY`` before sending frames.
 
-In the run on commit af50d6d the final-netlist BIST simulation (``make netlist-bist``) read ``BIST_RESULT`` 0000 on a clean run and 0080 with a fault planted in hypothesis 3's second SRAM, each after 10,271 cycles.
+In the run on commit c872f0b the final-netlist BIST simulation (``make netlist-bist``) read ``BIST_RESULT`` 0000 on a clean run and 0080 with a fault planted in hypothesis 3's second SRAM, each after 10,271 cycles.
 
 Hand-off views
 ==============
@@ -284,13 +284,7 @@ File                             Contents
 
 The kit's extraction rules have one nominal corner, so the three SPEF files carry the same parasitics. The sign-off run scales their capacitance by 1.12 at the slow corner and 0.88 at the fast one.
 
-Not signed off
-==============
+Sign-off
+========
 
-The sign-off run on commit af50d6d ended ``SIGNOFF FAIL``. Setup, recovery, removal, output timing, clocks and every other check were met. These items are open:
-
-- Hold misses by up to 0.081 ns at the slow corner (0.028 ns at the fast corner) on three and four paths from ``clk`` registers into the east port registers, in functional and BIST modes. At 1.08 V and 125 C the ``east_*`` outputs of those registers can therefore take a value one cycle early.
-- In scan shift at the fast corner, hold misses by 0.028 ns from the scan input ``west_fine0[0]`` into the first flip-flop of chain 0.
-- The die was 5.282 mm2, over the 5.25 mm2 goal. The current floorplan gives 5.219 mm2.
-
-The flow has been changed for each of these after that run, and no whole run has yet confirmed the changes. The open items are kept in ``signoff/pending`` and in *Barbacena-RC design review*.
+The sign-off run on commit c872f0b ended ``SIGNOFF PASS barbacena: 29 passed``, with the locked limits compared: setup, hold, recovery and removal in the functional, BIST and scan shift modes at the slow, typical and fast corners, the port timing, clocks, DRC, LVS, antennas, IR and the die area goal. The worst setup slack is +0.585 ns at the slow corner and the worst hold slack +0.030 ns at the fast corner. Nothing is left open in ``signoff/pending``.

@@ -261,7 +261,7 @@ The static IR drop limit is 2% per rail at 1.25 times the current of the power-v
 
 The virus current is densest in the spine and in the channels between the SRAM strips, where the lanes and their clock buffers sit, so the power grid stage adds a hot-spot repair there. It places one TopMetal1 strap of each net halfway between the core straps across the spine, and one TopMetal2 strap of each net halfway between them along every channel, which doubles the strap density in those regions. The stage finds the spine and the channels from the placed SRAMs and the core outline. The repair straps are 4 um wide and join the grid through TopVia2 only, so they add no shape from Metal1 to Metal5 and take no Metal5 track from the lanes. The stage lists every shape of the repair in the database property ``hot_spot_repair``. ``make ir-before`` removes those shapes from a copy of ``final.odb`` and maps the copy, and ``make ir-after`` maps ``final.odb`` itself. Both maps therefore come from one routed design, and all maps share one colour range of 0 to 6 mV.
 
-The drop is spread over the whole core rather than concentrated in one spot. In the build without the repair, the cells beside the core ring already see about 3.3 mV on VDD, because the current from five pads spreads along the pad ring and the core ring. The spine adds over 1 mV to that, and its worst point, between the two lower tile rows, is 4.77 mV (0.398%) in the run on commit 3ad86fe. The repair lowers the spine by about 0.15 mV, to a worst point of 4.62 mV (0.385%).
+The drop is spread over the whole core rather than concentrated in one spot. In the build without the repair, the cells beside the core ring already see about 3.3 mV on VDD, because the current from five pads spreads along the pad ring and the core ring. The spine adds over 1 mV to that, and its worst point, between the two lower tile rows, is 4.77 mV (0.398%) in the run on commit 3ad86fe. The repair lowers the spine by about 0.15 mV, to a worst point of 4.62 mV (0.385%). In the signed-off run on commit c872f0b the worst point lies in the spine beside the upper tile row, at (1180, 1913) um on VDD and (799, 2007) um on VSS: 5.17 mV (0.431%) on VDD and 4.39 mV (0.366%) on VSS without the repair, 5.04 mV (0.420%) and 4.19 mV (0.349%) with it.
 
 Sizes and margins
 =================

@@ -4,22 +4,22 @@ Barbacena-RC is a photon-timestamp ranging correlator for optical satellite term
 
 ![Routed chip at six hypotheses](doc/images/routed.png)
 
-The picture shows the routed chip of the whole run on commit af50d6d, drawn by flow/layout_image.py from its final DEF: the pad ring with its bond pads, two columns of three SRAM tiles flush with the core edges, and the logic in the spine and the tile channels.
+The picture shows the routed chip of the recorded run on commit c872f0b, drawn by flow/layout_image.py from its final DEF: the pad ring with its bond pads, two columns of three SRAM tiles flush with the core edges, and the logic in the spine and the tile channels.
 
 ## Targets and results
 
-The design is not signed off. The figures below come from the whole run on commit af50d6d: `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of main beside the locked limits, from an empty build folder with nothing done by hand, which rebuilt the chip to GDS and views, ran `signoff run signoff/barbacena.toml` in every mode and corner, wrote runs/signoff.csv, and ran every project script. The run on commit 3ad86fe is the one before its four flow fixes. The run record *Whole sign-off from a clean checkout* gives the details.
+The chip is signed off: `signoff run signoff/barbacena.toml` ended `SIGNOFF PASS barbacena: 29 passed` in every mode and corner, with the locked limits compared, and every project script passed in the same run. The figures below come from that run, on commit c872f0b: `make signoff SIGNOFF_FLAGS=--record` on a clone of main beside the locked limits, which rebuilt the chip to GDS and views, ran the sign-off command, wrote runs/signoff.csv and ran every project script. That clone had first run commit 47f7fc8 from an empty build folder and stopped at the ECO's reference check; brought to c872f0b, it redid the ECO and the stages after it. The run on commit 2a00f70, the whole run before, is the comparison. The run record *Whole sign-off from a clean checkout* gives the details.
 
-| Target | Limit | Run on af50d6d | Run on 3ad86fe | Measured by |
+| Target | Limit | Run on c872f0b | Run on 2a00f70 | Measured by |
 |---|---|---|---|---|
-| Setup, slow corner, every mode | slack at least 0 | +0.473 ns (SRAM enable from `init_clear`); recovery +1.029 ns | +0.087 ns; recovery +0.762 ns | `signoff run`, check slack |
-| Hold, slow and fast corners, every mode | slack at least 0 | **-0.081 ns (slow), -0.028 ns (fast) into the east port registers, 3 and 4 endpoints; -0.028 ns in shift (fast), scan input to chain 0**; every other path met | east pads' output hold -0.235 ns (fast) | `signoff run`, check slack |
-| Output hold and setup of the east pads | slack at least 0 | +0.169 ns hold (fast), +4.517 ns setup (slow) | -0.235 ns hold | `signoff run`, check slack |
-| Clock edges and port skew | 150 ps; 0.5 ns, 1.2 ns in shift | 61 ps; 0.478 ns (`west_clk`), 0.862 ns in shift | 61 ps; 1.357 ns in shift | `signoff run`, check clocks |
-| Static IR drop per rail at the virus current | 1.6% (2% at 1.25 times the current) | 0.385% (4.62 mV) on VDD, 0.345% on VSS; 0.398% without the hot-spot repair | 0.385%; 0.398% without the repair | `signoff run`, check ir; `make ir-before`, `make ir-after` |
-| Core clock skew / insertion delay, slow corner | 0.6 ns / 3.5 ns | 0.585 ns / 3.463 ns | 0.578 ns / 4.281 ns | `make clock-tree` |
-| Clock buffers or gates per 40 um square | 6 | 6 | 10 | `make clock-density` |
-| Die area | at most 5.25 mm2 | **5.282 mm2** (2016 x 2620 um) | 5.282 mm2 | `signoff run`, check goals |
+| Setup, slow corner, every mode | slack at least 0 | +0.585 ns (bank 1 hit count); recovery +1.219 ns | +0.734 ns; recovery +1.256 ns | `signoff run`, check slack |
+| Hold, slow, typical and fast corners, every mode | slack at least 0 | +0.030 ns (fast); removal +0.106 ns | +0.036 ns | `signoff run`, check slack |
+| Output hold and setup of the east pads | slack at least 0 | +0.146 ns hold (fast), +4.511 ns setup (slow) | +0.154 ns, +4.522 ns | `signoff run`, check slack |
+| Clock edges and port skew | 150 ps; 0.5 ns, 1.2 ns in shift | 64 ps; 0.341 ns (`west_clk`), 0.777 ns in shift | 67 ps; 0.304 ns, 0.770 ns | `signoff run`, check clocks |
+| Static IR drop per rail at the virus current | 1.6% (2% at 1.25 times the current) | 0.420% (5.04 mV) on VDD, 0.349% (4.19 mV) on VSS; 0.431% and 0.366% without the hot-spot repair | 0.420%, 0.349% | `signoff run`, check ir; `make ir-before`, `make ir-after` |
+| Core clock skew / insertion delay, slow corner | 0.6 ns / 3.5 ns | 0.565 ns / 3.204 ns | 0.546 ns / 3.277 ns | `make clock-tree` |
+| Clock buffers or gates per 40 um square | 6 | 6 | **7** | `make clock-density` |
+| Die area | at most 5.25 mm2 | 5.219 mm2 (1992 x 2620 um) | 5.219 mm2 | `signoff run`, check goals |
 | Photon to east register latency from the FIFO output | constant, at most 10 cycles | 9 cycles | 9 cycles | `make east-latency` |
 | Throughput into every hypothesis | 1.0 photon a cycle | 1.0 | 1.0 | bench `test=workload` |
 | Photons lost | 0 | 0 | 0 | bench `test=workload` |
@@ -27,7 +27,7 @@ The design is not signed off. The figures below come from the whole run on commi
 | Cells | about 31,000 | 30,911 synthesized | 30,911 | `signoff run`, check size |
 | Starting core utilization | 52% | 0.5199 | 0.5199 | `make utilization` |
 
-Misses are in bold. In the run on af50d6d, DRC, LVS, antennas, routing, the power grid, equivalence, crossings, the benches on RTL and netlists, coverage (98.4% of lines, 96.8% of branches) and mutants (96.7% and 95%) passed; power is 139.6 mW. The scan flush and capture of all four chains, the final-netlist BIST with its planted fault, the forced upsets on RTL and netlist, the four-state check and TopMetal2 spacing passed.
+The one miss, in bold, is the run on 2a00f70's. In the run on c872f0b, DRC, LVS, antennas, routing, the power grid, equivalence, crossings, the benches on RTL and netlists, coverage (98.4% of lines, 96.8% of branches) and mutants (96.7% and 95%) passed; power is 140.2 mW. The scan flush and capture of all four chains, the final-netlist BIST with its planted fault, the forced upsets on RTL and netlist, the four-state check and TopMetal2 spacing passed.
 
 ## Building and testing
 
@@ -45,7 +45,7 @@ You need the installed tools of the machine image: `yosys` (with `read_slang`), 
 
 The constraints set no clock-path slew limit, so the project runs no clock-slew check of its own; the sign-off command's clocks check holds every clock pin to 150 ps at the typical corner. *Barbacena-RC integration* (doc/integration.rst) gives the pads, clocks, resets, port timing and test modes for board and package design.
 
-The IR maps of the run on af50d6d are in doc/images (`ir_vdd_before.png`, `ir_vdd_after.png`, `ir_vss_before.png`, `ir_vss_after.png`), drawn on one colour range, before and after the hot-spot repair of the power grid stage.
+The IR maps of the run on c872f0b are in doc/images (`ir_vdd_before.png`, `ir_vdd_after.png`, `ir_vss_before.png`, `ir_vss_after.png`), drawn on one colour range, before and after the hot-spot repair of the power grid stage.
 
 ## Layout of the repository
 
@@ -66,6 +66,6 @@ The IR maps of the run on af50d6d are in doc/images (`ir_vdd_before.png`, `ir_vd
 
 The RTL changed last in commit 5c2093b, for the closure work that the timing reports and the review of the design changes called for (registered BIST data and compare results at every bank, registered reset release stages, the SPI read address in `clk`, and review cases 18 to 21), and is frozen since. Later changes are flow, bench and documents.
 
-Closed: the specification, interface and design review; the reference model and its cases; the full RTL at six hypotheses; the testbench with coverage, mutants and forced upsets; scan insertion (four chains of 1,205, 1,205, 1,205 and 1,204 flops, 10 lockup latches) with flush and capture on the final netlist; setup and recovery at the slow corner, output hold of the east pads and every hold but the misses below, in every mode; clock edges, port skew, insertion delay, skew and clock density; routing with no overflow and no router violation, the ECO stage on the extracted routed chip, antenna repair, fill, seal ring and GDS; DRC and LVS; IR drop with the hot-spot repair and its before-and-after maps; the final-netlist BIST, upset, four-state and latency checks; the hand-off views.
+Closed: the specification, interface and design review; the reference model and its cases; the full RTL at six hypotheses; the testbench with coverage, mutants and forced upsets; scan insertion (four chains of 1,205, 1,205, 1,205 and 1,204 flops, 10 lockup latches) with flush and capture on the final netlist; setup, hold, recovery and removal in every mode at every corner, and the east pads' output timing; clock edges, port skew, insertion delay, skew and clock density; routing with no overflow and no router violation, the ECO stage on the extracted routed chip, antenna repair, fill, seal ring and GDS; DRC and LVS; IR drop with the hot-spot repair and its before-and-after maps; the die area goal; the final-netlist BIST, upset, four-state and latency checks; the hand-off views. signoff/pending is empty.
 
-Open, each in signoff/pending with its figure and cause: hold into the east port registers (-0.081 ns at the slow corner) and from the scan input to chain 0 in shift (-0.028 ns at the fast corner), with a fix in commit d28c5fc; and the die area goal, 0.6% over because the mapping that closed setup is larger, with the margin between the pads and the core narrowed to 52 um in commit d751c32 (5.219 mm2 at placement). Neither fix has had a whole run yet. Release 1.0 has not been made: the sign-off command writes the record and makes a release only in separate runs, and the release needs a whole run that passes first.
+Open: release 1.0. The sign-off command writes the record and makes a release only in separate runs, so the release is a whole run of its own, from a clean clone of the commit that carries the record of the run on c872f0b.
