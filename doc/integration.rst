@@ -6,7 +6,7 @@ Barbacena-RC is one flat chip with its own pad ring in IHP SG13G2. The die is 1,
 
 .. note::
 
-   Every figure in this note comes from the recorded sign-off run on commit c872f0b (``make signoff SIGNOFF_FLAGS=--record``, recorded in *Runs* and *Whole sign-off from a clean checkout*), unless a figure names another source. That run ended ``SIGNOFF PASS``.
+   This note describes release 1.0, commit 3de6c47. Every figure in it comes from the recorded sign-off run on commit c872f0b (``make signoff SIGNOFF_FLAGS=--record``, recorded in *Runs* and *Whole sign-off from a clean checkout*), unless a figure names another source. That run ended ``SIGNOFF PASS``, and the release run on 3de6c47, from a clean checkout with the same flow, ended ``SIGNOFF PASS`` with the same figures.
 
 Pads
 ====
@@ -287,4 +287,4 @@ The kit's extraction rules have one nominal corner, so the three SPEF files carr
 Sign-off
 ========
 
-The sign-off run on commit c872f0b ended ``SIGNOFF PASS barbacena: 29 passed``, with the locked limits compared: setup, hold, recovery and removal in the functional, BIST and scan shift modes at the slow, typical and fast corners, the port timing, clocks, DRC, LVS, antennas, IR and the die area goal. The worst setup slack is +0.585 ns at the slow corner and the worst hold slack +0.030 ns at the fast corner. Nothing is left open in ``signoff/pending``.
+The sign-off run on commit c872f0b ended ``SIGNOFF PASS barbacena: 29 passed``, with the locked limits compared: setup, hold, recovery and removal in the functional, BIST and scan shift modes at the slow, typical and fast corners, the port timing, clocks, DRC, LVS, antennas, IR and the die area goal. The worst setup slack is +0.585 ns at the slow corner and the worst hold slack +0.030 ns at the fast corner. Nothing is left open in ``signoff/pending``. The release run on commit 3de6c47 ended ``SIGNOFF PASS barbacena: 30 passed`` with the release bars.

@@ -252,6 +252,18 @@ Coverage (98.4% of lines, 96.8% of branches) and mutants (29 of 30, 19 of 20) ar
 Every project script passed: scan flush and capture of all four chains, the final-netlist BIST (0000 clean, 0080 with the planted fault, 10,271 cycles), the forced upsets on the netlist (12 upsets, ``TMR_MISMATCH`` set, reports and east photons as the model gives) and on the RTL, the four-state check, the east latency (9 cycles), the clock tree (insertion 3.204 ns, skew 0.565 ns at the slow corner), clock density (6), TopMetal2 spacing, utilization (0.51990) and the IR maps. Before and after the hot-spot repair the worst VDD drop is 5.17 and 5.04 mV at (1180, 1913) um, and the worst VSS drop 4.39 and 4.19 mV at (799, 2007) um; the maps in doc/images are this run's.
 
 
+Release run on commit 3de6c47
+-----------------------------
+
+Commit 3de6c47 carries runs/signoff.csv from the recorded run on c872f0b, and the flow of c872f0b unchanged. ``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of main beside the locked limits, in an empty build folder, eight threads, with nothing done by hand. The flow reached the views in 1 h 09 min: global routing with its repair 36 min, detailed routing 13 min, antenna repair 5 min and the ECO 7 min. In the sign-off run DRC took 13 min and LVS 19 min. The verdict::
+
+  SIGNOFF PASS barbacena: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Run without ``--record``, the record check compared all 16 figures with runs/signoff.csv and found each equal to the recorded value: the flow repeats exactly at eight threads, and the ECO's session printed the same ``worst setup 0.5847 against 0.7150 in antenna`` as the recorded run. The sign-off command does not write the record in a release run, so runs/signoff.csv stays as the recorded run wrote it. The figures of the table in *Recorded run on commit c872f0b* hold for this run: setup +0.585 ns at the slow corner, hold +0.030 ns at the fast corner, die 5.219 mm2, power 140.2 mW, IR 0.420% on VDD and 0.349% on VSS.
+
+Every project script passed in the same run, with the figures of the recorded run: scan flush and capture of all four chains, the final-netlist BIST (0000 clean, 0080 with the planted fault, 10,271 cycles), the forced upsets on the netlist and the RTL, the four-state check, the east latency (9 cycles), the clock tree (insertion 3.204 ns, skew 0.565 ns at the slow corner), clock density (6), TopMetal2 spacing, utilization (0.51990) and the IR maps, whose pictures equal the committed ones byte for byte. ``make handoff COMMIT=3de6c47`` on that build then gathered the 14 hand-off files with their manifest.
+
+
 What was tried and left out
 ---------------------------
 

@@ -8,7 +8,7 @@ The picture shows the routed chip of the recorded run on commit c872f0b, drawn b
 
 ## Targets and results
 
-The chip is signed off: `signoff run signoff/barbacena.toml` ended `SIGNOFF PASS barbacena: 29 passed` in every mode and corner, with the locked limits compared, and every project script passed in the same run. The figures below come from that run, on commit c872f0b: `make signoff SIGNOFF_FLAGS=--record` on a clone of main beside the locked limits, which rebuilt the chip to GDS and views, ran the sign-off command, wrote runs/signoff.csv and ran every project script. That clone had first run commit 47f7fc8 from an empty build folder and stopped at the ECO's reference check; brought to c872f0b, it redid the ECO and the stages after it. The run on commit 2a00f70, the whole run before, is the comparison. The run record *Whole sign-off from a clean checkout* gives the details.
+Release 1.0 is commit 3de6c47. Its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone beside the locked limits, from an empty build folder with nothing done by hand, ended `SIGNOFF PASS barbacena: 30 passed` in every mode and corner, with the locked limits and the record compared, and every project script passed in the same run. Its figures equal those of the recorded run below to the last digit, since the flow repeats exactly at eight threads; runs/signoff.csv is the recorded run's, because the sign-off command writes the record only in a run of its own. The figures below come from the recorded run on commit c872f0b: `make signoff SIGNOFF_FLAGS=--record` on a clone of main beside the locked limits, which rebuilt the chip to GDS and views, ran the sign-off command, wrote runs/signoff.csv and ran every project script. That clone had first run commit 47f7fc8 from an empty build folder and stopped at the ECO's reference check; brought to c872f0b, it redid the ECO and the stages after it. The run on commit 2a00f70, the whole run before, is the comparison. The run record *Whole sign-off from a clean checkout* gives the details of all three runs.
 
 | Target | Limit | Run on c872f0b | Run on 2a00f70 | Measured by |
 |---|---|---|---|---|
@@ -68,4 +68,4 @@ The RTL changed last in commit 5c2093b, for the closure work that the timing rep
 
 Closed: the specification, interface and design review; the reference model and its cases; the full RTL at six hypotheses; the testbench with coverage, mutants and forced upsets; scan insertion (four chains of 1,205, 1,205, 1,205 and 1,204 flops, 10 lockup latches) with flush and capture on the final netlist; setup, hold, recovery and removal in every mode at every corner, and the east pads' output timing; clock edges, port skew, insertion delay, skew and clock density; routing with no overflow and no router violation, the ECO stage on the extracted routed chip, antenna repair, fill, seal ring and GDS; DRC and LVS; IR drop with the hot-spot repair and its before-and-after maps; the die area goal; the final-netlist BIST, upset, four-state and latency checks; the hand-off views. signoff/pending is empty.
 
-Open: release 1.0. The sign-off command writes the record and makes a release only in separate runs, so the release is a whole run of its own, from a clean clone of the commit that carries the record of the run on c872f0b.
+Released: 1.0, commit 3de6c47, SIGNOFF PASS with `--release`. Nothing is open. Commits after it change only documents and run records.
