@@ -263,6 +263,8 @@ Run without ``--record``, the record check compared all 16 figures with runs/sig
 
 Every project script passed in the same run, with the figures of the recorded run: scan flush and capture of all four chains, the final-netlist BIST (0000 clean, 0080 with the planted fault, 10,271 cycles), the forced upsets on the netlist and the RTL, the four-state check, the east latency (9 cycles), the clock tree (insertion 3.204 ns, skew 0.565 ns at the slow corner), clock density (6), TopMetal2 spacing, utilization (0.51990) and the IR maps, whose pictures equal the committed ones byte for byte. ``make handoff COMMIT=3de6c47`` on that build then gathered the 14 hand-off files with their manifest.
 
+The final DEF of this run equals that of the recorded run on c872f0b byte for byte (the GDS differs only in its header's date), and every item of the sign-off report reads the same text in both runs but one. Its DRC ran 591 rules, with the note ``the kit's extra rules were not run: this is a release of over 10,000 cells``, where the recorded run ran all 863 on the same database and passed. Both runs note 879 markers not counted, inside the kit's bond pad and I/O cells where a bond pad meets its I/O cell (``Pad.fR_M2`` to ``Pad.fR_TM2``).
+
 
 What was tried and left out
 ---------------------------

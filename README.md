@@ -8,9 +8,9 @@ The picture shows the routed chip of the recorded run on commit c872f0b, drawn b
 
 ## Targets and results
 
-Release 1.0 is commit 3de6c47. Its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone beside the locked limits, from an empty build folder with nothing done by hand, ended `SIGNOFF PASS barbacena: 30 passed` in every mode and corner, with the locked limits and the record compared, and every project script passed in the same run. Its figures equal those of the recorded run below to the last digit, since the flow repeats exactly at eight threads; runs/signoff.csv is the recorded run's, because the sign-off command writes the record only in a run of its own. The figures below come from the recorded run on commit c872f0b: `make signoff SIGNOFF_FLAGS=--record` on a clone of main beside the locked limits, which rebuilt the chip to GDS and views, ran the sign-off command, wrote runs/signoff.csv and ran every project script. That clone had first run commit 47f7fc8 from an empty build folder and stopped at the ECO's reference check; brought to c872f0b, it redid the ECO and the stages after it. The run on commit 2a00f70, the whole run before, is the comparison. The run record *Whole sign-off from a clean checkout* gives the details of all three runs.
+Release 1.0 is commit 3de6c47. Its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone beside the locked limits, from an empty build folder with nothing done by hand, ended `SIGNOFF PASS barbacena: 30 passed` in every mode and corner, with the locked limits and the record compared, and every project script passed in the same run. Its figures equal those of the recorded run below to the last digit, since the flow repeats exactly at eight threads; runs/signoff.csv is the recorded run's, because the sign-off command writes the record only in a run of its own. Its final DEF equals the recorded run's byte for byte, and every sign-off item reads the same in both runs but the DRC deck: the release run left out the kit's extra rules, as the sign-off command does for a release of over 10,000 cells, and the recorded run ran them and passed. The figures below come from the recorded run on commit c872f0b: `make signoff SIGNOFF_FLAGS=--record` on a clone of main beside the locked limits, which rebuilt the chip to GDS and views, ran the sign-off command, wrote runs/signoff.csv and ran every project script. That clone had first run commit 47f7fc8 from an empty build folder and stopped at the ECO's reference check; brought to c872f0b, it redid the ECO and the stages after it. The run on commit 2a00f70, the whole run before, is the comparison. The run record *Whole sign-off from a clean checkout* gives the details of all three runs.
 
-| Target | Limit | Run on c872f0b | Run on 2a00f70 | Measured by |
+| Target | Limit | Run on c872f0b, release run on 3de6c47 | Run on 2a00f70 | Measured by |
 |---|---|---|---|---|
 | Setup, slow corner, every mode | slack at least 0 | +0.585 ns (bank 1 hit count); recovery +1.219 ns | +0.734 ns; recovery +1.256 ns | `signoff run`, check slack |
 | Hold, slow, typical and fast corners, every mode | slack at least 0 | +0.030 ns (fast); removal +0.106 ns | +0.036 ns | `signoff run`, check slack |
