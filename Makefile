@@ -268,3 +268,38 @@ ir-after: $(call stamp,final)
 	python3 scripts/ir_maps.py --run build/signoff/ir_after --database $(DESIGN_DIR)/final.odb \
 	  --name after --out doc/images --scale $(IR_SCALE_MV) || status=1; \
 	exit $$status
+
+# Release 1.1: the interrupt on TMR_MISMATCH as an ECO on the 1.0 routed chip.
+# The patches in eco/tmr_irq change a copy of the RTL and benches; the 1.0
+# stages above, their scripts and their databases stay as they are.
+ECO_DIR := build/tmr_irq
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/tmr_irq/*.patch))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+BENCH_FILES := $(sort $(wildcard tb/*.sv tb/*.svh tb/models/*.v))
+eco_src_hash := $(call hash,$(ECO_PATCHES) $(RTL_FILES) $(BENCH_FILES),)
+eco_synth_hash := $(call hash,flow/synth.tcl flow/abc.script flow/check_tmr.tcl flow/settings.tcl,$(eco_src_hash) $(HYPOTHESES) $(overrides))
+eco_stamp = $(ECO_DIR)/stamps/$(1).$($(1)_hash)
+
+# Run an ECO stage, keep its log and leave its stamp
+define eco_stage
+	@mkdir -p $(ECO_DIR)/stamps $(ECO_DIR)/logs
+	@rm -f $(ECO_DIR)/stamps/$(1).*
+	@echo "== $(1)"
+	($(2)) > $(ECO_DIR)/logs/$(1).log 2>&1 || (tail -20 $(ECO_DIR)/logs/$(1).log; exit 1)
+	@touch $@
+endef
+
+.PHONY: eco_src eco_synth
+eco_src: $(call eco_stamp,eco_src)
+eco_synth: $(call eco_stamp,eco_synth)
+
+# Copy the RTL and benches and apply the patches
+$(call eco_stamp,eco_src):
+	$(call eco_stage,eco_src,rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/ && \
+	  for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done)
+
+# Synthesize the patched RTL with the 1.0 script
+$(call eco_stamp,eco_synth): $(call eco_stamp,eco_src)
+	$(call eco_stage,eco_synth,TMPDIR=/tmp RTL_FILES="$(ECO_RTL)" DESIGN_DIR=$(ECO_DIR) yosys -c flow/synth.tcl && \
+	  tclsh flow/check_tmr.tcl $(ECO_DIR))
