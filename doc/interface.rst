@@ -2,7 +2,7 @@
 Barbacena-RC interface
 ==========================
 
-This document gives what you see at the pins and in the registers of Barbacena-RC, and the outcome wherever two requests meet on one address or resource. The behaviour behind it is in *Barbacena-RC specification*.
+This document gives what you see at the pins and in the registers of Barbacena-RC, and the outcome wherever two requests meet on one address or resource. The behaviour behind it is in *Barbacena-RC specification*. It describes release 1.1. Release 1.0 differs only in two registers and the interrupt, as `Release 1.0`_ gives.
 
 Ports
 =====
@@ -99,7 +99,7 @@ Ports
      - out
      - north
      - ``clk``
-     - interrupt, high active, level
+     - interrupt, high active, level (see `Interrupt`_)
    * - ``scan_mode``
      - 1
      - in
@@ -197,7 +197,7 @@ Registers are eight bits wide. Multi-byte registers are little-endian. Writing a
    * - 0x01
      - ``VERSION``
      - RO
-     - 0x01
+     - 0x02
      - design version
    * - 0x02
      - ``HYPOTHESES``
@@ -218,7 +218,7 @@ Registers are eight bits wide. Multi-byte registers are little-endian. Writing a
      - ``IRQ_ENABLE``
      - RW
      - 0x03
-     - bit 0 report, bit 1 BIST done
+     - bit 0 enables ``irq`` on ``REPORT``, bit 1 on ``BIST_DONE`` and bit 2 on ``TMR_MISMATCH``
    * - 0x06
      - ``OVERRUN``
      - RO, clear on write
@@ -317,7 +317,46 @@ Registers are eight bits wide. Multi-byte registers are little-endian. Writing a
 
 The report registers (0x40 onwards) hold the read buffer. They change only when a report is taken, which happens only while ``STATUS.REPORT`` is clear.
 
-``irq`` is high while (``STATUS.REPORT`` and ``IRQ_ENABLE`` bit 0) or (``STATUS.BIST_DONE`` and ``IRQ_ENABLE`` bit 1).
+Interrupt
+---------
+
+``irq`` is high while (``STATUS.REPORT`` and ``IRQ_ENABLE`` bit 0) or (``STATUS.BIST_DONE`` and ``IRQ_ENABLE`` bit 1) or (``STATUS.TMR_MISMATCH`` and ``IRQ_ENABLE`` bit 2). It is a ``clk`` register loaded from these bits on every rising edge, so it follows a change of a status bit or an enable one ``clk`` cycle later. To clear the interrupt, write 1 to the status bit that raised it or clear its enable.
+
+``TMR_MISMATCH`` is set when the three copies of a triplicated register disagree, as they do after an upset in one copy. Counting the first rising ``clk`` edge after the upset as the first edge, the bit and, with ``IRQ_ENABLE`` bit 2 set, the interrupt follow on these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Upset in a copy of
+     - ``TMR_MISMATCH`` set on
+     - ``irq`` high from
+   * - ``CONTROL``, ``IRQ_ENABLE``, ``DWELL_FRAMES``, ``THRESHOLD``, ``KP_SHIFT``, ``KI_SHIFT``, ``DELTA``, ``OMEGA_INIT`` or ``THETA_INIT``
+     - the first edge
+     - the second edge
+   * - a triplicated register of the sequencer, the fold or the loop
+     - the second edge
+     - the third edge
+
+``irq`` then reaches the pin within the budget of `Port timing`_. After a chip reset, disagreement is ignored until the copies have settled, as *Barbacena-RC specification* gives under *Triplicated registers*.
+
+Release 1.0
+-----------
+
+Release 1.0 sets and clears ``TMR_MISMATCH`` as 1.1 does. It differs from 1.1 only in these points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+   * - ``VERSION``
+     - reads 0x01
+   * - ``IRQ_ENABLE`` bit 2
+     - reads 0 and ignores writes
+   * - ``irq``
+     - has no ``TMR_MISMATCH`` term
+
+``IRQ_ENABLE`` resets to 0x03 on both releases, so software written for 1.0 sees no new interrupt on 1.1 unless it writes 1 to bit 2. Read ``VERSION`` to tell the releases apart.
 
 Where requests meet
 ===================
@@ -347,6 +386,8 @@ Where requests meet
      - The current dwell keeps its length. The new value applies from the next dwell start.
    * - A write of 1 to ``STATUS.BIST_DONE`` in the cycle BIST ends
      - BIST ending wins, and ``BIST_DONE`` stays set.
+   * - A write of 1 to ``STATUS.TMR_MISMATCH`` in the cycle an upset sets it
+     - The upset wins. ``TMR_MISMATCH`` stays set, and ``irq`` stays high while ``IRQ_ENABLE`` bit 2 is set.
    * - ``DATAPATH_RESET`` during traffic
      - Photons in the FIFO and the pipeline are discarded, the current dwell gives no report, ``READY`` falls at once and rises after the initial clear, and the dwell number restarts at 0. Configuration, status bits other than ``READY`` and ``FIFO_OVERFLOW``, and ``east_clk`` are unchanged.
    * - ``BIST_START`` during traffic
