@@ -6,7 +6,7 @@ Barbacena-RC is one flat chip with its own pad ring in IHP SG13G2. The die is 1,
 
 .. note::
 
-   This note describes release 1.0, commit 3de6c47. Every figure in it comes from the recorded sign-off run on commit c872f0b (``make signoff SIGNOFF_FLAGS=--record``, recorded in *Runs* and *Whole sign-off from a clean checkout*), unless a figure names another source. That run ended ``SIGNOFF PASS``, and the release run on 3de6c47, from a clean checkout with the same flow, ended ``SIGNOFF PASS`` with the same figures.
+   This note covers releases 1.0 and 1.1. Release 1.0 is commit 3de6c47, and 1.1 is the same layout with one ECO (see `Release 1.1`_). Every figure in this note was measured on 1.0 and comes from the recorded sign-off run on commit c872f0b (``make signoff SIGNOFF_FLAGS=--record``, recorded in *Runs* and *Whole sign-off from a clean checkout*), unless a figure names another source. That run ended ``SIGNOFF PASS``, and the release run on 3de6c47, from a clean checkout with the same flow, ended ``SIGNOFF PASS`` with the same figures. No figure here has been measured on 1.1.
 
 Pads
 ====
@@ -223,7 +223,7 @@ Every output is timed into 10 pF. The budgets are given at the pins:
 
 SPI launches and samples both directions on rising ``spi_sck`` edges one period apart, because half a period cannot carry ``spi_miso`` through a 10 pF load. A read has one dummy byte between the address and the data. *Barbacena-RC interface* gives the protocol and the registers.
 
-In the sign-off run on commit c872f0b, with extracted parasitics, the output paths meet their budgets at every corner. The worst output setup slack is +4.511 ns at the slow corner and +6.420 ns at the fast corner (``east_phase1[6]``), and the worst output hold slack is +1.100 ns at the slow corner, +0.463 ns at the typical and +0.146 ns at the fast corner (``east_phase0[6]``). The run gives the worst output, not each one, so ``irq`` and ``spi_miso`` have at least these slacks.
+In the sign-off run on commit c872f0b, with extracted parasitics, the output paths meet their budgets at every corner. The worst output setup slack is +4.511 ns at the slow corner and +6.420 ns at the fast corner (``east_phase1[6]``), and the worst output hold slack is +1.100 ns at the slow corner, +0.463 ns at the typical and +0.146 ns at the fast corner (``east_phase0[6]``). The run gives the worst output, not each one, so ``irq`` and ``spi_miso`` have at least these slacks. The fast-corner figures come from a corner that times the SRAMs at -55 C (see `Not analysed`_).
 
 Test modes
 ==========
@@ -260,7 +260,7 @@ Memory BIST runs March C- with solid and checkerboard backgrounds through both p
 #. Write ``CONTROL`` (0x04) with bit 3, ``BIST_START``, set, for example 0x09 to keep bit 0, ``LOOP_ENABLE``. ``STATUS.BIST_BUSY`` (bit 6) is set while the run lasts.
 #. Wait for ``irq`` (``IRQ_ENABLE`` bit 1, set after reset) or poll ``STATUS.BIST_DONE`` (bit 1). A run takes about 10,300 ``clk`` cycles, 77 us.
 #. Read ``STATUS.BIST_FAIL`` (bit 2) and ``BIST_RESULT`` (0x1C and 0x1D, little-endian). Bit 2 ``h`` + ``b`` is set when SRAM ``b`` of hypothesis ``h`` failed.
-#. Write 0x02 to ``STATUS`` to clear ``BIST_DONE`` and ``irq``, and wait for ``READY`` before sending frames.
+#. Write 0x02 to ``STATUS`` to clear ``BIST_DONE`` and its interrupt, and wait for ``READY`` before sending frames.
 
 In the run on commit c872f0b the final-netlist BIST simulation (``make netlist-bist``) read ``BIST_RESULT`` 0000 on a clean run and 0080 with a fault planted in hypothesis 3's second SRAM, each after 10,271 cycles.
 
@@ -282,9 +282,65 @@ File                             Contents
 ``scan_chains.txt``              chain, position, instance and cell of every scan element
 ===============================  ================================================================
 
-The kit's extraction rules have one nominal corner, so the three SPEF files carry the same parasitics. The sign-off run scales their capacitance by 1.12 at the slow corner and 0.88 at the fast one.
+The kit's extraction rules have one nominal corner, so the three SPEF files carry the same parasitics. The sign-off run scales their capacitance by 1.12 at the slow corner and 0.88 at the fast one. ``barbacena_fast.lib`` comes from the same fast corner, with the SRAMs at -55 C (see `Not analysed`_).
+
+Release 1.1
+===========
+
+Release 1.1 adds an interrupt on ``STATUS.TMR_MISMATCH``, the bit that is set when the three copies of a triplicated register disagree, as after an upset. It is made as an ECO on the 1.0 layout. The die, the pads and their order, the supplies, clocks, resets and port budgets are those of 1.0. These are the changes that reach you:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``VERSION`` (address 0x01)
+     - 0x01
+     - 0x02
+   * - ``IRQ_ENABLE`` (address 0x05) bit 2
+     - reads 0 and ignores writes
+     - enables ``irq`` on ``STATUS.TMR_MISMATCH``, reset 0
+   * - Scan chains
+     - as `Scan`_ gives
+     - the three new flip-flops join a chain, so take the lengths and order from ``scan_chains.txt`` of the 1.1 hand-off
+
+``IRQ_ENABLE`` resets to 0x03 on both releases, and the new interrupt is off after reset. Software written for 1.0 therefore runs unchanged on 1.1 and sees no new interrupt, unless it writes 1 to bit 2, which 1.0 ignores. To use the interrupt, read ``VERSION`` and, on 0x02, set ``IRQ_ENABLE`` bit 2. Writing 0x08 to ``STATUS`` clears ``TMR_MISMATCH`` and its interrupt. *Barbacena-RC interface* gives the interrupt rule and the cycles from an upset to ``irq`` under *Interrupt*.
 
 Sign-off
 ========
 
-The sign-off run on commit c872f0b ended ``SIGNOFF PASS barbacena: 29 passed``, with the locked limits compared: setup, hold, recovery and removal in the functional, BIST and scan shift modes at the slow, typical and fast corners, the port timing, clocks, DRC, LVS, antennas, IR and the die area goal. The worst setup slack is +0.585 ns at the slow corner and the worst hold slack +0.030 ns at the fast corner. Nothing is left open in ``signoff/pending``. The release run on commit 3de6c47 ended ``SIGNOFF PASS barbacena: 30 passed`` with the release bars.
+The sign-off run on commit c872f0b ended ``SIGNOFF PASS barbacena: 29 passed``, with the locked limits compared: setup, hold, recovery and removal in the functional, BIST and scan shift modes at the slow, typical and fast corners, the port timing, clocks, DRC, LVS, antennas, IR and the die area goal. The worst setup slack is +0.585 ns at the slow corner and the worst hold slack +0.030 ns at the fast corner, which rests on the SRAM's -55 C timing view (see `Not analysed`_). Nothing is left open in ``signoff/pending``. The release run on commit 3de6c47 ended ``SIGNOFF PASS barbacena: 30 passed`` with the release bars. Release 1.1 has a sign-off configuration of its own with the same limits, and no run of it is recorded yet.
+
+Not analysed
+============
+
+The sign-off covers what `Sign-off`_ lists. It leaves out the effects below, so allow for them in your own margins.
+
+- Crosstalk. The timing takes no delay change from switching neighbours, and no noise glitch on a quiet net was computed.
+- Electromigration. No current density was checked on signal, clock or supply wires.
+- Dynamic IR drop. Only the static drop was analysed (see `Supplies`_). The core has no decap cells. Its rows are filled with plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``), because the kit's decap cells break Metal1 rules beside some cells. Provide the decoupling of the core supply in the package and on the board.
+- Clock routing. The clock nets are routed with the default width and spacing of each layer, with no non-default rule and no shielding. They are as exposed to crosstalk and electromigration as any signal net.
+
+The fast corner times the standard cells and pads at -40 C, with the kit's ``sg13g2_stdcell_fast_1p32V_m40C`` and ``sg13g2_io_fast_1p32V_3p6V_m40C`` Liberty. The kit has no -40 C view of the SRAM, so the SRAMs are timed at the fast corner with ``RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C``, their -55 C view. No SRAM path was analysed at -40 C. These figures come from that fast corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Given in
+   * - Worst hold slack, fast corner
+     - +0.030 ns
+     - `Sign-off`_
+   * - Worst output hold slack of the pads, fast corner
+     - +0.146 ns (``east_phase0[6]``)
+     - `Port timing`_
+   * - Worst output setup slack of the pads, fast corner
+     - +6.420 ns (``east_phase1[6]``)
+     - `Port timing`_
+   * - Timing model of the pins, fast corner
+     - ``barbacena_fast.lib``
+     - `Hand-off views`_
+
+The worst hold slack is taken over every path, those into the SRAM pins included. The pads' output paths pass through no SRAM, but they were timed only in this fast corner. The clock tree figures in `Clocks`_ are at the slow corner, where the SRAMs are timed at 125 C like the cells, and do not rest on the -55 C view.
