@@ -279,7 +279,13 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 BENCH_FILES := $(sort $(wildcard tb/*.sv tb/*.svh tb/models/*.v))
 eco_src_hash := $(call hash,$(ECO_PATCHES) $(RTL_FILES) $(BENCH_FILES),)
 eco_synth_hash := $(call hash,flow/synth.tcl flow/abc.script flow/check_tmr.tcl flow/settings.tcl,$(eco_src_hash) $(HYPOTHESES) $(overrides))
+eco_patch_hash := $(call hash,flow/eco_cones.py,$(eco_synth_hash) $(final_hash))
+eco_route_hash := $(call hash,flow/eco_functional.tcl flow/extract.tcl constraints/func.sdc,$(eco_patch_hash))
+eco_final_hash := $(call hash,flow/final.tcl,$(eco_route_hash))
+eco_gds_hash := $(call hash,flow/gds.py flow/fill.py,$(eco_final_hash))
+eco_views_hash := $(call hash,flow/handoff.tcl constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc,$(eco_final_hash))
 eco_stamp = $(ECO_DIR)/stamps/$(1).$($(1)_hash)
+slow_libs = $(shell echo 'source flow/settings.tcl; puts $$libs(slow)' | tclsh)
 
 # Run an ECO stage, keep its log and leave its stamp
 define eco_stage
@@ -290,9 +296,14 @@ define eco_stage
 	@touch $@
 endef
 
-.PHONY: eco_src eco_synth
+.PHONY: eco_src eco_synth eco_patch eco_route eco_final eco_gds eco_views eco_handoff
 eco_src: $(call eco_stamp,eco_src)
 eco_synth: $(call eco_stamp,eco_synth)
+eco_patch: $(call eco_stamp,eco_patch)
+eco_route: $(call eco_stamp,eco_route)
+eco_final: $(call eco_stamp,eco_final)
+eco_gds: $(call eco_stamp,eco_gds)
+eco_views: $(call eco_stamp,eco_views)
 
 # Copy the RTL and benches and apply the patches
 $(call eco_stamp,eco_src):
@@ -303,3 +314,30 @@ $(call eco_stamp,eco_src):
 $(call eco_stamp,eco_synth): $(call eco_stamp,eco_src)
 	$(call eco_stage,eco_synth,TMPDIR=/tmp RTL_FILES="$(ECO_RTL)" DESIGN_DIR=$(ECO_DIR) yosys -c flow/synth.tcl && \
 	  tclsh flow/check_tmr.tcl $(ECO_DIR))
+
+# Find the registers whose next state changed, and the gates that give it,
+# against the 1.0 final netlist
+$(call eco_stamp,eco_patch): $(call eco_stamp,eco_synth) $(call stamp,final)
+	$(call eco_stage,eco_patch,python3 flow/eco_cones.py --old $(DESIGN_DIR)/final.v --new $(ECO_DIR)/synth.v \
+	  --def $(DESIGN_DIR)/final.def --liberty $(slow_libs) --prefix eco_tmr_irq --out $(ECO_DIR)/patch.json)
+
+# Apply the patch to the 1.0 final database and route the changed nets, then
+# extract in a session of its own and compare with 1.0's last extraction
+$(call eco_stamp,eco_route): $(call eco_stamp,eco_patch)
+	$(call eco_stage,eco_route,mkdir -p $(ECO_DIR)/reports && cp $(DESIGN_DIR)/reports/eco_slack.txt $(ECO_DIR)/reports/start_slack.txt && \
+	  START=$(DESIGN_DIR)/final.odb START_CHAINS=$(DESIGN_DIR)/scan_chains.txt PATCH=$(ECO_DIR)/patch.json PREFIX=eco_tmr_irq \
+	  DESIGN_DIR=$(ECO_DIR) $(OPENROAD) flow/eco_functional.tcl && \
+	  INPUT=eco REFERENCE=start DESIGN_DIR=$(ECO_DIR) $(OPENROAD) flow/extract.tcl)
+
+$(call eco_stamp,eco_final): $(call eco_stamp,eco_route)
+	$(call eco_stage,eco_final,DESIGN_DIR=$(ECO_DIR) $(OPENROAD) flow/final.tcl)
+
+$(call eco_stamp,eco_gds): $(call eco_stamp,eco_final)
+	$(call eco_stage,eco_gds,$(KLAYOUT_PYTHON) flow/gds.py $(ECO_DIR) && $(KLAYOUT_PYTHON) flow/fill.py $(ECO_DIR))
+
+$(call eco_stamp,eco_views): $(call eco_stamp,eco_final)
+	$(call eco_stage,eco_views,for corner in slow typ fast; do CORNER=$$corner DESIGN_DIR=$(ECO_DIR) $(OPENROAD) flow/handoff.tcl || exit 1; done; \
+	  for mode in func mbist shift; do MODE=$$mode DESIGN_DIR=$(ECO_DIR) $(OPENROAD) flow/handoff.tcl || exit 1; done)
+
+eco_handoff: $(call eco_stamp,eco_gds) $(call eco_stamp,eco_views)
+	python3 flow/handoff.py --design $(ECO_DIR) --out $(ECO_DIR)/handoff $(if $(COMMIT),--commit "$(COMMIT)")

@@ -5,11 +5,20 @@ patience = 4
 # Release 1.1: the 1.0 routed chip with the interrupt on TMR_MISMATCH made by ECO
 [vars]
 layout = "final"
+eco = "build/tmr_irq"
+start = "build/barbacena/final"
 
 [files]
-synth = "build/tmr_irq/synth.v"
-odb = "build/tmr_irq/$layout.odb"
-gds = "build/tmr_irq/final.gds"
+synth = "$eco/synth.v"
+odb = "$eco/$layout.odb"
+gds = "$eco/final.gds"
+
+# The 1.0 routed chip stays as it was but for the patch
+[frozen]
+start = "$start.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "to be filled"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,692 @@
+# Functional ECO patch from two netlists
+import argparse
+import json
+import random
+import re
+import sys
+from pathlib import Path
+
+WIDTH = 16384
+MASK = (1 << WIDTH) - 1
+
+# A net is taken over from the routed chip only if its function is neither
+# nearly constant nor nearly always one: a rare function, such as one address
+# decode, can agree with another one on every random pattern.
+LEAST_ONES = 256
+
+
+def fail(message):
+    print(f"FAIL {message}", flush=True)
+    sys.exit(1)
+
+
+def report(message):
+    print(message, flush=True)
+
+
+# Read cell functions and pin directions from Liberty
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", text):
+            name = match.group(1)
+            body = liberty_group(text, match.end() - 1)
+            pins = {}
+            for pin in re.finditer(r"\b(pin|bus)\s*\(\s*\"?([\w\[\]:]+)\"?\s*\)\s*\{", body):
+                pin_body = liberty_group(body, pin.end() - 1)
+                direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", pin_body)
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body)
+                pin_name = re.sub(r"\[.*", "", pin.group(2))
+                if pin_name not in pins or direction:
+                    pins[pin_name] = {
+                        "direction": direction.group(1) if direction else pins.get(pin_name, {}).get("direction"),
+                        "function": function.group(1) if function else None,
+                    }
+            sequential = re.search(r"\b(ff|latch|ff_bank|latch_bank|statetable)\s*\(", body) is not None
+            cells[name] = {"pins": pins, "sequential": sequential}
+    return cells
+
+
+def liberty_group(text, open_brace):
+    depth = 0
+    for index in range(open_brace, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[open_brace + 1:index]
+    fail("unbalanced Liberty group")
+
+
+# Turn a Liberty function into a Python expression on masked integers
+def compile_function(function):
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[()!'*&+|^]", function)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def either():
+        terms = [exclusive()]
+        while peek() in ("+", "|"):
+            take()
+            terms.append(exclusive())
+        return "(" + " | ".join(terms) + ")"
+
+    def exclusive():
+        terms = [product()]
+        while peek() == "^":
+            take()
+            terms.append(product())
+        return "(" + " ^ ".join(terms) + ")"
+
+    def product():
+        factors = [unary()]
+        while peek() is not None and peek() not in ("+", "|", "^", ")"):
+            if peek() in ("*", "&"):
+                take()
+            factors.append(unary())
+        return "(" + " & ".join(factors) + ")"
+
+    def unary():
+        if peek() == "!":
+            take()
+            return f"(MASK ^ {unary()})"
+        operand = primary()
+        while peek() == "'":
+            take()
+            operand = f"(MASK ^ {operand})"
+        return operand
+
+    def primary():
+        token = take()
+        if token == "(":
+            inner = either()
+            if take() != ")":
+                fail(f"unread function {function}")
+            return inner
+        if token == "1":
+            return "MASK"
+        if token == "0":
+            return "0"
+        return f"v['{token}']"
+
+    expression = either()
+    if position[0] != len(tokens):
+        fail(f"unread function {function}")
+    return compile(f"{expression} & MASK", function, "eval")
+
+
+# Read a flat structural netlist
+def read_netlist(path):
+    text = Path(path).read_text()
+    text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    module = re.search(r"\bmodule\s+(\S+)\s*\((.*?)\)\s*;(.*?)\bendmodule", text, flags=re.S)
+    if not module:
+        fail(f"no module in {path}")
+    body = module.group(3)
+    ports = {}
+    instances = {}
+    aliases = []
+    for statement in split_statements(body):
+        words = statement.split(None, 1)
+        if not words:
+            continue
+        keyword = words[0]
+        if keyword in ("input", "output", "inout"):
+            declaration = re.match(r"(?:input|output|inout)\s*(\[\s*(-?\d+)\s*:\s*(-?\d+)\s*\])?\s*(.*)", statement, flags=re.S)
+            for name in declaration.group(4).split(","):
+                name = unescape(name.strip())
+                if declaration.group(1):
+                    high, low = int(declaration.group(2)), int(declaration.group(3))
+                    for bit in range(min(high, low), max(high, low) + 1):
+                        ports[f"{name}[{bit}]"] = keyword
+                else:
+                    ports[name] = keyword
+        elif keyword in ("wire", "reg"):
+            continue
+        elif keyword == "assign":
+            left, right = statement[len("assign"):].split("=", 1)
+            left_bits = expression_bits(left)
+            right_bits = expression_bits(right)
+            if len(left_bits) != len(right_bits):
+                fail(f"assign of unequal widths: {statement}")
+            aliases.extend(zip(left_bits, right_bits))
+        else:
+            instance = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, flags=re.S)
+            if not instance:
+                fail(f"unread statement: {statement[:120]}")
+            connections = {}
+            for pin in re.finditer(r"\.(\w+)\s*\(", instance.group(3)):
+                inner = balanced(instance.group(3), pin.end() - 1)
+                bits = expression_bits(inner) if inner.strip() else []
+                connections[pin.group(1)] = bits
+            instances[unescape(instance.group(2))] = {"cell": instance.group(1), "pins": connections}
+    return {"ports": ports, "instances": instances, "aliases": aliases}
+
+
+def split_statements(body):
+    statement = []
+    escaped = False
+    for character in body:
+        if escaped:
+            statement.append(character)
+            if character.isspace():
+                escaped = False
+            continue
+        if character == "\\":
+            escaped = True
+            statement.append(character)
+        elif character == ";":
+            yield "".join(statement).strip()
+            statement = []
+        else:
+            statement.append(character)
+
+
+def balanced(text, open_paren):
+    depth = 0
+    index = open_paren
+    while index < len(text):
+        character = text[index]
+        if character == "\\":
+            while index < len(text) and not text[index].isspace():
+                index += 1
+            continue
+        if character == "(":
+            depth += 1
+        elif character == ")":
+            depth -= 1
+            if depth == 0:
+                return text[open_paren + 1:index]
+        index += 1
+    fail("unbalanced parentheses")
+
+
+def unescape(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        return name[1:]
+    return name
+
+
+# List the bits of a connection, most significant first
+def expression_bits(expression):
+    expression = expression.strip()
+    if expression.startswith("{"):
+        bits = []
+        for part in split_concatenation(expression[1:expression.rindex("}")]):
+            bits.extend(expression_bits(part))
+        return bits
+    constant = re.fullmatch(r"(\d+)'[bB]([01xXzZ]+)", expression)
+    if constant:
+        width = int(constant.group(1))
+        return [f"1'b{bit}" for bit in constant.group(2).rjust(width, "0")[-width:]]
+    if expression.startswith("\\"):
+        return [expression[1:].strip()]
+    return [expression]
+
+
+def split_concatenation(text):
+    parts = []
+    current = []
+    escaped = False
+    for character in text:
+        if escaped:
+            current.append(character)
+            if character.isspace():
+                escaped = False
+            continue
+        if character == "\\":
+            escaped = True
+            current.append(character)
+        elif character == ",":
+            parts.append("".join(current))
+            current = []
+        else:
+            current.append(character)
+    if "".join(current).strip():
+        parts.append("".join(current))
+    return parts
+
+
+# Index drivers and loads of every net
+class Design:
+    def __init__(self, netlist, library, label):
+        self.netlist = netlist
+        self.library = library
+        self.label = label
+        self.alias = {}
+        for left, right in netlist["aliases"]:
+            self.alias[left] = right
+        self.driver = {}
+        self.loads = {}
+        for name, instance in netlist["instances"].items():
+            cell = library.get(instance["cell"])
+            for pin, bits in instance["pins"].items():
+                direction = cell["pins"].get(pin, {}).get("direction") if cell else None
+                for position, bit in enumerate(bits):
+                    net = self.resolve(bit)
+                    key = (name, pin, len(bits) - 1 - position)
+                    if direction == "output":
+                        if net in self.driver and not net.startswith("1'b"):
+                            fail(f"{label}: net {net} has two drivers")
+                        self.driver[net] = key
+                    elif direction in ("input", "inout") or direction is None:
+                        self.loads.setdefault(net, []).append(key)
+
+    def resolve(self, net):
+        seen = 0
+        while net in self.alias:
+            net = self.alias[net]
+            seen += 1
+            if seen > 100:
+                fail(f"{self.label}: alias loop at {net}")
+        return net
+
+    def cell_of(self, instance):
+        return self.library.get(self.netlist["instances"][instance]["cell"])
+
+    def is_combinational(self, instance):
+        cell = self.cell_of(instance)
+        return cell is not None and not cell["sequential"] and all(
+            pin["function"] is not None for pin in cell["pins"].values() if pin["direction"] == "output")
+
+
+# Give each leaf a random pattern and evaluate every net
+def evaluate(design, leaf_value, compiled):
+    values = {"1'b0": 0, "1'b1": MASK, "1'bx": 0, "1'bz": 0}
+    sys.setrecursionlimit(100000)
+
+    def value_of(net):
+        if net in values:
+            return values[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            driver = design.driver.get(current)
+            if driver is None:
+                values[current] = leaf_value(("port", current, 0))
+                stack.pop()
+                continue
+            instance, pin, bit = driver
+            if not design.is_combinational(instance):
+                values[current] = leaf_value((instance, pin, bit))
+                stack.pop()
+                continue
+            pins = design.netlist["instances"][instance]["pins"]
+            missing = [design.resolve(bits[0]) for name, bits in pins.items()
+                       if bits and design.cell_of(instance)["pins"].get(name, {}).get("direction") == "input"
+                       and design.resolve(bits[0]) not in values]
+            if missing:
+                stack.extend(missing)
+                if len(stack) > 200000:
+                    fail(f"{design.label}: combinational loop near {current}")
+                continue
+            inputs = {name: values[design.resolve(bits[0])] for name, bits in pins.items()
+                      if bits and design.cell_of(instance)["pins"].get(name, {}).get("direction") == "input"}
+            function = design.cell_of(instance)["pins"][pin]["function"]
+            values[current] = eval(compiled(function), {"MASK": MASK}, {"v": inputs})
+            stack.pop()
+        return values[net]
+
+    return value_of
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Find the registers whose next state differs between the routed chip's "
+                                                 "netlist and a new synthesis, and write the gates that give them the new one")
+    parser.add_argument("--old", required=True, help="netlist of the routed chip")
+    parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
+    parser.add_argument("--def", dest="definition", help="DEF of the routed chip, for cell places")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--hold", nargs="*", default=[], help="input ports held at 0 in both netlists, such as scan_en")
+    parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--out", required=True, help="JSON file of the patch")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+
+    # Read both netlists and the cell library
+    report("reading Liberty")
+    library = read_liberty(args.liberty)
+    report(f"reading {args.old} and {args.new}")
+    old = Design(read_netlist(args.old), library, "old")
+    new = Design(read_netlist(args.new), library, "new")
+    places = read_places(args.definition)
+    report(f"old: {len(old.netlist['instances'])} instances, new: {len(new.netlist['instances'])}")
+
+    # Evaluate both on the same random leaves: outputs of registers, latches,
+    # macros and pads by instance and pin, input ports by name
+    random.seed(args.seed)
+    leaves = {}
+
+    def leaf_value(key):
+        if key[0] == "port" and key[1] in args.hold:
+            return 0
+        if key not in leaves:
+            leaves[key] = leaf_pattern(key, leaves)
+        return leaves[key]
+
+    cache = {}
+
+    def compiled(function):
+        if function not in cache:
+            cache[function] = compile_function(function)
+        return cache[function]
+
+    old_value = evaluate(old, leaf_value, compiled)
+    new_value = evaluate(new, leaf_value, compiled)
+
+    # Compare each register's inputs
+    def register_inputs(design, instance):
+        cell = design.cell_of(instance)
+        pins = design.netlist["instances"][instance]["pins"]
+        return {pin: design.resolve(bits[0]) for pin, bits in pins.items()
+                if bits and cell["pins"].get(pin, {}).get("direction") == "input" and pin in ("D", "RESET_B", "SET_B")}
+
+    changed = []
+    added = []
+    for instance, entry in new.netlist["instances"].items():
+        cell = library.get(entry["cell"])
+        if cell is None or not cell["sequential"]:
+            continue
+        if instance not in old.netlist["instances"]:
+            added.append(instance)
+            continue
+        new_inputs = register_inputs(new, instance)
+        old_inputs = register_inputs(old, instance)
+        for pin, net in new_inputs.items():
+            if pin not in old_inputs:
+                fail(f"{instance}: pin {pin} missing on the routed chip")
+            if new_value(net) != old_value(old_inputs[pin]):
+                if pin != "D":
+                    fail(f"{instance}: pin {pin} changed, which the patch does not handle")
+                changed.append(instance)
+    removed = [name for name, entry in old.netlist["instances"].items()
+               if library.get(entry["cell"], {}).get("sequential") and name not in new.netlist["instances"]
+               and not name.startswith("scan_lockup")]
+    changed = sorted(set(changed))
+    report(f"registers with a new next state: {len(changed)}")
+    for name in changed:
+        report(f"  {name}")
+    report(f"registers added: {len(added)}")
+    for name in added:
+        report(f"  {name}")
+    if removed:
+        fail(f"registers of the routed chip missing from the new netlist: {removed[:10]}")
+
+    # Index the routed chip's nets by pattern, leaving out nearly constant ones
+    by_pattern = {}
+    for net in list(old.driver) + [name for name, kind in old.netlist["ports"].items() if kind == "input"]:
+        if net.startswith("1'b"):
+            continue
+        value = old_value(net)
+        ones = bin(value).count("1")
+        if LEAST_ONES <= ones <= WIDTH - LEAST_ONES:
+            by_pattern.setdefault(value, []).append(net)
+
+    # Place each new gate near the register that it feeds
+    def place_of_net(net):
+        driver = old.driver.get(net)
+        if driver and driver[0] in places:
+            return places[driver[0]]
+        for load in old.loads.get(net, []):
+            if load[0] in places:
+                return places[load[0]]
+        return None
+
+    cells = []
+    nets = {}
+    reused = {}
+    counter = [0]
+
+    def new_net(net):
+        counter[0] += 1
+        name = f"{args.prefix}_net_{counter[0]}"
+        nets[net] = name
+        return name
+
+    def nearest(candidates, anchor):
+        if anchor is None:
+            return sorted(candidates)[0]
+        def distance(net):
+            place = place_of_net(net)
+            if place is None:
+                return float("inf")
+            return abs(place[0] - anchor[0]) + abs(place[1] - anchor[1])
+        return min(sorted(candidates), key=distance)
+
+    # Build the net that the routed chip must have for a net of the new
+    # netlist: an existing net of the same function, a leaf of the same
+    # instance and pin, or a copy of the new gate with its inputs built alike
+    def build(net, anchor):
+        if net in nets:
+            return nets[net]
+        if net.startswith("1'b"):
+            return tie(net, anchor)
+        value = new_value(net)
+        driver = new.driver.get(net)
+        if driver is not None and not new.is_combinational(driver[0]):
+            instance, pin, bit = driver
+            if instance in added:
+                nets[net] = f"@{instance}/{pin}"
+                return nets[net]
+            old_net = leaf_net(instance, pin, bit)
+            nets[net] = old_net
+            return old_net
+        if driver is None:
+            if net in old.netlist["ports"] or net in old.driver:
+                nets[net] = net
+                return net
+            fail(f"new net {net} has no driver")
+        if value in by_pattern:
+            chosen = nearest(by_pattern[value], anchor)
+            nets[net] = chosen
+            reused[chosen] = net
+            return chosen
+        instance, pin, bit = driver
+        entry = new.netlist["instances"][instance]
+        cell = library[entry["cell"]]
+        counter[0] += 1
+        name = f"{args.prefix}_cell_{counter[0]}"
+        output = new_net(net)
+        connections = {pin: output}
+        for input_pin, bits in entry["pins"].items():
+            if cell["pins"].get(input_pin, {}).get("direction") == "input" and bits:
+                connections[input_pin] = build(new.resolve(bits[0]), anchor)
+        cells.append({"name": name, "master": entry["cell"], "pins": connections, "near": anchor, "from": instance})
+        return output
+
+    def tie(constant, anchor):
+        counter[0] += 1
+        name = f"{args.prefix}_tie_{counter[0]}"
+        output = f"{args.prefix}_net_{counter[0]}"
+        if constant == "1'b1":
+            cells.append({"name": name, "master": "sg13g2_tiehi", "pins": {"L_HI": output}, "near": anchor, "from": "constant"})
+        else:
+            cells.append({"name": name, "master": "sg13g2_tielo", "pins": {"L_LO": output}, "near": anchor, "from": "constant"})
+        return output
+
+    def leaf_net(instance, pin, bit):
+        entry = old.netlist["instances"].get(instance)
+        if entry is None or pin not in entry["pins"]:
+            fail(f"leaf {instance}/{pin} missing on the routed chip")
+        bits = entry["pins"][pin]
+        return old.resolve(bits[len(bits) - 1 - bit])
+
+    # Rebuild each changed register's next state, then each new register's inputs
+    rewired = []
+    for instance in changed:
+        d_net = register_inputs(new, instance)["D"]
+        anchor = places.get(instance)
+        rewired.append({"instance": instance, "pin": "D", "net": build(d_net, anchor)})
+    new_registers = []
+    for instance in added:
+        entry = new.netlist["instances"][instance]
+        cell = library[entry["cell"]]
+        sibling = sibling_of(instance, old.netlist["instances"])
+        anchor = places.get(sibling)
+        connections = {}
+        for pin, bits in entry["pins"].items():
+            direction = cell["pins"].get(pin, {}).get("direction")
+            if not bits:
+                continue
+            if direction == "input" and pin != "CLK":
+                connections[pin] = build(new.resolve(bits[0]), anchor)
+            elif direction == "output":
+                connections[pin] = f"@{instance}/{pin}"
+        new_registers.append({"name": instance, "master": entry["cell"], "pins": connections,
+                              "clock": clock_of(new, instance), "sibling": sibling, "near": anchor})
+
+    report(f"gates to add: {len(cells)}, nets of the routed chip taken over: {len(reused)}")
+    for cell in cells:
+        report(f"  {cell['name']} {cell['master']} from {cell['from']}")
+
+    # Check the patched chip against the new netlist on fresh patterns
+    random.seed(args.seed + 1)
+    leaves.clear()
+    old_check = evaluate(old, leaf_value, compiled)
+    new_check = evaluate(new, leaf_value, compiled)
+    output_of = {}
+    for cell in cells:
+        for pin, net in cell["pins"].items():
+            if library[cell["master"]]["pins"][pin]["direction"] == "output":
+                output_of[net] = (cell, pin)
+    patched = {}
+
+    def patched_value(net):
+        if net in patched:
+            return patched[net]
+        if net.startswith("@"):
+            instance, pin = net[1:].rsplit("/", 1)
+            value = leaf_value((instance, pin, 0))
+        elif net in output_of:
+            cell, pin = output_of[net]
+            inputs = {name: patched_value(source) for name, source in cell["pins"].items()
+                      if library[cell["master"]]["pins"][name]["direction"] == "input"}
+            value = eval(compiled(library[cell["master"]]["pins"][pin]["function"]), {"MASK": MASK}, {"v": inputs})
+        else:
+            value = old_check(net)
+        patched[net] = value
+        return value
+
+    mismatches = 0
+    for entry in rewired:
+        if patched_value(entry["net"]) != new_check(register_inputs(new, entry["instance"])["D"]):
+            report(f"  patched D of {entry['instance']} differs from the new netlist")
+            mismatches += 1
+    for entry in new_registers:
+        pins = new.netlist["instances"][entry["name"]]["pins"]
+        for pin, net in entry["pins"].items():
+            if net.startswith("@"):
+                continue
+            if patched_value(net) != new_check(new.resolve(pins[pin][0])):
+                report(f"  patched {pin} of {entry['name']} differs from the new netlist")
+                mismatches += 1
+    unchanged = 0
+    for instance, entry in old.netlist["instances"].items():
+        cell = library.get(entry["cell"])
+        if cell is None or not cell["sequential"] or instance in changed or instance not in new.netlist["instances"]:
+            continue
+        for pin, net in register_inputs(old, instance).items():
+            new_net_name = register_inputs(new, instance).get(pin)
+            if new_net_name is not None and old_check(net) != new_check(new_net_name):
+                report(f"  {instance}/{pin} differs on fresh patterns but was not patched")
+                mismatches += 1
+        unchanged += 1
+    if mismatches:
+        fail(f"{mismatches} register inputs of the patched chip differ from the new netlist on fresh patterns")
+    report(f"check on fresh patterns: {len(rewired)} patched and {len(new_registers)} new registers agree with the "
+           f"new netlist, and {unchanged} other registers keep their next state")
+    # Write names as the database holds them, with escaped brackets
+    def database_name(name):
+        if name.startswith("@"):
+            return name
+        return name.replace("[", "\\[").replace("]", "\\]")
+
+    for entry in cells + new_registers:
+        entry["pins"] = {pin: database_name(net) for pin, net in entry["pins"].items()}
+    for entry in new_registers:
+        entry["name"] = database_name(entry["name"])
+        entry["sibling"] = database_name(entry["sibling"])
+    for entry in rewired:
+        entry["instance"] = database_name(entry["instance"])
+        entry["net"] = database_name(entry["net"])
+    patch = {"changed": [database_name(name) for name in changed], "added": new_registers, "cells": cells,
+             "rewired": rewired, "reused": sorted(database_name(name) for name in reused), "width": WIDTH}
+    Path(args.out).write_text(json.dumps(patch, indent=1) + "\n")
+    report(f"wrote {args.out}")
+
+
+# Draw a leaf's patterns in four blocks: uniform, mostly zero, mostly one, and
+# uniform again. In the last three, the copies of a triplicated register follow
+# one drawn value and differ from it in about one pattern in a thousand, as
+# after an upset. With every copy drawn alone, the OR of all disagreements is
+# one in nearly every pattern, and a change to it goes unseen.
+BLOCK = WIDTH // 4
+
+
+def leaf_pattern(key, leaves):
+    uniform = random.getrandbits(BLOCK)
+    if key[0] != "port" and re.search(r"\.copy[012]\[", key[0]):
+        group = ("copies", re.sub(r"\.copy[012]\[", ".copy*[", key[0]), key[1], key[2])
+        if group not in leaves:
+            leaves[group] = biased_blocks()
+        shared = leaves[group]
+        flips = biased(1.0 / 1024.0, BLOCK * 3)
+        return uniform | ((shared ^ flips) << BLOCK)
+    return uniform | (biased_blocks() << BLOCK)
+
+
+def biased_blocks():
+    return biased(1.0 / 8.0, BLOCK) | (biased(7.0 / 8.0, BLOCK) << BLOCK) | (random.getrandbits(BLOCK) << (2 * BLOCK))
+
+
+def biased(probability, width):
+    value = 0
+    for position in range(width):
+        if random.random() < probability:
+            value |= 1 << position
+    return value
+
+
+def sibling_of(instance, instances):
+    # The register of the same copy with the lowest other bit, such as copy0[1] for copy0[2]
+    base = re.sub(r"\[\d+\](\$\w+)?$", "", instance)
+    candidates = sorted(name for name in instances if name.startswith(base + "[") and name != instance)
+    if not candidates:
+        fail(f"no register beside {instance}")
+    return candidates[-1]
+
+
+def clock_of(design, instance):
+    bits = design.netlist["instances"][instance]["pins"].get("CLK")
+    return design.resolve(bits[0]) if bits else None
+
+
+# Read component places from a DEF
+def read_places(path):
+    places = {}
+    if path is None:
+        return places
+    text = Path(path).read_text()
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, flags=re.S | re.M)
+    if not components:
+        fail(f"no COMPONENTS in {path}")
+    for match in re.finditer(r"-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", components.group(1)):
+        places[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+    return places
+
+
+if __name__ == "__main__":
+    main()
