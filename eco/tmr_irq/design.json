@@ -63,7 +63,7 @@
       "+test=bins",
       "+test=chip_reset",
       "+test=datapath_reset",
-      "+test=spi",
+      "+test=spi +then=tmr_irq",
       "+test=resets_together",
       "+test=bist",
       "+test=bist_fault +sram_fault=*u_sram0* +sram_fault_word=77 +sram_fault_bit=5 +sram_fault_value=1 +sram_fault_port=a +bist_fault_mask=555 +sram_coupling=*u_bank_gen[5]*u_sram1* +sram_coupling_aggressor=66 +sram_coupling_victim=198 +sram_coupling_bit=12 +bist_coupling_bit=11",
