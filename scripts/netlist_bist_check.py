@@ -5,9 +5,9 @@ import argparse
 import re
 from concurrent.futures import ThreadPoolExecutor
 
-from netlist_sim import (BOND_PAD_MODEL, CLOCK_TO_Q_NS, FINAL_NETLIST, IO_MODELS, ROOT, SRAM_MODEL, STDCELL_MODELS,
-                         CheckError, check_netlist, compile_bench, main_guard, project_path, require_files, say, simulate,
-                         work_dir, write_delays)
+from netlist_sim import (CLOCK_TO_Q_NS, FINAL_NETLIST, IO_MODELS, STDCELL_MODELS, CheckError, bench_models,
+                         check_netlist, compile_bench, main_guard, project_path, require_files, say, simulate,
+                         source_arguments, work_dir, write_delays)
 
 PLANTED = re.compile(r"^SRAM (.*): stuck-at-(\d) fault at word (\d+) bit (\d+)")
 SRAM_NAME = re.compile(r"u_bank_gen\[(\d+)\].*u_sram(\d)")
@@ -26,7 +26,8 @@ def check(arguments):
     cells = check_netlist(netlist)
     macros = [instance for cell, instance in cells if cell == "RM_IHPSG13_2P_256x16_c2_bm_bist"]
     say(f"{len(cells)} cells, {len(macros)} SRAMs")
-    require_files(STDCELL_MODELS, IO_MODELS, SRAM_MODEL, BOND_PAD_MODEL)
+    sram_model, bond_pad_model = bench_models(arguments.source)
+    require_files(STDCELL_MODELS, IO_MODELS, sram_model, bond_pad_model)
     work = work_dir(arguments.work)
 
     # Find the BIST_RESULT bit of the faulty SRAM, bit 2 h + b for SRAM b of hypothesis h
@@ -40,9 +41,11 @@ def check(arguments):
     # Annotate the flops and build the bench
     delays, flops = write_delays(cells, "netlist_bist_tb", work)
     say(f"{flops} flip-flops get {CLOCK_TO_Q_NS} ns from CLK to Q")
-    sources = [ROOT / "tb/netlist_bist_tb.sv", delays, netlist, SRAM_MODEL, BOND_PAD_MODEL, STDCELL_MODELS, IO_MODELS]
+    sources = [arguments.source / "tb/netlist_bist_tb.sv", delays, netlist, sram_model, bond_pad_model, STDCELL_MODELS,
+               IO_MODELS]
     image = work / "bench.vvp"
-    compile_bench(sources, ["netlist_bist_tb", "clock_to_q_delays"], image, work / "compile.log", specify=True)
+    compile_bench(sources, ["netlist_bist_tb", "clock_to_q_delays"], image, work / "compile.log", specify=True,
+                  include=arguments.source / "tb")
 
     # Run clean, and with one stuck-at bit in one SRAM, side by side
     fault = [f"+sram_fault={arguments.fault}", f"+sram_fault_word={arguments.word}", f"+sram_fault_bit={arguments.bit}",
@@ -86,6 +89,7 @@ def main():
     parser.add_argument("--value", type=int, default=1)
     parser.add_argument("--port", default="a")
     parser.add_argument("--expect-bit", type=int, help="BIST_RESULT bit that the fault must set, by default 2 h + b of the pattern")
+    source_arguments(parser)
     parser.add_argument("--work", default="netlist_bist")
     parser.add_argument("--timeout", type=int, default=600)
     arguments = parser.parse_args()

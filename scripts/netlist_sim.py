@@ -64,6 +64,32 @@ def work_dir(name):
     return path
 
 
+def bench_models(source):
+    """Return the SRAM and bond pad models of a source folder's tb/."""
+    return source / SRAM_MODEL.relative_to(ROOT), source / BOND_PAD_MODEL.relative_to(ROOT)
+
+
+def source_arguments(parser, design=False):
+    """Add the options that pick the sources read: a folder with rtl/ and tb/, and a design file."""
+    parser.add_argument("--source", type=project_path, default=ROOT,
+                        help="folder whose rtl/ and tb/ are read, by default the project's root")
+    if design:
+        parser.add_argument("--design", type=project_path, default=ROOT / "design.json",
+                            help="design file whose RTL and bench files are read from the --source folder")
+
+
+def design_sources(design, source):
+    """Return the RTL and bench files that a design file names, read from a source folder's rtl/ and tb/."""
+    def mapped(name):
+        parts = Path(name).parts
+        for index, part in enumerate(parts):
+            if part in ("rtl", "tb"):
+                return source.joinpath(*parts[index:])
+        raise CheckError(f"{name} of the design file lies in neither rtl/ nor tb/")
+
+    return [mapped(name) for name in design["files"]], [mapped(name) for name in design["bench"]["files"]]
+
+
 def netlist_cells(netlist):
     """Return (cell, instance) for every kit cell, SRAM and bond pad of a flat netlist."""
     cells = []
@@ -168,9 +194,9 @@ def require_icarus():
     return banner[0]
 
 
-def compile_bench(sources, tops, output, log, specify=False, timeout=600):
+def compile_bench(sources, tops, output, log, specify=False, timeout=600, include=ROOT / "tb"):
     say(require_icarus())
-    command = ["iverilog", "-g2012", "-o", str(output), "-I", str(ROOT / "tb")]
+    command = ["iverilog", "-g2012", "-o", str(output), "-I", str(include)]
     if specify:
         command.append("-gspecify")
     for top in tops:

@@ -6,30 +6,33 @@ import json
 import re
 from concurrent.futures import ThreadPoolExecutor
 
-from netlist_sim import (ROOT, SRAM_MODEL, STDCELL_MODELS, io_models_from_liberty, main_guard, require_files,
-                         require_tools, run, say, work_dir)
+from netlist_sim import (STDCELL_MODELS, bench_models, design_sources, io_models_from_liberty, main_guard,
+                         require_files, require_tools, run, say, source_arguments, work_dir)
 
 # Tests of the top-level testbench that need the forces of tb/upset_tb.sv, each
 # with the progress line it prints once for every upset or early release
 TESTS = {
     "upsets": (r"upsets: copy \d of .* flipped for one cycle", 12),
     "reset_skew": (r"reset_skew: (synchronizer \d|copy 0 of every release stage) released one cycle (early|late)", 8),
+    "tmr_irq": (r"tmr_irq: copy \d of .* flipped", 20),
 }
+DEFAULT_TESTS = ["upsets", "reset_skew"]
 
 
-def build(design, work, jobs, timeout):
-    rtl = [ROOT / name for name in design["files"]]
-    bench = [ROOT / name for name in design["bench"]["files"]] + [ROOT / "tb/upset_tb.sv"]
-    require_files(*rtl, *bench, SRAM_MODEL, STDCELL_MODELS)
+def build(design, source, work, jobs, timeout):
+    rtl, bench = design_sources(design, source)
+    bench.append(source / "tb/upset_tb.sv")
+    sram_model, _ = bench_models(source)
+    require_files(*rtl, *bench, sram_model, STDCELL_MODELS)
     require_tools("verilator")
 
     # Take the pads from Liberty, and the clock gate and clock mux from the kit's models
     pads = io_models_from_liberty(work)
-    sources = [SRAM_MODEL, STDCELL_MODELS, pads] + rtl + bench
+    sources = [sram_model, STDCELL_MODELS, pads] + rtl + bench
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--x-initial", "unique",
                "--x-assign", "unique", "--top-module", "upset_tb", "--Mdir", str(work / "obj"), "-o", "bench",
-               "-j", str(jobs), f"-I{ROOT / 'tb'}", f"-I{ROOT / 'rtl'}"] + [str(source) for source in sources]
+               "-j", str(jobs), f"-I{source / 'tb'}", f"-I{source / 'rtl'}"] + [str(path) for path in sources]
     say(f"building upset_tb around {design['bench']['top']} ({len(sources)} files, {jobs} jobs)")
     run(command, work / "build.log", timeout)
     return work / "obj" / "bench"
@@ -39,7 +42,7 @@ def simulate(binary, test, period_ns, work, timeout):
     log = work / f"{test}.log"
     pattern, expected = TESTS[test]
     lines = run([str(binary), f"+test={test}", f"+period_ns={period_ns}"], log, timeout,
-                echo=lambda line: re.search(r"upsets:|reset_skew:|ERROR|BENCH ", line) is not None, prefix=f"{test}: ")
+                echo=lambda line: re.search(rf"{test}:|ERROR|BENCH ", line) is not None, prefix=f"{test}: ")
 
     # Judge as the sign-off bench check does: the bench's last line, and no error anywhere
     printed = [line for line in lines if not line.startswith("- ")]
@@ -54,14 +57,16 @@ def simulate(binary, test, period_ns, work, timeout):
 
 
 def check(arguments):
-    design = json.loads((ROOT / "design.json").read_text())
+    say(f"sources {arguments.source}, design {arguments.design}")
+    design = json.loads(arguments.design.read_text())
     period_ns = design["clocks"][0]["period_ns"]
     work = work_dir(arguments.work)
-    binary = build(design, work, arguments.jobs, arguments.timeout)
+    binary = build(design, arguments.source, work, arguments.jobs, arguments.timeout)
 
     # Run the tests side by side
-    with ThreadPoolExecutor(max_workers=len(TESTS)) as pool:
-        runs = {test: pool.submit(simulate, binary, test, period_ns, work, arguments.timeout) for test in TESTS}
+    tests = arguments.test or DEFAULT_TESTS
+    with ThreadPoolExecutor(max_workers=len(tests)) as pool:
+        runs = {test: pool.submit(simulate, binary, test, period_ns, work, arguments.timeout) for test in tests}
         results = {test: result.result() for test, result in runs.items()}
     for test, (passed, detail) in results.items():
         say(f"{test}: {'PASS' if passed else 'FAIL'} {detail}")
@@ -71,6 +76,9 @@ def check(arguments):
 def main():
     parser = argparse.ArgumentParser(description="Flip one copy of each kind of triplicated register, and release one "
                                                  "reset synchronizer or stage early, on the RTL through tb/upset_tb.sv")
+    source_arguments(parser, design=True)
+    parser.add_argument("--test", action="append", choices=sorted(TESTS),
+                        help="test of the bench to run, repeated for several; by default " + " and ".join(DEFAULT_TESTS))
     parser.add_argument("--work", default="rtl_upset")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)

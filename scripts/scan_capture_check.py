@@ -3,9 +3,9 @@
 
 import argparse
 
-from netlist_sim import (BOND_PAD_MODEL, CLOCK_TO_Q_NS, FINAL_NETLIST, IO_MODELS, ROOT, SRAM_MODEL, STDCELL_MODELS,
-                         CheckError, check_netlist, compile_bench, main_guard, project_path, require_files, say, simulate,
-                         work_dir, write_delays)
+from netlist_sim import (CLOCK_TO_Q_NS, FINAL_NETLIST, IO_MODELS, ROOT, STDCELL_MODELS, CheckError, bench_models,
+                         check_netlist, compile_bench, main_guard, project_path, require_files, say, simulate,
+                         source_arguments, work_dir, write_delays)
 from scan_flush_check import CHAINS, SCAN_FLOP, family, plain, read_chains
 
 
@@ -47,7 +47,8 @@ def check(arguments):
     say(f"netlist {netlist}")
     cells = check_netlist(netlist)
     say(f"{len(cells)} cells")
-    require_files(STDCELL_MODELS, IO_MODELS, SRAM_MODEL, BOND_PAD_MODEL)
+    sram_model, bond_pad_model = bench_models(arguments.source)
+    require_files(STDCELL_MODELS, IO_MODELS, sram_model, bond_pad_model)
     work = work_dir(arguments.work)
 
     # Hold the chain list against the netlist
@@ -67,10 +68,11 @@ def check(arguments):
     say(f"{probed} flops probed")
     delays, flops = write_delays(cells, "scan_capture_tb", work)
     say(f"{flops} flip-flops get {CLOCK_TO_Q_NS} ns from CLK to Q")
-    sources = [arguments.bench, probes, delays, netlist, SRAM_MODEL, BOND_PAD_MODEL, STDCELL_MODELS, IO_MODELS]
+    bench = arguments.bench or arguments.source / "tb/scan_capture_tb.sv"
+    sources = [bench, probes, delays, netlist, sram_model, bond_pad_model, STDCELL_MODELS, IO_MODELS]
     image = work / "bench.vvp"
     compile_bench(sources, ["scan_capture_tb", "scan_capture_probes", "clock_to_q_delays"], image, work / "compile.log",
-                  specify=True)
+                  specify=True, include=arguments.source / "tb")
 
     # Load, capture once and unload all four chains at once
     plusargs = [f"+length{chain}={length}" for chain, length in enumerate(lengths)] + [f"+seed={arguments.seed}"]
@@ -83,7 +85,8 @@ def main():
                                      "unload and compare with each flop's D input at the capture")
     parser.add_argument("--netlist", type=project_path, default=FINAL_NETLIST)
     parser.add_argument("--chains", type=project_path, default=ROOT / "build/barbacena/scan_chains.txt")
-    parser.add_argument("--bench", type=project_path, default=ROOT / "tb/scan_capture_tb.sv")
+    source_arguments(parser)
+    parser.add_argument("--bench", type=project_path, help="bench to run, by default tb/scan_capture_tb.sv of the --source folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--work", default="scan_capture")
     parser.add_argument("--timeout", type=int, default=900)

@@ -5,9 +5,9 @@ import argparse
 import re
 from collections import Counter
 
-from netlist_sim import (BOND_PAD_MODEL, CLOCK_TO_Q_NS, FINAL_NETLIST, FLOP_CELL, IO_MODELS, ROOT, SRAM_MODEL,
-                         STDCELL_MODELS, CheckError, check_netlist, compile_bench, main_guard, project_path, require_files,
-                         say, simulate, work_dir, write_delays)
+from netlist_sim import (CLOCK_TO_Q_NS, FINAL_NETLIST, FLOP_CELL, IO_MODELS, ROOT, STDCELL_MODELS, CheckError,
+                         bench_models, check_netlist, compile_bench, main_guard, project_path, require_files, say, simulate,
+                         source_arguments, work_dir, write_delays)
 
 CHAINS = 4
 SCAN_FLOP = "sg13g2_sdfrbpq_1"
@@ -50,7 +50,8 @@ def check(arguments):
     say(f"netlist {netlist}")
     cells = check_netlist(netlist)
     say(f"{len(cells)} cells")
-    require_files(STDCELL_MODELS, IO_MODELS, SRAM_MODEL, BOND_PAD_MODEL)
+    sram_model, bond_pad_model = bench_models(arguments.source)
+    require_files(STDCELL_MODELS, IO_MODELS, sram_model, bond_pad_model)
     work = work_dir(arguments.work)
 
     # Hold the chain list against the netlist
@@ -74,9 +75,10 @@ def check(arguments):
     # Annotate the flops and build the bench
     delays, flops = write_delays(cells, "scan_flush_tb", work)
     say(f"{flops} flip-flops get {CLOCK_TO_Q_NS} ns from CLK to Q")
-    sources = [ROOT / "tb/scan_flush_tb.sv", delays, netlist, SRAM_MODEL, BOND_PAD_MODEL, STDCELL_MODELS, IO_MODELS]
+    sources = [arguments.source / "tb/scan_flush_tb.sv", delays, netlist, sram_model, bond_pad_model, STDCELL_MODELS, IO_MODELS]
     image = work / "bench.vvp"
-    compile_bench(sources, ["scan_flush_tb", "clock_to_q_delays"], image, work / "compile.log", specify=True)
+    compile_bench(sources, ["scan_flush_tb", "clock_to_q_delays"], image, work / "compile.log", specify=True,
+                  include=arguments.source / "tb")
 
     # Shift all four chains at once
     plusargs = [f"+length{chain}={length}" for chain, length in enumerate(lengths)]
@@ -92,6 +94,7 @@ def main():
     parser = argparse.ArgumentParser(description="Shift 0011 through every scan chain of the final netlist and check each chain's length")
     parser.add_argument("--netlist", type=project_path, default=FINAL_NETLIST)
     parser.add_argument("--chains", type=project_path, default=ROOT / "build/barbacena/scan_chains.txt")
+    source_arguments(parser)
     parser.add_argument("--work", default="scan_flush")
     parser.add_argument("--timeout", type=int, default=600)
     arguments = parser.parse_args()
