@@ -6,9 +6,9 @@ import re
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
-from netlist_sim import (BOND_PAD_MODEL, CLOCK_TO_Q_NS, FINAL_NETLIST, IO_MODELS, ROOT, SRAM_MODEL, STDCELL_MODELS,
-                         CheckError, check_netlist, compile_bench, main_guard, project_path, require_files, say, simulate,
-                         work_dir, write_delays)
+from netlist_sim import (CLOCK_TO_Q_NS, FINAL_NETLIST, IO_MODELS, ROOT, STDCELL_MODELS, CheckError, bench_models,
+                         check_netlist, compile_bench, main_guard, project_path, require_files, say, simulate,
+                         source_arguments, work_dir, write_delays)
 
 sys.path.insert(0, str(ROOT / "model"))
 
@@ -38,6 +38,17 @@ UPSETS = [
     ("fold spread", "u_core.u_fold.u_spread.copy{copy}[12]"),
     ("clk reset synchronizer", "u_core.u_reset_sync{copy}.second"),
 ]
+
+# Flips after the run for the interrupt on TMR_MISMATCH, with IRQ_ENABLE bit 2
+# set, each with the clk edge after the flip on which irq must rise. A copy in
+# the register file sets TMR_MISMATCH on the first edge and irq follows on the
+# second; the loop's disagreement is registered once more on its way. The
+# first of them also meets a clearing write of TMR_MISMATCH.
+INTERRUPT_UPSETS = [("DELTA", 2), ("loop rate", 3), ("IRQ_ENABLE bit 2", 2)]
+INTERRUPT_FLOPS = [("IRQ_ENABLE bit 2", "u_core.u_register_file.u_irq_enable.copy{copy}[2]")]
+
+# Flop that holds a write for the cycle in which the register file applies it
+REGISTER_WRITE = "u_core.u_register_file.write"
 
 INSTANCE_START = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|[A-Za-z_][\w$.]*)\s*\(")
 Q_PIN = re.compile(r"\.Q\(\s*(\\\S+\s|[A-Za-z_][\w$]*(?:\[\d+\])?)\s*\)")
@@ -109,19 +120,22 @@ def make_case(hypotheses, work):
     return len(east)
 
 
-def write_upsets(outputs, copies, first_copy, work):
+def dut_net(net):
+    return ("netlist_upset_tb.dut." + net + " ") if net.startswith("\\") else "netlist_upset_tb.dut." + net
+
+
+def write_upsets(outputs, upsets, copies, first_copy, work, interrupt):
     # Force the Q net of one flop per kind for one clk cycle, then let the flop drive it again
     lines = ["// Upsets of this netlist", "", "module netlist_upsets;", "", "    logic upset_value;", "",
              "    task automatic flip(input int index);", "        case (index)"]
-    for index, (name, pattern) in enumerate(UPSETS):
+    for index, (name, pattern) in enumerate(upsets):
         chosen = [(first_copy + index + k) % 3 for k in range(copies)]
         nets = []
         for copy in chosen:
             flop = pattern.format(copy=copy)
             if flop not in outputs:
                 raise CheckError(f"no flop {flop} in the netlist ({name})")
-            net = outputs[flop]
-            nets.append(("netlist_upset_tb.dut." + net + " ") if net.startswith("\\") else "netlist_upset_tb.dut." + net)
+            nets.append(dut_net(outputs[flop]))
         say(f"upset {index}: {name}, copy {', '.join(str(copy) for copy in chosen)}: {', '.join(n.strip() for n in nets)}")
         lines.append(f"            {index}: begin")
         for net in nets:
@@ -132,45 +146,71 @@ def write_upsets(outputs, copies, first_copy, work):
         for net in nets:
             lines.append(f"                release {net};")
         lines.append("            end")
-    lines += ["            default: ;", "        endcase", "    endtask", "", "endmodule", ""]
+    lines += ["            default: ;", "        endcase", "    endtask", ""]
+
+    # Flip in the cycle in which the register file applies a write
+    if interrupt:
+        if REGISTER_WRITE not in outputs:
+            raise CheckError(f"no flop {REGISTER_WRITE} in the netlist")
+        say(f"register write strobe: {outputs[REGISTER_WRITE]}")
+        lines += ["    task automatic flip_at_write(input int index);", "        do begin",
+                  "            @(posedge netlist_upset_tb.clk);", "            #1.0;",
+                  f"        end while ({dut_net(outputs[REGISTER_WRITE])} !== 1'b1);", "        flip(index);", "    endtask", ""]
+    lines += ["endmodule", ""]
     path = work / "upsets.v"
     path.write_text("\n".join(lines))
     return path
 
 
+def write_interrupt_case(upsets, work):
+    # Index into the flips and the edge of irq's rise, one word each
+    names = [name for name, _ in upsets]
+    words = [(names.index(name) << 8) | edges for name, edges in INTERRUPT_UPSETS]
+    (work / "interrupt.hex").write_text("".join(f"{word:04x}\n" for word in words))
+    for name, edges in INTERRUPT_UPSETS:
+        say(f"interrupt: flip of {name} with IRQ_ENABLE bit 2 set, irq due on clk edge {edges}")
+    return len(words)
+
+
 def check(arguments):
     netlist = arguments.netlist
-    say(f"netlist {netlist}")
+    say(f"netlist {netlist}, sources {arguments.source}")
     cells = check_netlist(netlist)
     macros = [instance for cell, instance in cells if cell == "RM_IHPSG13_2P_256x16_c2_bm_bist"]
     hypotheses = len(macros) // 2
     say(f"{len(cells)} cells, {len(macros)} SRAMs, {hypotheses} hypotheses")
     if not 4 <= hypotheses <= 6:
         raise CheckError(f"{len(macros)} SRAMs do not make 4 to 6 hypotheses")
-    require_files(STDCELL_MODELS, IO_MODELS, SRAM_MODEL, BOND_PAD_MODEL)
+    sram_model, bond_pad_model = bench_models(arguments.source)
+    require_files(STDCELL_MODELS, IO_MODELS, sram_model, bond_pad_model)
     work = work_dir(arguments.work)
 
     # Write the case from the reference model and the forces for this netlist
     photons = make_case(hypotheses, work)
     outputs = flop_outputs(netlist)
     say(f"{len(outputs)} flip-flops, {photons} east frames expected")
-    upsets = write_upsets(outputs, arguments.copies, arguments.first_copy, work)
+    upsets = UPSETS + (INTERRUPT_FLOPS if arguments.interrupt else [])
+    forces = write_upsets(outputs, upsets, arguments.copies, arguments.first_copy, work, arguments.interrupt)
     if arguments.copies > 1:
         say(f"{arguments.copies} copies flipped together, which outvotes the third: the upset run must fail")
+    flip_plusargs = ["+flip"]
+    if arguments.interrupt:
+        flip_plusargs.append(f"+interrupt={write_interrupt_case(upsets, work)}")
 
     # Annotate the flops and build the bench
     delays, flops = write_delays(cells, "netlist_upset_tb", work)
     say(f"{flops} flip-flops get {CLOCK_TO_Q_NS} ns from CLK to Q")
-    sources = [ROOT / "tb/netlist_upset_tb.sv", upsets, delays, netlist, SRAM_MODEL, BOND_PAD_MODEL, STDCELL_MODELS, IO_MODELS]
+    sources = [arguments.source / "tb/netlist_upset_tb.sv", forces, delays, netlist, sram_model, bond_pad_model,
+               STDCELL_MODELS, IO_MODELS]
     image = work / "bench.vvp"
     compile_bench(sources, ["netlist_upset_tb", "netlist_upsets", "clock_to_q_delays"], image, work / "compile.log",
-                  specify=True)
+                  specify=True, include=arguments.source / "tb")
 
     # Run clean and with the upsets side by side
     folder = f"+case={work}/"
     with ThreadPoolExecutor(max_workers=2) as pool:
         clean_run = pool.submit(simulate, image, [folder], work / "clean.log", arguments.timeout, "clean: ")
-        upset_run = pool.submit(simulate, image, [folder, "+flip"], work / "upset.log", arguments.timeout, "upset: ")
+        upset_run = pool.submit(simulate, image, [folder] + flip_plusargs, work / "upset.log", arguments.timeout, "upset: ")
         clean_passed, clean_detail, _ = clean_run.result()
         upset_passed, upset_detail, _ = upset_run.result()
     say(f"clean run: {'PASS' if clean_passed else 'FAIL'} {clean_detail}")
@@ -185,6 +225,10 @@ def main():
     parser.add_argument("--copies", type=int, default=1, choices=(1, 2),
                         help="copies flipped together; 2 outvotes the third and must fail")
     parser.add_argument("--first-copy", type=int, default=0, choices=(0, 1, 2))
+    source_arguments(parser)
+    parser.add_argument("--interrupt", action="store_true",
+                        help="after the run, flip further copies with IRQ_ENABLE bit 2 set and once in the cycle of a "
+                             "clearing write, and check irq; the bench and netlist must have that interrupt (release 1.1)")
     parser.add_argument("--work", default="netlist_upset")
     parser.add_argument("--timeout", type=int, default=1500)
     arguments = parser.parse_args()
