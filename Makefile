@@ -303,3 +303,51 @@ $(call eco_stamp,eco_src):
 $(call eco_stamp,eco_synth): $(call eco_stamp,eco_src)
 	$(call eco_stage,eco_synth,TMPDIR=/tmp RTL_FILES="$(ECO_RTL)" DESIGN_DIR=$(ECO_DIR) yosys -c flow/synth.tcl && \
 	  tclsh flow/check_tmr.tcl $(ECO_DIR))
+
+# Release 1.1 checks: the bench, coverage and mutants of the patched RTL, and
+# the project's own checks on the patched copy and on the 1.1 final netlist
+ECO_SIGNOFF_CONFIG := signoff/barbacena_tmr_irq.toml
+ECO_DESIGN := eco/tmr_irq/design.json
+# ECO_NETLIST=$(ECO_DIR)/synth.v runs the netlist checks without scan before the final netlist exists
+ECO_NETLIST ?= $(ECO_DIR)/final.v
+ECO_CHAINS ?= $(ECO_DIR)/scan_chains.txt
+eco_checks := eco-scan-flush eco-scan-capture eco-netlist-bist eco-netlist-upset eco-rtl-upset eco-four-state eco-east-latency
+
+.PHONY: eco-function eco-scripts $(eco_checks)
+eco-function: $(call eco_stamp,eco_src)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_tmr_irq_function
+
+eco-scripts: $(call eco_stamp,eco_src)
+	@status=0; \
+	for check in $(eco_checks); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+eco-scan-flush: $(call eco_stamp,eco_src)
+	python3 scripts/scan_flush_check.py --netlist $(ECO_NETLIST) --chains $(ECO_CHAINS) --source $(ECO_SRC) \
+	  --work tmr_irq/scan_flush
+
+eco-scan-capture: $(call eco_stamp,eco_src)
+	python3 scripts/scan_capture_check.py --netlist $(ECO_NETLIST) --chains $(ECO_CHAINS) --source $(ECO_SRC) \
+	  --work tmr_irq/scan_capture
+
+eco-netlist-bist: $(call eco_stamp,eco_src)
+	python3 scripts/netlist_bist_check.py --netlist $(ECO_NETLIST) --source $(ECO_SRC) --work tmr_irq/netlist_bist
+
+# Upsets with the interrupt on TMR_MISMATCH disabled through the run, then enabled
+eco-netlist-upset: $(call eco_stamp,eco_src)
+	python3 scripts/netlist_upset_check.py --netlist $(ECO_NETLIST) --source $(ECO_SRC) --interrupt \
+	  --work tmr_irq/netlist_upset
+
+# Upsets, reset skew and the interrupt on TMR_MISMATCH on the patched RTL, through upset_tb
+eco-rtl-upset: $(call eco_stamp,eco_src)
+	python3 scripts/rtl_upset_check.py --source $(ECO_SRC) --design $(ECO_DESIGN) --test upsets --test reset_skew \
+	  --test tmr_irq --work tmr_irq/rtl_upset
+
+eco-four-state: $(call eco_stamp,eco_src)
+	python3 scripts/four_state_check.py --netlist $(ECO_NETLIST) --source $(ECO_SRC) --work tmr_irq/four_state
+
+eco-east-latency: $(call eco_stamp,eco_src)
+	python3 scripts/east_latency_check.py --source $(ECO_SRC) --design $(ECO_DESIGN) --work tmr_irq/east_latency
