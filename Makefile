@@ -162,7 +162,7 @@ image: $(call stamp,placed)
 # Landing checks: reference model, bench with mutants, the RTL upsets, the flow through
 # detailed placement with its gates, and the early sign-off of the placed constraints
 SIGNOFF_CONFIG := signoff/barbacena.toml
-ci: model-test function rtl-upset gates early
+ci: model-test function eco-function rtl-upset eco-rtl-upset gates early
 
 model-test:
 	python3 -m unittest -v model.test_model
@@ -188,10 +188,17 @@ clean:
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/barbacena
 SIGNOFF_FLAGS ?=
-signoff: $(call stamp,gds) $(call stamp,views)
-	@status=0; \
+# Release 1.1 is signed off beside 1.0, each run in a folder of its own.
+ECO_SIGNOFF_OUT := build/signoff/barbacena_tmr_irq
+signoff: $(call stamp,gds) $(call stamp,views) $(call eco_stamp,eco_gds) $(call eco_stamp,eco_views)
+	@status=0; mkdir -p build/signoff; \
+	signoff run signoff/barbacena_tmr_irq.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/barbacena_tmr_irq.log 2>&1 & \
+	eco_run=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$eco_run || status=1; \
+	cat build/signoff/barbacena_tmr_irq.log; \
 	$(MAKE) --no-print-directory scripts || status=1; \
+	$(MAKE) --no-print-directory eco-scripts || status=1; \
 	exit $$status
 
 # The project's own checks of what the sign-off command does not measure
@@ -280,7 +287,7 @@ BENCH_FILES := $(sort $(wildcard tb/*.sv tb/*.svh tb/models/*.v))
 eco_src_hash := $(call hash,$(ECO_PATCHES) $(RTL_FILES) $(BENCH_FILES),)
 eco_synth_hash := $(call hash,flow/synth.tcl flow/abc.script flow/check_tmr.tcl flow/settings.tcl,$(eco_src_hash) $(HYPOTHESES) $(overrides))
 eco_patch_hash := $(call hash,flow/eco_cones.py,$(eco_synth_hash) $(final_hash))
-eco_route_hash := $(call hash,flow/eco_functional.tcl flow/extract.tcl constraints/func.sdc,$(eco_patch_hash))
+eco_route_hash := $(call hash,flow/eco_functional.tcl flow/extract.tcl flow/parasitics.tcl constraints/func.sdc,$(eco_patch_hash))
 eco_final_hash := $(call hash,flow/final.tcl,$(eco_route_hash))
 eco_gds_hash := $(call hash,flow/gds.py flow/fill.py,$(eco_final_hash))
 eco_views_hash := $(call hash,flow/handoff.tcl constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc,$(eco_final_hash))
@@ -325,7 +332,8 @@ $(call eco_stamp,eco_patch): $(call eco_stamp,eco_synth) $(call stamp,final)
 # extract in a session of its own and compare with 1.0's last extraction
 $(call eco_stamp,eco_route): $(call eco_stamp,eco_patch)
 	$(call eco_stage,eco_route,mkdir -p $(ECO_DIR)/reports && cp $(DESIGN_DIR)/reports/eco_slack.txt $(ECO_DIR)/reports/start_slack.txt && \
-	  START=$(DESIGN_DIR)/final.odb START_CHAINS=$(DESIGN_DIR)/scan_chains.txt PATCH=$(ECO_DIR)/patch.json PREFIX=eco_tmr_irq \
+	  START=$(DESIGN_DIR)/final.odb START_SPEF=$(DESIGN_DIR)/eco START_CHAINS=$(DESIGN_DIR)/scan_chains.txt \
+	  PATCH=$(ECO_DIR)/patch.json PREFIX=eco_tmr_irq \
 	  DESIGN_DIR=$(ECO_DIR) $(OPENROAD) flow/eco_functional.tcl && \
 	  INPUT=eco REFERENCE=start DESIGN_DIR=$(ECO_DIR) $(OPENROAD) flow/extract.tcl)
 
@@ -349,7 +357,8 @@ ECO_DESIGN := eco/tmr_irq/design.json
 # ECO_NETLIST=$(ECO_DIR)/synth.v runs the netlist checks without scan before the final netlist exists
 ECO_NETLIST ?= $(ECO_DIR)/final.v
 ECO_CHAINS ?= $(ECO_DIR)/scan_chains.txt
-eco_checks := eco-scan-flush eco-scan-capture eco-netlist-bist eco-netlist-upset eco-rtl-upset eco-four-state eco-east-latency
+eco_checks := eco-scan-flush eco-scan-capture eco-netlist-bist eco-netlist-upset eco-rtl-upset eco-four-state eco-east-latency \
+  eco-clock-tree eco-clock-density eco-topmetal2-spacing eco-utilization eco-ir-maps eco-ir-before eco-ir-after
 
 .PHONY: eco-function eco-scripts $(eco_checks)
 eco-function: $(call eco_stamp,eco_src)
@@ -389,3 +398,39 @@ eco-four-state: $(call eco_stamp,eco_src)
 
 eco-east-latency: $(call eco_stamp,eco_src)
 	python3 scripts/east_latency_check.py --source $(ECO_SRC) --design $(ECO_DESIGN) --work tmr_irq/east_latency
+
+# Layout checks on the 1.1 final database. Its starting utilization is 1.0's
+# floorplan, and its IR maps go to its own folder.
+eco-clock-tree:
+	@status=0; \
+	for corner in slow fast; do \
+	  CORNER=$$corner DESIGN_DIR=$(ECO_DIR) $(OPENROAD) scripts/clock_tree.tcl || status=1; \
+	done; \
+	exit $$status
+
+eco-clock-density:
+	DESIGN_DIR=$(ECO_DIR) $(OPENROAD) scripts/clock_density.tcl
+
+eco-topmetal2-spacing:
+	$(KLAYOUT_PYTHON) scripts/topmetal2_spacing.py $(ECO_DIR)/final.gds
+
+eco-utilization:
+	DESIGN_DIR=$(ECO_DIR) FLOORPLAN_LOG=$(DESIGN_DIR)/logs/floorplan.log $(OPENROAD) scripts/utilization.tcl
+
+eco-ir-maps:
+	python3 scripts/ir_maps.py --run $(ECO_SIGNOFF_OUT) --database $(ECO_DIR)/final.odb --out $(ECO_DIR)/ir --scale $(IR_SCALE_MV)
+
+eco-ir-before: $(call eco_stamp,eco_final)
+	@status=0; \
+	DESIGN_DIR=$(ECO_DIR) $(OPENROAD) scripts/ir_without_repair.tcl || exit 1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --only power,ir -D layout=final_without_repair --out build/signoff/tmr_irq_ir_before || status=1; \
+	python3 scripts/ir_maps.py --run build/signoff/tmr_irq_ir_before --database $(ECO_DIR)/final_without_repair.odb \
+	  --name before --out $(ECO_DIR)/ir --scale $(IR_SCALE_MV) || status=1; \
+	exit $$status
+
+eco-ir-after: $(call eco_stamp,eco_final)
+	@status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --only power,ir -D layout=final --out build/signoff/tmr_irq_ir_after || status=1; \
+	python3 scripts/ir_maps.py --run build/signoff/tmr_irq_ir_after --database $(ECO_DIR)/final.odb \
+	  --name after --out $(ECO_DIR)/ir --scale $(IR_SCALE_MV) || status=1; \
+	exit $$status

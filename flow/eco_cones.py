@@ -548,6 +548,29 @@ def main():
         new_registers.append({"name": instance, "master": entry["cell"], "pins": connections,
                               "clock": clock_of(new, instance), "sibling": sibling, "near": anchor})
 
+    # Set each new gate down between the drivers of its inputs and the register
+    # that it feeds, so that the nets taken over from the routed chip stay short.
+    # Cells were appended inputs first, so one pass in order sees every input.
+    position_of_output = {}
+    for cell in cells:
+        points = []
+        for pin, net in cell["pins"].items():
+            if library[cell["master"]]["pins"][pin]["direction"] != "input":
+                continue
+            if net in position_of_output:
+                points.append(position_of_output[net])
+            elif not net.startswith("@"):
+                place = place_of_net(net)
+                if place is not None:
+                    points.append(place)
+        if cell["near"] is not None:
+            points.append(tuple(cell["near"]))
+        if points:
+            cell["near"] = [sum(point[0] for point in points) // len(points), sum(point[1] for point in points) // len(points)]
+        for pin, net in cell["pins"].items():
+            if library[cell["master"]]["pins"][pin]["direction"] == "output" and cell["near"] is not None:
+                position_of_output[net] = tuple(cell["near"])
+
     report(f"gates to add: {len(cells)}, nets of the routed chip taken over: {len(reused)}")
     for cell in cells:
         report(f"  {cell['name']} {cell['master']} from {cell['from']}")
@@ -608,6 +631,41 @@ def main():
         fail(f"{mismatches} register inputs of the patched chip differ from the new netlist on fresh patterns")
     report(f"check on fresh patterns: {len(rewired)} patched and {len(new_registers)} new registers agree with the "
            f"new netlist, and {unchanged} other registers keep their next state")
+    # Predict the gates that feed only the old next states, which the ECO sweeps
+    reused_nets = set(reused)
+    old_d_nets = {register_inputs(old, instance)["D"]: instance for instance in changed}
+    dead_cells = set()
+    dead_nets = set()
+    work = list(old_d_nets)
+    while work:
+        net = work.pop()
+        if net in dead_nets or net in reused_nets or net in old.netlist["ports"] or net.startswith("1'b"):
+            continue
+        alive = False
+        for instance, pin, bit in old.loads.get(net, []):
+            if instance in dead_cells or (instance in changed and pin == "D"):
+                continue
+            alive = True
+            break
+        if alive:
+            continue
+        dead_nets.add(net)
+        driver = old.driver.get(net)
+        if driver is None or not old.is_combinational(driver[0]):
+            continue
+        instance = driver[0]
+        cell = old.cell_of(instance)
+        outputs = [old.resolve(bits[0]) for name, bits in old.netlist["instances"][instance]["pins"].items()
+                   if bits and cell["pins"].get(name, {}).get("direction") == "output"]
+        if all(output in dead_nets for output in outputs):
+            dead_cells.add(instance)
+            for name, bits in old.netlist["instances"][instance]["pins"].items():
+                if bits and cell["pins"].get(name, {}).get("direction") == "input":
+                    work.append(old.resolve(bits[0]))
+            # A gate whose other outputs died first is seen again through them
+            work.extend(output for output in outputs if output not in dead_nets)
+    report(f"gates that feed only the old next states: {len(dead_cells)}")
+
     # Write names as the database holds them, with escaped brackets
     def database_name(name):
         if name.startswith("@"):
@@ -623,7 +681,8 @@ def main():
         entry["instance"] = database_name(entry["instance"])
         entry["net"] = database_name(entry["net"])
     patch = {"changed": [database_name(name) for name in changed], "added": new_registers, "cells": cells,
-             "rewired": rewired, "reused": sorted(database_name(name) for name in reused), "width": WIDTH}
+             "rewired": rewired, "reused": sorted(database_name(name) for name in reused),
+             "removed": sorted(database_name(name) for name in dead_cells), "width": WIDTH}
     Path(args.out).write_text(json.dumps(patch, indent=1) + "\n")
     report(f"wrote {args.out}")
 

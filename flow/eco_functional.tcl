@@ -8,6 +8,7 @@ set start_chains $::env(START_CHAINS)
 read_db $start_db
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+source flow/parasitics.tcl
 set_thread_count $threads
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
@@ -57,12 +58,29 @@ foreach net [$block getNets] {
   dict set old_nets [$net getName] 1
 }
 
+# Leave out the east port checks and the divided clock's hold, as in the 1.0
+# repair: with both corners in one session the divided clock takes the slow
+# latency against fast data there. Sign-off times each corner alone.
+set_false_path -hold -to [get_ports {east_valid[*] east_phase0[*] east_phase1[*]}]
+set_false_path -setup -to [get_ports {east_valid[*] east_phase0[*] east_phase1[*]}]
+set_false_path -hold -to [get_clocks east_div]
+
+# Annotate both corners with the start's extraction. Nets that the patch
+# changes are estimated from placement instead.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(START_SPEF)_$corner.spef
+}
+puts "start"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 # Open the rows and start incremental global routing on the stored guides
 remove_fillers
 foreach {layer adjustment} {Metal1 0.8 Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+est::set_parasitics_src placement
 
 # Drop a net's wires before one of its pins goes: a wire refers to the pins
 # that it reaches, and a removed pin left in it corrupted memory
@@ -225,6 +243,18 @@ foreach name $removed_cells {
   puts "  removed $name"
 }
 
+# The sweep must remove exactly the gates that the patch found dead, and
+# antenna diodes on their nets
+set removed_logic {}
+foreach name $removed_cells {
+  if {![string match "ANTENNA*" $name]} {
+    lappend removed_logic $name
+  }
+}
+if {[lsort $removed_logic] ne [lsort [dict get $patch removed]]} {
+  error "the sweep removed [llength $removed_logic] gates where the patch found [llength [dict get $patch removed]] dead"
+}
+
 # Legalize with every start cell locked, so that only the new cells move
 set locked {}
 foreach inst [$block getInsts] {
@@ -360,6 +390,50 @@ foreach line $chain_lines {
   incr position
 }
 close $report
+
+# Repair the paths that the patch changed. Every start cell is dont_touch, so
+# repair sizes only new gates and adds buffers, which go into free sites.
+puts "after the patch"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+set touched {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend touched $inst
+  }
+}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -repair_tns 100
+repair_timing -hold
+foreach inst $touched {
+  $inst setDoNotTouch 0
+}
+puts "after repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+
+# Legalize what repair added, start cells locked again
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set added_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells [$inst getName]]} {
+    lappend added_cells $inst
+  }
+}
 
 # Collect the nets of every new, removed, moved or rewired cell, and every new net
 set changed_nets [dict create]

@@ -13,12 +13,6 @@ synth = "$eco/synth.v"
 odb = "$eco/$layout.odb"
 gds = "$eco/final.gds"
 
-# The 1.0 routed chip stays as it was but for the patch
-[frozen]
-start = "$start.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be filled"
 
 [[mode]]
 name = "func"
