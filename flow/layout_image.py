@@ -371,7 +371,7 @@ def main():
             give_up(f"no name of {arguments.highlight} is in the layout")
 
     # Size the picture and its legend
-    font = 2
+    font = max(1, round(arguments.width / 400))
     line_height = 11 * font
     columns = 3
     legend = [("pads", [PAD]), ("bond pads", [BOND]), ("SRAM macros", [SRAM]), ("standard cells", [CELL])]
