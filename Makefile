@@ -286,7 +286,7 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 BENCH_FILES := $(sort $(wildcard tb/*.sv tb/*.svh tb/models/*.v))
 eco_src_hash := $(call hash,$(ECO_PATCHES) $(RTL_FILES) $(BENCH_FILES),)
 eco_synth_hash := $(call hash,flow/synth.tcl flow/abc.script flow/check_tmr.tcl flow/settings.tcl,$(eco_src_hash) $(HYPOTHESES) $(overrides))
-eco_patch_hash := $(call hash,flow/eco_cones.py,$(eco_synth_hash) $(final_hash))
+eco_patch_hash := $(call hash,flow/eco_cones.py flow/eco_frozen.py,$(eco_synth_hash) $(final_hash))
 eco_route_hash := $(call hash,flow/eco_functional.tcl flow/extract.tcl flow/parasitics.tcl constraints/func.sdc,$(eco_patch_hash))
 eco_final_hash := $(call hash,flow/final.tcl,$(eco_route_hash))
 eco_gds_hash := $(call hash,flow/gds.py flow/fill.py,$(eco_final_hash))
@@ -323,10 +323,12 @@ $(call eco_stamp,eco_synth): $(call eco_stamp,eco_src)
 	  tclsh flow/check_tmr.tcl $(ECO_DIR))
 
 # Find the registers whose next state changed, and the gates that give it,
-# against the 1.0 final netlist
+# against the 1.0 final netlist. The ECO configuration must already hold the
+# exceptions and ceilings that flow/eco_frozen.py writes from this patch.
 $(call eco_stamp,eco_patch): $(call eco_stamp,eco_synth) $(call stamp,final)
 	$(call eco_stage,eco_patch,python3 flow/eco_cones.py --old $(DESIGN_DIR)/final.v --new $(ECO_DIR)/synth.v \
-	  --def $(DESIGN_DIR)/final.def --liberty $(slow_libs) --prefix eco_tmr_irq --out $(ECO_DIR)/patch.json)
+	  --def $(DESIGN_DIR)/final.def --liberty $(slow_libs) --prefix eco_tmr_irq --out $(ECO_DIR)/patch.json && \
+	  python3 flow/eco_frozen.py --patch $(ECO_DIR)/patch.json --config signoff/barbacena_tmr_irq.toml --check)
 
 # Apply the patch to the 1.0 final database and route the changed nets, then
 # extract in a session of its own and compare with 1.0's last extraction

@@ -391,49 +391,11 @@ foreach line $chain_lines {
 }
 close $report
 
-# Repair the paths that the patch changed. Every start cell is dont_touch, so
-# repair sizes only new gates and adds buffers, which go into free sites.
+# Report the paths that the patch changed, with placement estimates on its nets
 puts "after the patch"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
-set touched {}
-foreach inst [$block getInsts] {
-  if {[dict exists $cells [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend touched $inst
-  }
-}
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -repair_tns 100
-repair_timing -hold
-foreach inst $touched {
-  $inst setDoNotTouch 0
-}
-puts "after repair"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_checks -path_delay max -group_path_count 5 -format end -digits 3
-
-# Legalize what repair added, start cells locked again
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-set added_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $cells [$inst getName]]} {
-    lappend added_cells $inst
-  }
-}
 
 # Collect the nets of every new, removed, moved or rewired cell, and every new net
 set changed_nets [dict create]

@@ -120,3 +120,219 @@ reason = "read data is held in the core until the SPI side has taken it on the s
 [[timing.macro_pin]]
 name = ["u_pad_east_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "the specification's 10 pF board load on every output is above the pad's own capacitance limit, inside its delay tables"
+
+# Written by flow/eco_frozen.py from the patch; do not edit by hand
+# The patch adds 205 gates and 3 registers, takes over 269 nets of the routed
+# chip, creates 205 nets, rewires 5 registers and sweeps 176 gates.
+[frozen]
+start = "$start.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "u_core.u_register_file.u_irq_enable.copy0[[]2[]]$_DFF_PN0_",
+  "u_core.u_register_file.u_irq_enable.copy1[[]2[]]$_DFF_PN0_",
+  "u_core.u_register_file.u_irq_enable.copy2[[]2[]]$_DFF_PN0_",
+  "_39195_",
+  "_39198_",
+  "_39200_",
+  "_39201_",
+  "_39203_",
+  "_39204_",
+  "_39205_",
+  "_39206_",
+  "_39207_",
+  "_39208_",
+  "_39209_",
+  "_39210_",
+  "_39211_",
+  "_39212_",
+  "_39213_",
+  "_39214_",
+  "_39215_",
+  "_39216_",
+  "_39217_",
+  "_39218_",
+  "_39219_",
+  "_39220_",
+  "_39221_",
+  "_39222_",
+  "_39223_",
+  "_39224_",
+  "_39225_",
+  "_39226_",
+  "_39227_",
+  "_39228_",
+  "_39238_",
+  "_39254_",
+  "_39257_",
+  "_39258_",
+  "_39261_",
+  "_39265_",
+  "_39266_",
+  "_39267_",
+  "_39268_",
+  "_39269_",
+  "_39270_",
+  "_39271_",
+  "_39272_",
+  "_39313_",
+  "_39314_",
+  "_39315_",
+  "_39316_",
+  "_39317_",
+  "_39318_",
+  "_39319_",
+  "_39320_",
+  "_39321_",
+  "_39322_",
+  "_39323_",
+  "_39324_",
+  "_39325_",
+  "_39326_",
+  "_39327_",
+  "_39328_",
+  "_39329_",
+  "_39330_",
+  "_39331_",
+  "_39332_",
+  "_39333_",
+  "_39334_",
+  "_39335_",
+  "_39336_",
+  "_39337_",
+  "_39338_",
+  "_39339_",
+  "_39340_",
+  "_39341_",
+  "_39342_",
+  "_39343_",
+  "_39344_",
+  "_39345_",
+  "_39346_",
+  "_39347_",
+  "_39348_",
+  "_39349_",
+  "_39350_",
+  "_39351_",
+  "_39352_",
+  "_39353_",
+  "_39354_",
+  "_39355_",
+  "_39356_",
+  "_39357_",
+  "_39358_",
+  "_39359_",
+  "_39360_",
+  "_39361_",
+  "_39362_",
+  "_39363_",
+  "_39364_",
+  "_39365_",
+  "_39366_",
+  "_39379_",
+  "_39380_",
+  "_39394_",
+  "_39405_",
+  "_39406_",
+  "_39407_",
+  "_39408_",
+  "_39409_",
+  "_50561_",
+  "_50577_",
+  "_50586_",
+  "_50587_",
+  "_50592_",
+  "_50593_",
+  "_50594_",
+  "_50595_",
+  "_50596_",
+  "_50597_",
+  "_50598_",
+  "_50599_",
+  "_50600_",
+  "_50601_",
+  "_50604_",
+  "_50605_",
+  "_50608_",
+  "_50609_",
+  "_50610_",
+  "_50616_",
+  "_50617_",
+  "_50620_",
+  "_50623_",
+  "_50624_",
+  "_50629_",
+  "_50638_",
+  "_50639_",
+  "_50648_",
+  "_50657_",
+  "_50666_",
+  "_50675_",
+  "_50676_",
+  "_50685_",
+  "_50694_",
+  "_50703_",
+  "_50712_",
+  "_50713_",
+  "_50722_",
+  "_50731_",
+  "_50740_",
+  "_50749_",
+  "_50750_",
+  "_50751_",
+  "_50760_",
+  "_50769_",
+  "_50778_",
+  "_50787_",
+  "_50788_",
+  "_50797_",
+  "_50806_",
+  "_50815_",
+  "_50824_",
+  "_50825_",
+  "_50834_",
+  "_50843_",
+  "_50852_",
+  "_50861_",
+  "_50862_",
+  "_50871_",
+  "_50880_",
+  "_50889_",
+  "_50898_",
+  "_50899_",
+  "_50900_",
+  "_50901_",
+  "_50902_",
+  "_50904_",
+  "fanout1804",
+  "wire5244",
+  "wire5245",
+  "wire5570",
+]
+reason = "the new registers of IRQ_ENABLE bit 2 hang on leaves of the clk tree, and the gates that fed only the old next state of irq, TMR_MISMATCH and the read data are swept; the patch lists both"
+
+# No start cell moves or changes size
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Exactly the swept gates go
+[[goal]]
+figure = "cells_removed"
+max = 176
+
+# The patch's 205 gates and 3 registers, a repair buffer for each of the 269 nets
+# that it takes over, and an antenna diode for each of the 205 nets that it creates
+[[goal]]
+figure = "cells_added"
+max = 682
+
+# Twice the 664 nets that the patch creates, loads, rewires or sweeps, with the clock
+# leaves and scan links of the new registers: detailed routing rips up neighbours too
+[[goal]]
+figure = "nets_rerouted"
+max = 1328
+# End of the part written by flow/eco_frozen.py
