@@ -436,3 +436,11 @@ eco-ir-after: $(call eco_stamp,eco_final)
 	python3 scripts/ir_maps.py --run build/signoff/tmr_irq_ir_after --database $(ECO_DIR)/final.odb \
 	  --name after --out $(ECO_DIR)/ir --scale $(IR_SCALE_MV) || status=1; \
 	exit $$status
+
+# Pictures of the 1.1 routed chip and of the patch's gates and registers on it
+eco-images: $(call eco_stamp,eco_final)
+	python3 -c 'import json, sys; patch = json.load(open(sys.argv[1])); print("\n".join([cell["name"] for cell in patch["cells"]] + [flop["name"] for flop in patch["added"]]))' \
+	  $(ECO_DIR)/patch.json > $(ECO_DIR)/eco_cells.txt
+	python3 flow/layout_image.py $(ECO_DIR)/final.def doc/images/routed.png $$(tclsh flow/lef_list.tcl)
+	python3 flow/layout_image.py $(ECO_DIR)/final.def doc/images/eco_cells.png $$(tclsh flow/lef_list.tcl) \
+	  --highlight $(ECO_DIR)/eco_cells.txt --label "ECO gates and registers"

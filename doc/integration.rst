@@ -319,7 +319,7 @@ The sign-off covers what `Sign-off`_ lists. It leaves out the effects below, so 
 
 - Crosstalk. The timing takes no delay change from switching neighbours, and no noise glitch on a quiet net was computed.
 - Electromigration. No current density was checked on signal, clock or supply wires.
-- Dynamic IR drop. Only the static drop was analysed (see `Supplies`_). The core has no decap cells. Its rows are filled with plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``), because the kit's decap cells break Metal1 rules beside some cells. Provide the decoupling of the core supply in the package and on the board.
+- Dynamic IR drop. Only the static drop was analysed (see `Supplies`_). The core has no decap cells. Its rows are filled with plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``), and no decoupling capacitance was placed or analysed. Provide the decoupling of the core supply in the package and on the board.
 - Clock routing. The clock nets are routed with the default width and spacing of each layer, with no non-default rule and no shielding. They are as exposed to crosstalk and electromigration as any signal net.
 
 The fast corner times the standard cells and pads at -40 C, with the kit's ``sg13g2_stdcell_fast_1p32V_m40C`` and ``sg13g2_io_fast_1p32V_3p6V_m40C`` Liberty. The kit has no -40 C view of the SRAM, so the SRAMs are timed at the fast corner with ``RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C``, their -55 C view. No SRAM path was analysed at -40 C. These figures come from that fast corner:

@@ -352,6 +352,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--hold", nargs="*", default=[], help="input ports held at 0 in both netlists, such as scan_en")
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--max-fanout", type=int, default=8, help="the kit's fanout limit")
     parser.add_argument("--out", required=True, help="JSON file of the patch")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
@@ -469,37 +470,53 @@ def main():
     # Build the net that the routed chip must have for a net of the new
     # netlist: an existing net of the same function, a leaf of the same
     # instance and pin, or a copy of the new gate with its inputs built alike
+    # Every net keeps to the kit's fanout limit. A new load goes on a net of
+    # the same function with room, such as another branch of its buffer tree;
+    # where none has room, the gate is copied again from the new netlist.
+    realized = {}
+    added_loads = {}
+
+    def room(net):
+        if net.startswith("@") or net.startswith(args.prefix):
+            return added_loads.get(net, 0) < args.max_fanout
+        return len(old.loads.get(net, [])) + added_loads.get(net, 0) < args.max_fanout
+
     def build(net, anchor):
-        if net in nets:
-            return nets[net]
+        for choice in realized.get(net, []):
+            if room(choice):
+                added_loads[choice] = added_loads.get(choice, 0) + 1
+                return choice
+        choice = realize(net, anchor, realized.get(net, []))
+        realized.setdefault(net, []).append(choice)
+        added_loads[choice] = added_loads.get(choice, 0) + 1
+        return choice
+
+    def realize(net, anchor, taken):
         if net.startswith("1'b"):
             return tie(net, anchor)
         value = new_value(net)
         driver = new.driver.get(net)
+        if driver is not None and not new.is_combinational(driver[0]) and driver[0] in added:
+            return f"@{driver[0]}/{driver[1]}"
+        candidates = [candidate for candidate in by_pattern.get(value, []) if candidate not in taken and room(candidate)]
         if driver is not None and not new.is_combinational(driver[0]):
-            instance, pin, bit = driver
-            if instance in added:
-                nets[net] = f"@{instance}/{pin}"
-                return nets[net]
-            old_net = leaf_net(instance, pin, bit)
-            nets[net] = old_net
-            return old_net
-        if driver is None:
-            if net in old.netlist["ports"] or net in old.driver:
-                nets[net] = net
-                return net
-            fail(f"new net {net} has no driver")
-        if value in by_pattern:
-            chosen = nearest(by_pattern[value], anchor)
-            nets[net] = chosen
+            leaf = leaf_net(*driver)
+            if leaf not in taken and room(leaf):
+                candidates.append(leaf)
+        if driver is None and (net in old.netlist["ports"] or net in old.driver) and net not in taken and room(net):
+            candidates.append(net)
+        if candidates:
+            chosen = nearest(sorted(set(candidates)), anchor)
             reused[chosen] = net
             return chosen
+        if driver is None or not new.is_combinational(driver[0]):
+            fail(f"every net of the routed chip with the function of {net} is at the fanout limit")
         instance, pin, bit = driver
         entry = new.netlist["instances"][instance]
         cell = library[entry["cell"]]
         counter[0] += 1
         name = f"{args.prefix}_cell_{counter[0]}"
-        output = new_net(net)
+        output = f"{args.prefix}_net_{counter[0]}"
         connections = {pin: output}
         for input_pin, bits in entry["pins"].items():
             if cell["pins"].get(input_pin, {}).get("direction") == "input" and bits:

@@ -2,7 +2,6 @@
 import argparse
 import json
 import math
-import re
 import sys
 from pathlib import Path
 
@@ -26,18 +25,13 @@ def main():
     created = len({net for cell in patch["cells"] for net in cell["pins"].values() if net.startswith("eco")})
     rewired = len(patch["rewired"])
 
-    # Ceilings: every gate and register of the patch, one repair buffer for
-    # each net of the routed chip that it loads, and one antenna diode for each
-    # net that it creates. Rerouted nets: each net that the patch creates,
+    # Ceilings: every gate and register of the patch, and one antenna diode for
+    # each net that it creates. Rerouted nets: each net that the patch creates,
     # loads, rewires or sweeps, the clock leaves and scan links of the new
     # registers, and as many again for neighbours that detailed routing rips up.
-    cells_ceiling = gates + len(flops) + reused + created
+    cells_ceiling = gates + len(flops) + created
     touched = created + reused + rewired + len(removed) + 3 * len(flops)
     nets_ceiling = 2 * touched
-
-    # Quote names for glob matching: brackets stand for themselves
-    def pattern(name):
-        return re.sub(r"([\[\]])", r"[\1]", name)
 
     lines = [BEGIN,
              f"# The patch adds {gates} gates and {len(flops)} registers, takes over {reused} nets of the routed",
@@ -47,7 +41,7 @@ def main():
              'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
              "except = ["]
     for name in flops + removed:
-        lines.append(f'  "{pattern(name)}",')
+        lines.append(f'  "{name}",')
     lines += ["]",
               'reason = "the new registers of IRQ_ENABLE bit 2 hang on leaves of the clk tree, and the gates that fed only '
               'the old next state of irq, TMR_MISMATCH and the read data are swept; the patch lists both"',
@@ -66,8 +60,8 @@ def main():
               'figure = "cells_removed"',
               f"max = {len(removed)}",
               "",
-              f"# The patch's {gates} gates and {len(flops)} registers, a repair buffer for each of the {reused} nets",
-              f"# that it takes over, and an antenna diode for each of the {created} nets that it creates",
+              f"# The patch's {gates} gates and {len(flops)} registers, and an antenna diode for each of the",
+              f"# {created} nets that it creates",
               "[[goal]]",
               'figure = "cells_added"',
               f"max = {cells_ceiling}",

@@ -122,15 +122,15 @@ name = ["u_pad_east_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "the specification's 10 pF board load on every output is above the pad's own capacitance limit, inside its delay tables"
 
 # Written by flow/eco_frozen.py from the patch; do not edit by hand
-# The patch adds 205 gates and 3 registers, takes over 269 nets of the routed
-# chip, creates 205 nets, rewires 5 registers and sweeps 176 gates.
+# The patch adds 212 gates and 3 registers, takes over 303 nets of the routed
+# chip, creates 212 nets, rewires 5 registers and sweeps 176 gates.
 [frozen]
 start = "$start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "u_core.u_register_file.u_irq_enable.copy0[[]2[]]$_DFF_PN0_",
-  "u_core.u_register_file.u_irq_enable.copy1[[]2[]]$_DFF_PN0_",
-  "u_core.u_register_file.u_irq_enable.copy2[[]2[]]$_DFF_PN0_",
+  "u_core.u_register_file.u_irq_enable.copy0[2]$_DFF_PN0_",
+  "u_core.u_register_file.u_irq_enable.copy1[2]$_DFF_PN0_",
+  "u_core.u_register_file.u_irq_enable.copy2[2]$_DFF_PN0_",
   "_39195_",
   "_39198_",
   "_39200_",
@@ -324,15 +324,15 @@ max = 0
 figure = "cells_removed"
 max = 176
 
-# The patch's 205 gates and 3 registers, a repair buffer for each of the 269 nets
-# that it takes over, and an antenna diode for each of the 205 nets that it creates
+# The patch's 212 gates and 3 registers, and an antenna diode for each of the
+# 212 nets that it creates
 [[goal]]
 figure = "cells_added"
-max = 682
+max = 427
 
-# Twice the 664 nets that the patch creates, loads, rewires or sweeps, with the clock
+# Twice the 705 nets that the patch creates, loads, rewires or sweeps, with the clock
 # leaves and scan links of the new registers: detailed routing rips up neighbours too
 [[goal]]
 figure = "nets_rerouted"
-max = 1328
+max = 1410
 # End of the part written by flow/eco_frozen.py
