@@ -188,18 +188,6 @@ clean:
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/barbacena
 SIGNOFF_FLAGS ?=
-# Release 1.1 is signed off beside 1.0, each run in a folder of its own.
-ECO_SIGNOFF_OUT := build/signoff/barbacena_tmr_irq
-signoff: $(call stamp,gds) $(call stamp,views) $(call eco_stamp,eco_gds) $(call eco_stamp,eco_views)
-	@status=0; mkdir -p build/signoff; \
-	signoff run signoff/barbacena_tmr_irq.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/barbacena_tmr_irq.log 2>&1 & \
-	eco_run=$$!; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$eco_run || status=1; \
-	cat build/signoff/barbacena_tmr_irq.log; \
-	$(MAKE) --no-print-directory scripts || status=1; \
-	$(MAKE) --no-print-directory eco-scripts || status=1; \
-	exit $$status
 
 # The project's own checks of what the sign-off command does not measure
 project_checks := scan-flush scan-capture netlist-bist netlist-upset rtl-upset four-state east-latency clock-tree clock-density \
@@ -444,3 +432,18 @@ eco-images: $(call eco_stamp,eco_final)
 	python3 flow/layout_image.py $(ECO_DIR)/final.def doc/images/routed.png $$(tclsh flow/lef_list.tcl)
 	python3 flow/layout_image.py $(ECO_DIR)/final.def doc/images/eco_cells.png $$(tclsh flow/lef_list.tcl) \
 	  --highlight $(ECO_DIR)/eco_cells.txt --label "ECO gates and registers"
+
+# The ECO stages are defined above, so the whole sign-off target comes last,
+# where its prerequisites expand to the stamps of both releases.
+# Release 1.1 is signed off beside 1.0, each run in a folder of its own.
+ECO_SIGNOFF_OUT := build/signoff/barbacena_tmr_irq
+signoff: $(call stamp,gds) $(call stamp,views) $(call eco_stamp,eco_gds) $(call eco_stamp,eco_views)
+	@status=0; mkdir -p build/signoff; \
+	signoff run signoff/barbacena_tmr_irq.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/barbacena_tmr_irq.log 2>&1 & \
+	eco_run=$$!; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$eco_run || status=1; \
+	cat build/signoff/barbacena_tmr_irq.log; \
+	$(MAKE) --no-print-directory scripts || status=1; \
+	$(MAKE) --no-print-directory eco-scripts || status=1; \
+	exit $$status
