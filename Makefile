@@ -431,10 +431,11 @@ eco-images: $(call eco_stamp,eco_final)
 	  $(ECO_DIR)/patch.json > $(ECO_DIR)/eco_cells.txt
 	python3 flow/layout_image.py $(ECO_DIR)/final.def doc/images/routed.png $$(tclsh flow/lef_list.tcl)
 	python3 flow/layout_image.py $(ECO_DIR)/final.def doc/images/eco_cells.png $$(tclsh flow/lef_list.tcl) \
-	  --highlight $(ECO_DIR)/eco_cells.txt --label "ECO gates and registers"
+	  --highlight $(ECO_DIR)/eco_cells.txt --label "ECO cells"
 
 # The ECO stages are defined above, so the whole sign-off target comes last,
-# where its prerequisites expand to the stamps of both releases.
+# where its prerequisites expand to the stamps of both releases. The project's
+# checks of 1.0 and 1.1 run side by side too, in work folders of their own.
 # Release 1.1 is signed off beside 1.0, each run in a folder of its own.
 ECO_SIGNOFF_OUT := build/signoff/barbacena_tmr_irq
 signoff: $(call stamp,gds) $(call stamp,views) $(call eco_stamp,eco_gds) $(call eco_stamp,eco_views)
@@ -444,6 +445,9 @@ signoff: $(call stamp,gds) $(call stamp,views) $(call eco_stamp,eco_gds) $(call 
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$eco_run || status=1; \
 	cat build/signoff/barbacena_tmr_irq.log; \
-	$(MAKE) --no-print-directory scripts || status=1; \
+	$(MAKE) --no-print-directory scripts > build/signoff/scripts.log 2>&1 & \
+	scripts_run=$$!; \
 	$(MAKE) --no-print-directory eco-scripts || status=1; \
+	wait $$scripts_run || status=1; \
+	cat build/signoff/scripts.log; \
 	exit $$status

@@ -6,7 +6,7 @@ Barbacena-RC is one flat chip with its own pad ring in IHP SG13G2. The die is 1,
 
 .. note::
 
-   This note covers releases 1.0 and 1.1. Release 1.0 is commit 3de6c47, and 1.1 is the same layout with one ECO (see `Release 1.1`_). Every figure in this note was measured on 1.0 and comes from the recorded sign-off run on commit c872f0b (``make signoff SIGNOFF_FLAGS=--record``, recorded in *Runs* and *Whole sign-off from a clean checkout*), unless a figure names another source. That run ended ``SIGNOFF PASS``, and the release run on 3de6c47, from a clean checkout with the same flow, ended ``SIGNOFF PASS`` with the same figures. No figure here has been measured on 1.1.
+   This note covers releases 1.0 and 1.1. Release 1.0 is commit 3de6c47, and 1.1 is the same layout with one ECO (see `Release 1.1`_). Every figure in this note was measured on 1.0 and comes from the recorded sign-off run on commit c872f0b (``make signoff SIGNOFF_FLAGS=--record``, recorded in *Runs* and *Whole sign-off from a clean checkout*), unless a figure names another source. That run ended ``SIGNOFF PASS``, and the release run on 3de6c47, from a clean checkout with the same flow, ended ``SIGNOFF PASS`` with the same figures. The figures of 1.1 are in `Release 1.1`_ and come from the recorded run on commit 73405e2.
 
 Pads
 ====
@@ -307,10 +307,39 @@ Release 1.1 adds an interrupt on ``STATUS.TMR_MISMATCH``, the bit that is set wh
 
 ``IRQ_ENABLE`` resets to 0x03 on both releases, and the new interrupt is off after reset. Software written for 1.0 therefore runs unchanged on 1.1 and sees no new interrupt, unless it writes 1 to bit 2, which 1.0 ignores. To use the interrupt, read ``VERSION`` and, on 0x02, set ``IRQ_ENABLE`` bit 2. Writing 0x08 to ``STATUS`` clears ``TMR_MISMATCH`` and its interrupt. *Barbacena-RC interface* gives the interrupt rule and the cycles from an upset to ``irq`` under *Interrupt*.
 
+The recorded run on commit 73405e2 (``make signoff SIGNOFF_FLAGS=--record``, eight threads) built 1.0 and the ECO on it and ended ``SIGNOFF PASS barbacena_tmr_irq: 30 passed``, with the locked limits compared and every 1.0 cell in its place. The output timing of the east pads, the IR drop and the die are those of 1.0 to the digits given in this note. These figures differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Worst setup slack, slow corner
+     - +0.585 ns
+     - +0.103 ns (``read_address[1]`` to ``rd_data[0]``, a read path that the ECO rebuilt)
+   * - Worst hold slack, fast corner
+     - +0.030 ns
+     - +0.029 ns
+   * - Worst removal slack, shift, fast corner
+     - +0.106 ns
+     - +0.094 ns
+   * - Worst recovery slack, slow corner
+     - +1.219 ns
+     - +1.103 ns
+   * - Power on the virus workload
+     - 140.2 mW
+     - 140.3 mW
+   * - Scan chain 3
+     - 1,204 flip-flops
+     - 1,207 flip-flops
+
+The hold and removal figures at the fast corner rest on the SRAM's -55 C timing view (see `Not analysed`_).
+
 Sign-off
 ========
 
-The sign-off run on commit c872f0b ended ``SIGNOFF PASS barbacena: 29 passed``, with the locked limits compared: setup, hold, recovery and removal in the functional, BIST and scan shift modes at the slow, typical and fast corners, the port timing, clocks, DRC, LVS, antennas, IR and the die area goal. The worst setup slack is +0.585 ns at the slow corner and the worst hold slack +0.030 ns at the fast corner, which rests on the SRAM's -55 C timing view (see `Not analysed`_). Nothing is left open in ``signoff/pending``. The release run on commit 3de6c47 ended ``SIGNOFF PASS barbacena: 30 passed`` with the release bars. Release 1.1 has a sign-off configuration of its own with the same limits, and no run of it is recorded yet.
+The sign-off run on commit c872f0b ended ``SIGNOFF PASS barbacena: 29 passed``, with the locked limits compared: setup, hold, recovery and removal in the functional, BIST and scan shift modes at the slow, typical and fast corners, the port timing, clocks, DRC, LVS, antennas, IR and the die area goal. The worst setup slack is +0.585 ns at the slow corner and the worst hold slack +0.030 ns at the fast corner, which rests on the SRAM's -55 C timing view (see `Not analysed`_). Nothing is left open in ``signoff/pending``. The release run on commit 3de6c47 ended ``SIGNOFF PASS barbacena: 30 passed`` with the release bars. Release 1.1 has a sign-off configuration of its own with the same limits, which the recorded run on commit 73405e2 passed (see `Release 1.1`_).
 
 Not analysed
 ============

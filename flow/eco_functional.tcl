@@ -380,8 +380,9 @@ foreach flop $new_flops entry [dict get $patch added] {
 # Renumber and write the chains
 set report [open $design_dir/scan_chains.txt w]
 set last_chain -1
+set position 0
 foreach line $chain_lines {
-  lassign [split $line " "] chain position name master
+  lassign [split $line " "] chain listed_position name master
   if {$chain != $last_chain} {
     set position 0
     set last_chain $chain

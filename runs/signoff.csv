@@ -15,3 +15,19 @@ barbacena,setup_slack_ns,0.584691
 barbacena,synth_cells,30911
 barbacena,timed_endpoints,45632
 barbacena,wire_length_um,2.66326e+06
+barbacena_tmr_irq,bench_photons_lost,0
+barbacena_tmr_irq,bench_photons_per_cycle,1
+barbacena_tmr_irq,bench_report_cycles,168
+barbacena_tmr_irq,cell_area_um2,654850
+barbacena_tmr_irq,core_area_um2,2.33064e+06
+barbacena_tmr_irq,die_area_um2,5.21904e+06
+barbacena_tmr_irq,excepted_endpoints,588
+barbacena_tmr_irq,exceptions,18
+barbacena_tmr_irq,hold_slack_ns,0.028879
+barbacena_tmr_irq,max_delays_ns,7.5
+barbacena_tmr_irq,period_ns,7.5
+barbacena_tmr_irq,power_mw,140.26
+barbacena_tmr_irq,setup_slack_ns,0.103289
+barbacena_tmr_irq,synth_cells,30786
+barbacena_tmr_irq,timed_endpoints,45659
+barbacena_tmr_irq,wire_length_um,2.6924e+06
