@@ -37,7 +37,7 @@ The first trials ran from the working tree on four threads, on the ECO database 
 - With the new gates placed beside the register that they feed, nets taken over from the routed chip grew long behind ``_1`` drivers, and setup after routing fell to -0.503 ns (``rd_data[5]``, a 1.655 ns ``nor2_1`` stage). Each gate is now placed between the drivers of its inputs and its register, and the same trial routed in 301 s with setup +0.256 ns and hold +0.0098 ns.
 - Timing repair before routing, with every 1.0 cell marked dont_touch, stopped in repair_design at RSZ-3006. With placement estimates on every net, it found a 2 ps hold miss at an SRAM address that the extraction does not have, and repair_timing stopped at RSZ-3009. The ECO therefore repairs nothing before routing.
 - The first ECO on the 1.0 database of this build met setup (+0.316 ns) and hold (+0.029 ns), and passed DRC, LVS, equivalence, slack, clocks and the bench. The sign-off command's electrical check failed on fanout: 12 nets of the routed chip carried new loads past 8, up to 14 on ``_38937_``. The frozen check failed because the exception names were quoted for glob matching and matched nothing. The fanout limit in the patch and plain names mended both.
-- The ECO's first chain list repeated the position of each element after an inserted flip-flop, since the line's own position overwrote the counter. The scan checks read positions in order and stop on such a list. The positions are now counted apart; the database and the chain order did not change, and the final DEF of the ECO is the same byte for byte.
+- The ECO's first chain list repeated the position of each element after an inserted flip-flop, since the line's own position overwrote the counter. The scan checks read positions in order, and in the recorded run ``make eco-scan-flush`` stopped on it with ``scan_chains.txt:4428: position 804 of chain 3 out of order`` (``scan flush: FAIL (could not run)``), as did the capture check. The positions are now counted apart; the database and the chain order did not change, and the final DEF of the ECO is the same byte for byte.
 - ``make signoff`` first started the sign-off command on a stale ECO database, because its target stood above the ECO stages and their stamps expanded to nothing there. The target now comes last.
 
 Recorded run on commit 73405e2
@@ -76,6 +76,14 @@ Cell area                                  654,352 um2         654,850 um2
 Wire length                                2.663 m             2.692 m
 Power, virus workload                      140.2 mW            140.3 mW
 IR drop, VDD and VSS                       0.420%, 0.349%      0.420%, 0.349%                  1.6%
+Clock insertion, slow corner               3.204 ns            3.230 ns                        3.5 ns
+Clock skew, slow corner                    0.565 ns            0.570 ns                        0.6 ns
+Clock cells in a 40 um square              6                   6                               6
 =========================================  ==================  ==============================  =====================================================
 
 The ECO's lowest setup slack is on the rebuilt read path, ``read_address[1]`` to ``rd_data[0]``, through gates copied from the new netlist at their synthesized size, since the ECO repairs nothing. In the ECO's own extraction the next endpoints are ``rd_data[2]`` at +0.560 ns and bank 1's ``t3_count[5]`` at +0.585 ns, the worst path of 1.0. The hold and removal figures at the fast corner rest on the SRAM's -55 C timing view. Hold at the fast corner moved by 1 ps and removal in shift by 12 ps, both still above zero, so no hold repair was needed.
+
+Project scripts on 1.1
+----------------------
+
+The recorded run then ran every project script on both final databases. Those of 1.0 passed with the figures of release 1.0. On 1.1 these passed: the final-netlist BIST (``BIST_RESULT`` 0000 clean and 0080 with the planted fault, 10,271 cycles), the upsets on the final netlist with ``irq`` checked (12 kinds of register flipped with bit 2 clear and no ``irq``, then three flips with bit 2 set and ``irq`` on clock edge 2, 3 and 2, and one flip in the cycle of the clearing write), the upsets, reset skew and interrupt test on the patched RTL (12, 8 and 20 forced events), the four-state check, the east latency (9 cycles), the clock tree (insertion 3.230 ns, skew 0.570 ns at the slow corner), clock density (6), TopMetal2 spacing, utilization and the IR maps, before the hot-spot repair 0.431% (5.17 mV) on VDD and 0.366% (4.39 mV) on VSS, after it 0.420% and 0.349%, as on 1.0. The scan flush and capture could not run on that chain list, as above. On the same ECO database, built again by the stage with the counter mended (commit 6d078de, final DEF equal byte for byte), the flush passed on chains of 1,205, 1,205, 1,205 and 1,207 flip-flops over 1,407 shifts, and the capture passed on every chain.
