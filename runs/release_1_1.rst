@@ -43,7 +43,7 @@ The first trials ran from the working tree on four threads, on the ECO database 
 Recorded run on commit 73405e2
 ------------------------------
 
-``make signoff SIGNOFF_FLAGS=--record`` ran in the project checkout, eight threads. Its 1.0 stages were those of a build of the same 1.0 sources made earlier in the session from the clock tree on, and the ECO stages ran from the patch onward. The two sign-off runs ran side by side::
+``make signoff SIGNOFF_FLAGS=--record`` ran in the project checkout, eight threads. Its 1.0 stages came from an earlier build of the same 1.0 sources in the same build folder, and the ECO stages ran from the patch onward. The two sign-off runs ran side by side::
 
   SIGNOFF PASS barbacena_tmr_irq: 30 passed; not applicable: rebuilt, levels, faults, record
   SIGNOFF PASS barbacena: 29 passed; not applicable: frozen, rebuilt, levels, faults, record

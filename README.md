@@ -76,4 +76,4 @@ The IR maps in doc/images (`ir_vdd_before.png`, `ir_vdd_after.png`, `ir_vss_befo
 
 The RTL of 1.0 changed last in commit 5c2093b and is frozen. Release 1.0 is commit 3de6c47, signed off with `--release` (runs/clean_checkout.rst). Release 1.1 changes only the copy that the patches in eco/tmr_irq make.
 
-Closed for 1.1: the patches, the specification, interface and integration notes for both versions, the directed interrupt test and the upsets on RTL and netlist with `irq` checked, coverage and mutants on the patched RTL, the ECO stages in make, and the recorded run on commit 73405e2 with `SIGNOFF PASS` for both configurations. Open: the release run of 1.1 (`make signoff SIGNOFF_FLAGS=--release` from a clean clone), which no session has run yet. signoff/pending is empty.
+Closed for 1.1: the patches, the specification, interface and integration notes for both versions, the directed interrupt test and the upsets on RTL and netlist with `irq` checked, coverage and mutants on the patched RTL, the ECO stages in make, and the recorded run on commit 73405e2 with `SIGNOFF PASS` for both configurations. Open: the release run of 1.1 (`make signoff SIGNOFF_FLAGS=--release` from a clean clone), which has not been run yet. signoff/pending is empty.
