@@ -6,7 +6,7 @@ Barbacena-RC is one flat chip with its own pad ring in IHP SG13G2. The die is 1,
 
 .. note::
 
-   This note covers releases 1.0 and 1.1. Release 1.0 is commit 3de6c47, and 1.1 is the same layout with one ECO (see `Release 1.1`_). Every figure in this note was measured on 1.0 and comes from the recorded sign-off run on commit c872f0b (``make signoff SIGNOFF_FLAGS=--record``, recorded in *Runs* and *Whole sign-off from a clean checkout*), unless a figure names another source. That run ended ``SIGNOFF PASS``, and the release run on 3de6c47, from a clean checkout with the same flow, ended ``SIGNOFF PASS`` with the same figures. The figures of 1.1 are in `Release 1.1`_ and come from the recorded run on commit 73405e2.
+   This note covers releases 1.0 and 1.1. Release 1.0 is commit 3de6c47, and 1.1 is the same layout with one ECO (see `Release 1.1`_). Every figure in this note was measured on 1.0 and comes from the recorded sign-off run on commit c872f0b (``make signoff SIGNOFF_FLAGS=--record``, recorded in *Runs* and *Whole sign-off from a clean checkout*), unless a figure names another source. That run ended ``SIGNOFF PASS``, and the release run on 3de6c47, from a clean checkout with the same flow, ended ``SIGNOFF PASS`` with the same figures. Release 1.1 is commit 6d078de, and its figures in `Release 1.1`_ come from the recorded run on commit 73405e2, which its release run matched.
 
 Pads
 ====

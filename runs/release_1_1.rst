@@ -87,3 +87,15 @@ Project scripts on 1.1
 ----------------------
 
 The recorded run then ran every project script on both final databases. Those of 1.0 passed with the figures of release 1.0. On 1.1 these passed: the final-netlist BIST (``BIST_RESULT`` 0000 clean and 0080 with the planted fault, 10,271 cycles), the upsets on the final netlist with ``irq`` checked (12 kinds of register flipped with bit 2 clear and no ``irq``, then three flips with bit 2 set and ``irq`` on clock edge 2, 3 and 2, and one flip in the cycle of the clearing write), the upsets, reset skew and interrupt test on the patched RTL (12, 8 and 20 forced events), the four-state check, the east latency (9 cycles), the clock tree (insertion 3.230 ns, skew 0.570 ns at the slow corner), clock density (6), TopMetal2 spacing, utilization and the IR maps, before the hot-spot repair 0.431% (5.17 mV) on VDD and 0.366% (4.39 mV) on VSS, after it 0.420% and 0.349%, as on 1.0. The scan flush and capture could not run on that chain list, as above. On the same ECO database, built again by the stage with the counter mended (commit 6d078de, final DEF equal byte for byte), the flush passed on chains of 1,205, 1,205, 1,205 and 1,207 flip-flops over 1,407 shifts, and the capture passed on every chain.
+
+Release run on commit 6d078de
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of 6d078de beside the locked limits, from an empty build folder, eight threads, with nothing done by hand. It rebuilt 1.0 from synthesis, then the ECO, and ran both sign-off runs side by side::
+
+  SIGNOFF PASS barbacena: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS barbacena_tmr_irq: 31 passed; not applicable: rebuilt, levels, faults
+
+In each, the record check found all 18 items within their bounds of runs/signoff.csv. The final DEFs of 1.0 and 1.1 equal those of the recorded run's build byte for byte (SHA-256 694c5d18...c4720f for 1.0 and c91a18ec...4d7f11 for 1.1). The DEF of the release run of 1.0 on 3de6c47 was not kept, so it was not compared byte for byte; the 18 record items of 1.0 equal its figures. The DRC of both runs left out the kit's extra rules, with the note ``the kit's extra rules were not run: this is a release of over 10,000 cells`` (783 s and 815 s); the recorded run ran them on the same two databases and passed.
+
+Every project script then passed on both final databases in the same run, the checks of 1.0 and 1.1 side by side, with the figures of the recorded run: on 1.1 the scan flush (1,407 shifts) and capture of chains of 1,205, 1,205, 1,205 and 1,207 flip-flops, the final-netlist BIST (0000 and 0080 in 10,271 cycles), the upsets on the netlist with ``irq`` checked, the upsets, reset skew and interrupt test on the RTL, the four-state check, the east latency (9 cycles), the clock tree (3.230 ns, 0.570 ns), clock density (6), TopMetal2 spacing, utilization and the IR maps; on 1.0 the same checks with 1.0's figures. The run took 2 h 0 min from the clone to the last check, and left the working tree clean, the IR maps in doc/images included.

@@ -12,7 +12,7 @@ Release 1.0 is the chip as first laid out. Release 1.1 adds an interrupt on `STA
 
 ## Targets and results
 
-The 1.1 column comes from the recorded run on commit 73405e2: `make signoff SIGNOFF_FLAGS=--record` in the project checkout beside the locked limits, eight threads, which rebuilt the ECO and its GDS and views on the 1.0 database of the same build, ran `signoff run` on both configurations (`SIGNOFF PASS barbacena_tmr_irq: 30 passed` and `SIGNOFF PASS barbacena: 29 passed`) and wrote runs/signoff.csv. The 1.0 column is the release run of 1.0 on commit 3de6c47, whose figures the same run reproduced to the last digit. No release run of 1.1 has been made yet. Figures marked (fast) rest on the SRAM's -55 C timing view, because the kit has no -40 C view of it.
+Release 1.1 is commit 6d078de. Its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone beside the locked limits, from an empty build folder with nothing done by hand, eight threads, rebuilt 1.0 and then the ECO and ended `SIGNOFF PASS barbacena_tmr_irq: 31 passed` and `SIGNOFF PASS barbacena: 30 passed`, with the locked limits and the record compared (18 of 18 items in each), and every project script passed on both final databases in the same run. Both final DEFs equal those of the recorded run byte for byte. The 1.1 column comes from the recorded run on commit 73405e2: `make signoff SIGNOFF_FLAGS=--record` in the project checkout beside the locked limits, eight threads, which rebuilt the ECO and its GDS and views on the 1.0 database of the same build, ran `signoff run` on both configurations (`SIGNOFF PASS barbacena_tmr_irq: 30 passed` and `SIGNOFF PASS barbacena: 29 passed`) and wrote runs/signoff.csv. The 1.0 column is the release run of 1.0 on commit 3de6c47, whose figures the same run reproduced to the last digit. Figures marked (fast) rest on the SRAM's -55 C timing view, because the kit has no -40 C view of it.
 
 | Target | Limit | Release 1.1 | Release 1.0 | Measured by |
 |---|---|---|---|---|
@@ -76,4 +76,6 @@ The IR maps in doc/images (`ir_vdd_before.png`, `ir_vdd_after.png`, `ir_vss_befo
 
 The RTL of 1.0 changed last in commit 5c2093b and is frozen. Release 1.0 is commit 3de6c47, signed off with `--release` (runs/clean_checkout.rst). Release 1.1 changes only the copy that the patches in eco/tmr_irq make.
 
-Closed for 1.1: the patches, the specification, interface and integration notes for both versions, the directed interrupt test and the upsets on RTL and netlist with `irq` checked, coverage and mutants on the patched RTL, the ECO stages in make, and the recorded run on commit 73405e2 with `SIGNOFF PASS` for both configurations. Open: the release run of 1.1 (`make signoff SIGNOFF_FLAGS=--release` from a clean clone), which has not been run yet. signoff/pending is empty.
+Released: 1.1, commit 6d078de, SIGNOFF PASS with `--release` for both configurations (runs/release_1_1.rst).
+
+Closed for 1.1: the patches, the specification, interface and integration notes for both versions, the directed interrupt test and the upsets on RTL and netlist with `irq` checked, coverage and mutants on the patched RTL, the ECO stages in make, and the recorded run on commit 73405e2 with `SIGNOFF PASS` for both configurations. Nothing is open, and signoff/pending is empty.
