@@ -98,4 +98,4 @@ Release run on commit 6d078de
 
 In each, the record check found all 18 items within their bounds of runs/signoff.csv. The final DEFs of 1.0 and 1.1 equal those of the recorded run's build byte for byte (SHA-256 694c5d18...c4720f for 1.0 and c91a18ec...4d7f11 for 1.1). The DEF of the release run of 1.0 on 3de6c47 was not kept, so it was not compared byte for byte; the 18 record items of 1.0 equal its figures. The DRC of both runs left out the kit's extra rules, with the note ``the kit's extra rules were not run: this is a release of over 10,000 cells`` (783 s and 815 s); the recorded run ran them on the same two databases and passed.
 
-Every project script then passed on both final databases in the same run, the checks of 1.0 and 1.1 side by side, with the figures of the recorded run: on 1.1 the scan flush (1,407 shifts) and capture of chains of 1,205, 1,205, 1,205 and 1,207 flip-flops, the final-netlist BIST (0000 and 0080 in 10,271 cycles), the upsets on the netlist with ``irq`` checked, the upsets, reset skew and interrupt test on the RTL, the four-state check, the east latency (9 cycles), the clock tree (3.230 ns, 0.570 ns), clock density (6), TopMetal2 spacing, utilization and the IR maps; on 1.0 the same checks with 1.0's figures. The run took 2 h 0 min from the clone to the last check, and left the working tree clean, the IR maps in doc/images included.
+Every project script then passed on both final databases in the same run, the checks of 1.0 and 1.1 side by side, with the figures of the recorded run: on 1.1 the scan flush (1,407 shifts) and capture of chains of 1,205, 1,205, 1,205 and 1,207 flip-flops, the final-netlist BIST (0000 and 0080 in 10,271 cycles), the upsets on the netlist with ``irq`` checked, the upsets, reset skew and interrupt test on the RTL, the four-state check, the east latency (9 cycles), the clock tree (3.230 ns, 0.570 ns), clock density (6), TopMetal2 spacing, utilization and the IR maps; on 1.0 the same checks with 1.0's figures. The run took 2 h 0 min from the clone to the last check, and left the working tree clean, the IR maps in doc/images included. ``make eco_handoff COMMIT=6d078de`` on that build then gathered the 14 hand-off files of 1.1 (GDS, LEF, Liberty and SPEF of each corner, both netlists, the SDC of each mode and the chain list) with their manifest.
