@@ -12,7 +12,7 @@ Release 1.0 is the chip as first laid out. Release 1.1 adds an interrupt on `STA
 
 ## Targets and results
 
-Release 1.1 is commit 6d078de. Its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone beside the locked limits, from an empty build folder with nothing done by hand, eight threads, rebuilt 1.0 and then the ECO and ended `SIGNOFF PASS barbacena_tmr_irq: 31 passed` and `SIGNOFF PASS barbacena: 30 passed`, with the locked limits and the record compared (18 of 18 items in each), and every project script passed on both final databases in the same run. Both final DEFs equal those of the recorded run byte for byte. The 1.1 column comes from the recorded run on commit 73405e2: `make signoff SIGNOFF_FLAGS=--record` in the project checkout beside the locked limits, eight threads, which rebuilt the ECO and its GDS and views on the 1.0 database of the same build, ran `signoff run` on both configurations (`SIGNOFF PASS barbacena_tmr_irq: 30 passed` and `SIGNOFF PASS barbacena: 29 passed`) and wrote runs/signoff.csv. The 1.0 column is the release run of 1.0 on commit 3de6c47, whose figures the same run reproduced to the last digit. Figures marked (fast) rest on the SRAM's -55 C timing view, because the kit has no -40 C view of it.
+Release 1.1 is commit 6d078de. Its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone beside the locked limits, from an empty build folder with nothing done by hand, eight threads, rebuilt 1.0 and then the ECO and ended `SIGNOFF PASS barbacena_tmr_irq: 31 passed` and `SIGNOFF PASS barbacena: 30 passed`, with the locked limits and the record compared (18 of 18 items in each), and every project script passed on both final databases in the same run. Both final DEFs equal those of the recorded run byte for byte. Every figure of that release run equals the recorded run's but a simulation time, so the 1.1 column, from the recorded run on commit 73405e2, is the release run's too. The recorded run was `make signoff SIGNOFF_FLAGS=--record` in the project checkout beside the locked limits, eight threads, which rebuilt the ECO and its GDS and views on the 1.0 database of the same build, ran `signoff run` on both configurations (`SIGNOFF PASS barbacena_tmr_irq: 30 passed` and `SIGNOFF PASS barbacena: 29 passed`) and wrote runs/signoff.csv. The 1.0 column is the release run of 1.0 on commit 3de6c47, whose figures the same run reproduced to the last digit. Figures marked (fast) rest on the SRAM's -55 C timing view, because the kit has no -40 C view of it.
 
 | Target | Limit | Release 1.1 | Release 1.0 | Measured by |
 |---|---|---|---|---|
