@@ -433,10 +433,9 @@ eco-images: $(call eco_stamp,eco_final)
 	python3 flow/layout_image.py $(ECO_DIR)/final.def doc/images/eco_cells.png $$(tclsh flow/lef_list.tcl) \
 	  --highlight $(ECO_DIR)/eco_cells.txt --label "ECO cells"
 
-# The ECO stages are defined above, so the whole sign-off target comes last,
-# where its prerequisites expand to the stamps of both releases. The project's
-# checks of 1.0 and 1.1 run side by side too, in work folders of their own.
-# Release 1.1 is signed off beside 1.0, each run in a folder of its own.
+# Release 1.1 is signed off beside 1.0, and the project's checks of both run
+# side by side, each in folders of their own. The ECO stages are defined above,
+# so this target comes last, where its prerequisites expand to their stamps.
 ECO_SIGNOFF_OUT := build/signoff/barbacena_tmr_irq
 signoff: $(call stamp,gds) $(call stamp,views) $(call eco_stamp,eco_gds) $(call eco_stamp,eco_views)
 	@status=0; mkdir -p build/signoff; \

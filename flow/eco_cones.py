@@ -447,15 +447,8 @@ def main():
         return None
 
     cells = []
-    nets = {}
     reused = {}
     counter = [0]
-
-    def new_net(net):
-        counter[0] += 1
-        name = f"{args.prefix}_net_{counter[0]}"
-        nets[net] = name
-        return name
 
     def nearest(candidates, anchor):
         if anchor is None:
@@ -650,10 +643,9 @@ def main():
            f"new netlist, and {unchanged} other registers keep their next state")
     # Predict the gates that feed only the old next states, which the ECO sweeps
     reused_nets = set(reused)
-    old_d_nets = {register_inputs(old, instance)["D"]: instance for instance in changed}
     dead_cells = set()
     dead_nets = set()
-    work = list(old_d_nets)
+    work = [register_inputs(old, instance)["D"] for instance in changed]
     while work:
         net = work.pop()
         if net in dead_nets or net in reused_nets or net in old.netlist["ports"] or net.startswith("1'b"):
