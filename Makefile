@@ -28,7 +28,7 @@ placed_hash := $(call hash,flow/place_detail.tcl,$(scan_hash))
 spares_hash := $(call hash,flow/spares.tcl,$(placed_hash))
 # Revision B builds the tree on the placement with spare cells
 cts_input := $(if $(filter B,$(REVISION)),spares,placed)
-cts_hash := $(call hash,flow/cts.tcl flow/clock_stacks.tcl constraints/func.sdc,$($(cts_input)_hash))
+cts_hash := $(call hash,flow/cts.tcl constraints/func.sdc,$($(cts_input)_hash))
 east_hold_hash := $(call hash,flow/east_hold.tcl constraints/func.sdc,$(cts_hash))
 shift_hold_hash := $(call hash,flow/shift_hold.tcl constraints/shift.sdc,$(east_hold_hash))
 groute_hash := $(call hash,flow/route_global.tcl flow/row_fill.tcl constraints/func.sdc,$(shift_hold_hash))

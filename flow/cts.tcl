@@ -531,20 +531,25 @@ puts "[llength [far_clock_pins $block $reach]] clock nets with far pins left; $g
 # west tree left ten clock cells in one square.
 spread_and_legalize $block $square "far buffers, "
 
-# Set the clock cells of revision B over the VDD via stacks of their rails
-# (flow/clock_stacks.tcl), within 60 um and with six at most in a 40 um square,
-# fix every clock cell, those without a spot where the spreading left them, and
-# legalize the rest around them. Fixed, the clock cells stay put when later
-# legalization makes room for repair cells; on revision B's first build it had
-# pushed a seventh clock cell into one 40 um square.
+# Fix the clock cells where the spreading left them in revision B. Its spares
+# take free sites, and on its first build later legalization pushed a seventh
+# clock cell into one 40 um square.
 if {$revision eq "B"} {
-  source flow/clock_stacks.tcl
-  set units [$block getDbUnitsPerMicron]
-  lassign [place_on_stacks $block [clock_drivers $block] $square 6 [expr {60 * $units}]] moved kept
-  puts "clock cells set over VDD stacks: $moved moved, $kept without a spot"
-  detailed_placement
-  set densest [lindex [densest_square [clock_cells $block] $square] 0]
-  puts "over the stacks, the densest 40 um square holds $densest clock cells"
+  set fixed 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set gate [expr {![$master isSequential] || [string match *lgcp* [$master getName]]}]
+    if {[$master getType] eq "CORE" && $gate && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      incr fixed
+    }
+  }
+  puts "fixed $fixed clock cells"
 }
 estimate_parasitics -placement
 
