@@ -219,7 +219,7 @@ work_flag = $(if $(CHECK_WORK),--work $(CHECK_WORK)/$(1))
 project_checks := scan-flush scan-capture netlist-bist netlist-upset rtl-upset four-state east-latency clock-tree clock-density \
   topmetal2-spacing utilization ir-maps ir-before ir-after
 # Revision B's decap fill and clock trunk rule
-project_checks += $(if $(filter B,$(REVISION)),decap-report clock-rule)
+project_checks += $(if $(filter B,$(REVISION)),decap-report clock-rule ir-without-decaps)
 .PHONY: project-checks $(project_checks)
 project-checks:
 	@status=0; \
@@ -302,6 +302,19 @@ ir-after:
 	signoff run $(SIGNOFF_CONFIG) --only power,ir -D layout=final --out build/signoff/$(IR_PREFIX)ir_after || status=1; \
 	python3 scripts/ir_maps.py --run build/signoff/$(IR_PREFIX)ir_after --database $(DESIGN_DIR)/final.odb \
 	  --name after --out $(IR_IMAGES) --scale $(IR_SCALE_MV) $(IR_BOUNDS) || status=1; \
+	exit $$status
+
+# IR maps of the final database with its decaps taken out, against the IR
+# bounds. The sign-off command's solver reads steps at the decaps' pin stubs
+# that the rails do not have (runs/revision_b.rst), so in revision B this map
+# stands in for the IR goal; the decaps draw only their leakage.
+.PHONY: ir-without-decaps
+ir-without-decaps:
+	@status=0; \
+	$(OPENROAD) scripts/ir_without_decaps.tcl || exit 1; \
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D layout=final_without_decaps --out build/signoff/$(IR_PREFIX)ir_without_decaps || status=1; \
+	python3 scripts/ir_maps.py --run build/signoff/$(IR_PREFIX)ir_without_decaps --database $(DESIGN_DIR)/final_without_decaps.odb \
+	  --name without_decaps --out $(IR_IMAGES) --scale $(IR_SCALE_MV) $(IR_BOUNDS) || status=1; \
 	exit $$status
 
 # Release 1.1: the interrupt on TMR_MISMATCH as an ECO on the 1.0 routed chip.
