@@ -198,7 +198,7 @@ def main():
     parser.add_argument("--scale", type=float, nargs=2, metavar=("LOW", "HIGH"),
                         help="colour range in mV, the same for maps that are compared; default 0 to the limit")
     parser.add_argument("--at-most", nargs=2, action="append", default=[], metavar=("NET", "PCT"),
-                        help="a rail's own bound in % of the supply, below the limit")
+                        help="a rail's own bound in %% of the supply, below the limit")
     arguments = parser.parse_args()
 
     # Read the locked limit
@@ -264,7 +264,8 @@ def main():
     if misses:
         print(f"IR drop maps: FAIL ({', '.join(misses)})")
         sys.exit(1)
-    print(f"IR drop maps: PASS (every rail within {limit_pct}%)")
+    within = "".join(f", {net} within its bound {pct}%" for net, pct in bounds.items())
+    print(f"IR drop maps: PASS (every rail within {limit_pct}%{within})")
 
 
 if __name__ == "__main__":

@@ -10,13 +10,13 @@ The picture shows revision B's routed chip, drawn by flow/layout_image.py from t
 
 Release 1.0 is the chip as first laid out. Release 1.1 adds an interrupt on `STATUS.TMR_MISMATCH` (`IRQ_ENABLE` bit 2, reset 0) and reads `VERSION` 0x02. It is made as an ECO on the routed database of 1.0: the patches in eco/tmr_irq change a copy of the RTL and benches, and `make` builds 1.0 from the frozen sources first and then applies the ECO to its final database. Every 1.0 cell keeps its place, 212 gates and three flip-flops are added, and 176 gates are swept. *Barbacena-RC integration* gives what changes for you.
 
-Revision B, planned as release 2.0, is a new full-layer base with the 1.1 function, built by the flow from the patched 1.1 copy with `REVISION=B`. It adds 91 groups of spare cells for later changes in metal alone, decap cells in every row gap that takes one, a routing rule with twice the default spacing on the clock trunk, and hold repair with a wider margin. Its outline, pads, SRAM tiles, grid and clock plan are those of 1.0. It is not released: its recorded run misses one of its own targets, the IR drop (below), and no release run of it has been made.
+Revision B, planned as release 2.0, is a new full-layer base with the 1.1 function, built by the flow from the patched 1.1 copy with `REVISION=B`. It adds 91 groups of spare cells for later changes in metal alone, decap cells in every row gap that takes one, a routing rule with twice the default spacing on the clock trunk, and hold repair with a wider margin. Its outline, pads, SRAM tiles, grid and clock plan are those of 1.0. It is not released: the sign-off command reads its IR drop over its own target, an item held open by a fault of the command's IR solver (below), and no release run of it has been made.
 
 ## Targets and results
 
 Release 1.1 is commit 6d078de, and its release run (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone, empty build folder, eight threads) ended `SIGNOFF PASS barbacena_tmr_irq: 31 passed` and `SIGNOFF PASS barbacena: 30 passed` with every project script passing; the 1.1 and 1.0 columns are from it and from the release run of 1.0 on commit 3de6c47 (runs/release_1_1.rst, runs/clean_checkout.rst). The 1.0 and 1.1 final DEFs built by the flow of commit 7b4d94e, which carries revision B's changes behind its setting, are byte-identical to those of the 1.1 release run (SHA-256 694c5d1888fad915c20e84d8a7127f1a6a2069aa21650f84547d699f6cc4720f and c91a18ecdfcfb2211c4e02589dd7d05195d4abb1a55b37a10be1ff242d4d7f11).
 
-The revision B column is its recorded run on the flow of commit b2b41d6, eight threads: `signoff run signoff/barbacena_rev_b.toml --record` ended `SIGNOFF FAIL barbacena_rev_b: 28 passed; failed: goals`, on the IR drop against its own goal, with every limit of the specification met, and wrote its rows of runs/signoff.csv. The stages up to the spare cells ran in the project checkout and the rest in a clone of b2b41d6; each stage's content stamp equals what that commit's flow gives (runs/revision_b.rst). The commits after b2b41d6 change documents, records and the clock tree check's printed bounds only. Figures marked (fast) rest on the SRAM's -55 C timing view, because the kit has no -40 C view of it.
+The revision B column is its recorded run on the flow of commit b2b41d6, eight threads: `signoff run signoff/barbacena_rev_b.toml --record` ended `SIGNOFF FAIL barbacena_rev_b: 28 passed; failed: goals`, on the IR drop against its own goal, with every limit of the specification met, and wrote its rows of runs/signoff.csv. The stages up to the spare cells ran in the project checkout and the rest in a clone of b2b41d6; each stage's content stamp equals what that commit's flow gives (runs/revision_b.rst). The commits after b2b41d6 change documents, records, the clock tree check's printed bounds, the IR map check's printed verdict and the project checks of revision B, which gain the IR map without decaps; commit cb8c4aa changed revision B's tree stage and commit 37e5148 took that change out again, so revision B's flow stages are those of b2b41d6. Figures marked (fast) rest on the SRAM's -55 C timing view, because the kit has no -40 C view of it.
 
 | Target | Limit (revision B goal) | Revision B | Release 1.1 | Release 1.0 | Measured by |
 |---|---|---|---|---|---|
@@ -24,7 +24,7 @@ The revision B column is its recorded run on the flow of commit b2b41d6, eight t
 | Hold, every corner and mode | slack at least 0 (+0.05 ns) | +0.063 ns (fast); removal +0.320 ns (fast) | +0.029 ns (fast); removal +0.094 ns (shift, fast) | +0.030 ns (fast); removal +0.106 ns | `signoff run`, checks slack and goals |
 | Output hold and setup of the east pads | slack at least 0 | +0.122 ns hold (fast), +4.510 ns setup (slow) | +0.146 ns, +4.511 ns | +0.146 ns, +4.511 ns | `signoff run`, check slack |
 | Clock edges and port skew | 150 ps; 0.5 ns, 1.2 ns in shift | 59 ps; 0.329 ns (`west_clk`), 0.816 ns in shift | 64 ps; 0.341 ns, 0.774 ns | 64 ps; 0.341 ns, 0.777 ns | `signoff run`, check clocks |
-| Static IR drop per rail at the virus current | 1.6% (1.0's 0.4202% VDD, 0.3488% VSS) | 0.439% (5.27 mV) on VDD, goal missed; 0.329% (3.95 mV) on VSS | 0.420%, 0.349% | 0.420% (5.04 mV), 0.349% (4.19 mV) | `signoff run`, checks ir and goals; `make rev-b-ir-after` |
+| Static IR drop per rail at the virus current | 1.6% (1.0's 0.4202% VDD, 0.3488% VSS) | 0.439% (5.27 mV) on VDD, goal open (`tool:`, below); 0.329% (3.95 mV) on VSS; with the decaps taken out 0.4085% and 0.3415% | 0.420%, 0.349% | 0.420% (5.04 mV), 0.349% (4.19 mV) | `signoff run`, checks ir and goals; `make rev-b-ir-after`, `make rev-b-ir-without-decaps` |
 | Core clock skew / insertion delay, slow corner | 0.6 ns / 3.5 ns (0.565 / 3.204 ns) | 0.400 ns / 3.195 ns | 0.570 ns / 3.230 ns | 0.565 ns / 3.204 ns | `make clock-tree` with each design's folder |
 | Clock buffers or gates per 40 um square | 6 | 6 | 6 | 6 | `make clock-density` with each design's folder |
 | Die area | at most 5.25 mm2 | 5.219 mm2 (1992 x 2620 um) | 5.219 mm2 | 5.219 mm2 | `signoff run`, check goals |
@@ -37,7 +37,7 @@ The revision B column is its recorded run on the flow of commit b2b41d6, eight t
 | Clock trunk rule | twice the default spacing from the `clk` pad to the last buffer stage | 444 trunk nets with the rule, none closer outside 2,497 places at their own pins | none | none | `make rev-b-clock-rule` |
 | ECO: 1.0 cells moved or resized; cells added, removed; nets rerouted | 0; ceilings 427, 176, 1,410 | | 0 moved, 0 resized; 215, 176, 986 | | `signoff run`, check frozen and goals |
 
-In all three runs DRC (the kit's deck with its extra rules), LVS, antennas, routing, the power grid, equivalence, crossings, the benches on RTL and netlists, coverage (98.4% of lines, 96.8% of branches) and mutants passed; power is 140.0 mW (revision B), 140.3 mW (1.1) and 140.2 mW (1.0). On revision B's final database of that run, the scan flush and capture of every chain (1,206, 1,205, 1,206 and 1,205 flip-flops), the netlist BIST with its planted fault, the netlist upsets with `irq`, the RTL upsets, the four-state check, the east latency, the clock tree and clock density, TopMetal2 spacing, utilization and the clock rule check passed; the IR map check failed on its VDD bound, as the table gives. The history of the runs is in runs/.
+In all three runs DRC (the kit's deck with its extra rules), LVS, antennas, routing, the power grid, equivalence, crossings, the benches on RTL and netlists, coverage (98.4% of lines, 96.8% of branches) and mutants passed; power is 140.0 mW (revision B), 140.3 mW (1.1) and 140.2 mW (1.0). On revision B's final database of that run, the scan flush and capture of every chain (1,206, 1,205, 1,206 and 1,205 flip-flops), the netlist BIST with its planted fault, the netlist upsets with `irq`, the RTL upsets, the four-state check, the east latency, the clock tree and clock density, TopMetal2 spacing, utilization and the clock rule check passed; the IR map check failed on its VDD bound, as the table gives, and the IR map without decaps passed both bounds. The history of the runs is in runs/.
 
 ## Building and testing
 
@@ -52,7 +52,7 @@ You need the installed tools of the machine image: `yosys` (with `read_slang`), 
 | `make eco_patch`, `make eco_route`, `make eco_final`, `make eco_gds`, `make eco_views` | The 1.1 ECO stages into `build/tmr_irq/`: the patched copy and its synthesis, the patch against the 1.0 final netlist (`flow/eco_cones.py`, which also checks that signoff/barbacena_tmr_irq.toml holds the exceptions and ceilings that `flow/eco_frozen.py` writes from it), the patch applied to the 1.0 final database with incremental routing and its extraction (`flow/eco_functional.tcl`), then final, GDS and views as for 1.0 |
 | `make eco-scripts` | The project's own checks on the 1.1 copy and its final database; each check takes the design's folder and sources, so the recipes of `make scripts` serve all three designs |
 | `make rev-b-build`, `make rev-b-STAGE` | Revision B into `build/barbacena_rev_b/`: the 1.0 stages with `REVISION=B` on the patched 1.1 copy, with the spare cell stage (`make rev-b-spares`) before the tree; `make rev-b-place`, `make rev-b-cts` and so on run one stage |
-| `make rev-b-scripts` | The project's own checks on revision B's final database, with 1.0's clock tree and IR figures as its bounds, and its decap report (`make rev-b-decap-report`) and clock trunk rule check (`make rev-b-clock-rule`) |
+| `make rev-b-scripts` | The project's own checks on revision B's final database, with 1.0's clock tree and IR figures as its bounds, and its decap report (`make rev-b-decap-report`), clock trunk rule check (`make rev-b-clock-rule`) and IR map without decaps (`make rev-b-ir-without-decaps`) |
 | `make rev-b-handoff`, `make rev-b-image` | Revision B's hand-off folder with its spare cell list, and doc/images/rev_b_spares.png from its final DEF |
 | `make handoff`, `make eco_handoff` | Gather the views and the filled GDS into `build/barbacena/handoff/` or `build/tmr_irq/handoff/` with a manifest of sizes, SHA-256 checksums and the commit (`COMMIT=`) |
 | `make eco-images` | Draws doc/images/routed.png and doc/images/eco_cells.png from the 1.1 final DEF |
@@ -85,6 +85,6 @@ The RTL of 1.0 changed last in commit 5c2093b and is frozen. Release 1.0 is comm
 
 Released: 1.1, commit 6d078de, SIGNOFF PASS with `--release` for both configurations (runs/release_1_1.rst).
 
-Revision B (release 2.0) is not signed off. Its flow, configuration, project checks and documents are in place, and its recorded run on the flow of commit b2b41d6 met every limit of the specification and its setup, hold and clock tree goals, but missed its IR goal: 0.439% on VDD against 1.0's 0.4202%. That miss stands in signoff/pending with its cause (runs/revision_b.rst). It follows the placement of the lower spine under a grid that stays 1.0's, and no change has been tried for it yet. Two earlier builds missed setup (+0.041 and +0.232 ns) and clock density (7), which commits b629403, 8da1fe9 and b2b41d6 mended. `make signoff` now builds and judges the three designs, but no whole `make signoff` run and no release run has been made on the three together.
+Revision B (release 2.0) is not signed off. Its flow, configuration, project checks and documents are in place, and its recorded run on the flow of commit b2b41d6 met every limit of the specification and its setup, hold and clock tree goals, but the sign-off command reads its IR drop at 0.439% on VDD against the goal of 1.0's 0.4202%. That figure comes from a fault of the command's IR solver: it reads steps of 0.4 to 0.7 mV along the Metal1 rails where the pin stubs of a cell and of a decap in the next row meet inside the rail, one of them worth about 39 ohm of a line that has 0.37, and each spike of the map is a clock buffer whose current crosses such a step. The same database with its decaps taken out reads 0.4085% on VDD and 0.3415% on VSS. Three placements of the clock cells at the VDD via stacks moved the spikes and did not remove them, and the one whose estimate met the goal stopped at global routing with congestion (runs/revision_b.rst). The goal therefore stands in signoff/pending with a reason that starts with `tool:`, and `make rev-b-ir-without-decaps`, the sign-off command's IR map of a copy of the final database without its decaps held to 1.0's figures, stands in for it and passes. With that row open, revision B's verdict is SIGNOFF OPEN and it cannot be released. Two earlier builds missed setup (+0.041 and +0.232 ns) and clock density (7), which commits b629403, 8da1fe9 and b2b41d6 mended. `make signoff` now builds and judges the three designs, but no whole `make signoff` run and no release run has been made on the three together.
 
 Closed for revision B: the spare cell stage and the gates that list spares apart, each seen failing on a bad input (tests/cases/spares); the decap fill in every refill, with the kit's cells drawn beside the decaps and no rule broken; the clock trunk rule and its check; the margin goals in signoff/barbacena_rev_b.toml; the project checks taking each design's folder and sources; the specification, integration notes and design review for revision B; the ECO stage without its start timing, with the 1.1 final DEF unchanged byte for byte, and the corrected goal comment of `flow/eco_frozen.py`.
