@@ -134,7 +134,7 @@ Attempts at the IR goal
 Each attempt moved the clock cells, the largest currents of the core, in the tree stage, before they are fixed. Each was judged first by an estimate: the tree stage's database, filled as global routing fills it (decaps, then plain fillers), mapped by OpenROAD's grid solver set up as the sign-off run sets it (the same sources on the pads, layer resistances and instance powers, the powers those of the recorded run). On the recorded run's own tree-stage database that estimate reads 5.24 mV VDD and 3.92 mV VSS, against 5.27 and 3.95 mV on its final database. The goal is 5.04 mV VDD and 4.19 mV VSS (0.4202% and 0.3488% of 1.2 V).
 
 #. A probe on the recorded final database, without legalization: 64 of its 1,358 clock cells stood on a one-sided rail stretch. Moved into the two-sided part of their rows, the map lost the spikes at (1180, 696) and (1188, 2131) um and kept the one in the channel row, 5.26 mV, where the buffer lies between two stacks.
-#. Commit cb8c4aa: every clock cell set over a VDD stack of its rails, or of a row up to three away, within 60 um and with at most six in a 40 um square, then fixed. The tree stage moved 1,339 cells and found no spot for 6; setup before repair read -0.21 ns (-0.19 ns on b2b41d6) and +0.14 ns after it. The estimate read 4.79 mV VDD and 4.14 mV VSS, the VSS worst at a trunk ``sg13g2_buf_16`` over the VDD stack at 807 um, which lies on the VSS rail's one-sided stretch from the halo at 797 um to its first stack at 832 um. The build stopped in global routing: after repair, ``global_route -end_incremental`` ended ``GRT-0116 Global routing finished with congestion``, where the first pass had no overflow (hold repair found 452 endpoints, 329 on b2b41d6, and added 72 delay cells). Commit 37e5148 took the change out again.
+#. Commit cb8c4aa: every clock cell set over a VDD stack of its rails, or of a row up to three away, within 60 um and with at most six in a 40 um square, then fixed. The tree stage moved 1,339 cells and found no spot for 6; setup before repair read -0.21 ns (-0.19 ns on b2b41d6) and +0.14 ns after it. The estimate read 4.79 mV VDD and 4.14 mV VSS, the VSS worst at a trunk ``sg13g2_buf_16`` over the VDD stack at 807 um, which lies on the VSS rail's one-sided stretch from the halo at 797 um to its first stack at 832 um. The build stopped in global routing: after repair, ``global_route -end_incremental`` ended ``GRT-0116 Global routing finished with congestion``, where the first pass had no overflow (hold repair found 452 endpoints, 329 on b2b41d6, and added 72 delay cells). The same stage, rerun by hand to save its database at that point, ended the same way, and a full global route of that database then had no overflow on any layer (Metal2 32.2% used, Metal3 28.6%): the congestion was the incremental pass's, which reroutes only the changed nets around all the others, and not a lack of tracks. Commit 37e5148 took the change out again.
 #. Over the nearest stack of either net, VDD or VSS (a trial commit, not on main): the estimate read 5.26 mV VDD at (1182, 695) um, where ``clkbuf_leaf_659_core_clk``, now over the VSS stack at 1182 um, stands on the VDD rail's one-sided stretch, the first spot of the recorded run. Stopped at global routing.
 #. Abutting a VDD stack instead of sitting under it, and only where both rails are fed from both sides (trial commits, not on main): the tree stage moved 1,327 cells and found no spot for 9; the estimate read 5.11 mV VDD at ``clkbuf_leaf_104_core_clk`` (23.5 uW), which abuts the stack at 755 um and reads 0.73 mV above the cells at 756 um, across the stack's edge; the step lies between the buffer and the stack. Stopped after the tree stage.
 
