@@ -14,7 +14,7 @@ Revision B, planned as release 2.0, is a new full-layer base with the 1.1 functi
 
 ## Targets and results
 
-Release 1.1 is commit 6d078de, and its release run (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone, empty build folder, eight threads) ended `SIGNOFF PASS barbacena_tmr_irq: 31 passed` and `SIGNOFF PASS barbacena: 30 passed` with every project script passing; the 1.1 and 1.0 columns are from it and from the release run of 1.0 on commit 3de6c47 (runs/release_1_1.rst, runs/clean_checkout.rst). The 1.0 and 1.1 final DEFs built by the flow of commit 7b4d94e, which carries revision B's changes behind its setting, are byte-identical to those of the 1.1 release run (SHA-256 694c5d1888fad915c20e84d8a7127f1a6a2069aa21650f84547d699f6cc4720f and c91a18ecdfcfb2211c4e02589dd7d05195d4abb1a55b37a10be1ff242d4d7f11).
+Release 1.1 is commit 6d078de, and its release run (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone, empty build folder, eight threads) ended `SIGNOFF PASS barbacena_tmr_irq: 31 passed` and `SIGNOFF PASS barbacena: 30 passed` with every project script passing; the 1.1 and 1.0 columns are from it and from the release run of 1.0 on commit 3de6c47 (runs/release_1_1.rst, runs/clean_checkout.rst). The 1.0 and 1.1 final DEFs built by the flow of commits 7b4d94e and 37e5148 (`make final eco_final` in a fresh clone, empty build folder, eight threads), which carry revision B's changes behind its setting, are byte-identical to those of the 1.1 release run (SHA-256 694c5d1888fad915c20e84d8a7127f1a6a2069aa21650f84547d699f6cc4720f and c91a18ecdfcfb2211c4e02589dd7d05195d4abb1a55b37a10be1ff242d4d7f11); the commits after 37e5148 change no stage script.
 
 The revision B column is its recorded run on the flow of commit b2b41d6, eight threads: `signoff run signoff/barbacena_rev_b.toml --record` ended `SIGNOFF FAIL barbacena_rev_b: 28 passed; failed: goals`, on the IR drop against its own goal, with every limit of the specification met, and wrote its rows of runs/signoff.csv. The stages up to the spare cells ran in the project checkout and the rest in a clone of b2b41d6; each stage's content stamp equals what that commit's flow gives (runs/revision_b.rst). The commits after b2b41d6 change documents, records, the clock tree check's printed bounds, the IR map check's printed verdict and the project checks of revision B, which gain the IR map without decaps; commit cb8c4aa changed revision B's tree stage and commit 37e5148 took that change out again, so revision B's flow stages are those of b2b41d6. Figures marked (fast) rest on the SRAM's -55 C timing view, because the kit has no -40 C view of it.
 
@@ -85,6 +85,6 @@ The RTL of 1.0 changed last in commit 5c2093b and is frozen. Release 1.0 is comm
 
 Released: 1.1, commit 6d078de, SIGNOFF PASS with `--release` for both configurations (runs/release_1_1.rst).
 
-Revision B (release 2.0) is not signed off. Its flow, configuration, project checks and documents are in place, and its recorded run on the flow of commit b2b41d6 met every limit of the specification and its setup, hold and clock tree goals, but the sign-off command reads its IR drop at 0.439% on VDD against the goal of 1.0's 0.4202%. That figure comes from a fault of the command's IR solver: it reads steps of 0.4 to 0.7 mV along the Metal1 rails where the pin stubs of a cell and of a decap in the next row meet inside the rail, one of them worth about 39 ohm of a line that has 0.37, and each spike of the map is a clock buffer whose current crosses such a step. The same database with its decaps taken out reads 0.4085% on VDD and 0.3415% on VSS. Three placements of the clock cells at the VDD via stacks moved the spikes and did not remove them, and the one whose estimate met the goal stopped at global routing with congestion (runs/revision_b.rst). The goal therefore stands in signoff/pending with a reason that starts with `tool:`, and `make rev-b-ir-without-decaps`, the sign-off command's IR map of a copy of the final database without its decaps held to 1.0's figures, stands in for it and passes. With that row open, revision B's verdict is SIGNOFF OPEN and it cannot be released. Two earlier builds missed setup (+0.041 and +0.232 ns) and clock density (7), which commits b629403, 8da1fe9 and b2b41d6 mended. `make signoff` now builds and judges the three designs, but no whole `make signoff` run and no release run has been made on the three together.
+Revision B (release 2.0) is not signed off. Its flow, configuration, project checks and documents are in place, and its recorded run on the flow of commit b2b41d6 met every limit of the specification and its setup, hold and clock tree goals, but the sign-off command reads its IR drop at 0.439% on VDD against the goal of 1.0's 0.4202%. That figure comes from a fault of the command's IR solver: it reads steps of 0.4 to 0.7 mV along the Metal1 rails where the pin stubs of a cell and of a decap in the next row meet inside the rail, one of them worth about 39 ohm of a line that has 0.37, and each spike of the map is a clock buffer whose current crosses such a step. The same database with its decaps taken out reads 0.4085% on VDD and 0.3415% on VSS. Placements of the clock cells at the VDD via stacks moved the spikes and did not remove them: the best, commit cb8c4aa, whose global routing stopped in its incremental pass and was carried on by hand, read 0.4038% on VDD and 0.3507% on VSS (over its 0.3488% by 0.0019%, at a clock buffer on a VSS rail end) and gave away 0.22 ns of setup (+0.188 ns), so the flow keeps the placement of the recorded run (runs/revision_b.rst). The goal therefore stands in signoff/pending with a reason that starts with `tool:`, and `make rev-b-ir-without-decaps`, the sign-off command's IR map of a copy of the final database without its decaps held to 1.0's figures, stands in for it and passes. With that row open, revision B's verdict is SIGNOFF OPEN and it cannot be released. Two earlier builds missed setup (+0.041 and +0.232 ns) and clock density (7), which commits b629403, 8da1fe9 and b2b41d6 mended. `make signoff` now builds and judges the three designs, but no whole `make signoff` run and no release run has been made on the three together.
 
 Closed for revision B: the spare cell stage and the gates that list spares apart, each seen failing on a bad input (tests/cases/spares); the decap fill in every refill, with the kit's cells drawn beside the decaps and no rule broken; the clock trunk rule and its check; the margin goals in signoff/barbacena_rev_b.toml; the project checks taking each design's folder and sources; the specification, integration notes and design review for revision B; the ECO stage without its start timing, with the 1.1 final DEF unchanged byte for byte, and the corrected goal comment of `flow/eco_frozen.py`.
