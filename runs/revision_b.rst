@@ -126,19 +126,19 @@ Worst VDD point            Clock cell (power on the virus workload)       Drop  
 
 A flip-flop draws about 6 uW there, and most logic cells almost nothing. 1.0's worst point, 5.04 mV at (1180, 1913) um, lies on the same kind of rail stretch with three ``sg13g2_buf_16`` (45.7, 24.1 and 25.1 uW) on it. The VDD rail of a row joins the VDD straps through a via stack every 50 um; beyond the last stack before an SRAM halo it is fed from one side only, over 35 um at the first and third points.
 
-The steps are larger than the rail can give. At (1180, 696) um the map reads 4.545 mV at x = 1166.6 um and 5.260 mV at 1167.8 um on the same rail, which carries the buffer's 18.5 uA there: 0.72 mV over 1.2 um of a 0.44 um Metal1 line asks for about 39 ohm, where the line has 0.37 ohm. The solver's current file routes the rail's current at these places through the VDD pin stubs of the cells above and below the rail. At (1223, 869) um it passes between the stub of ``DECAP_16748`` (x 1217.345 to 1217.605 um) and that of the NAND2 ``_43928_`` in the row above (x 1217.600 to 1217.860 um), which overlap by 5 nm inside the rail. The same database with its 65,370 decaps taken out (a copy written by OpenROAD, judged by ``signoff run signoff/barbacena_rev_b.toml --only power,ir -D layout=final_without_decaps``) reads 0.4085% (4.90 mV) on VDD, at a clock buffer again (``clkbuf_7_120_0_core_clk``, on the stretch beyond the last stack), and 0.3415% (4.10 mV) on VSS, against 0.4388% and 0.3290% with them. Its power is 139.95 mW against 139.99 mW: the decaps leak 0.048 mW in all. Cell by cell, the decaps lower the median drop by 0.09 mV, as metal added beside the rail should, while about 300 cells in 51 spots read 0.2 to 0.7 mV more. The steps are thus those of the solver's network at the pin stubs, most of them a decap's, and not of the rail; the solver's code was not read.
+The steps are larger than the rail can give. At (1180, 696) um the map reads 4.545 mV at x = 1166.6 um and 5.260 mV at 1167.8 um on the same rail, which carries the buffer's 18.5 uA there: 0.72 mV over 1.2 um of a 0.44 um Metal1 line asks for about 39 ohm, where the line has 0.37 ohm. The solver's current file routes the rail's current at these places through the VDD pin stubs of the cells above and below the rail. At (1223, 869) um it passes between the stub of ``DECAP_16748`` (x 1217.345 to 1217.605 um) and that of the NAND2 ``_43928_`` in the row above (x 1217.600 to 1217.860 um), which overlap by 5 nm inside the rail. The same database with its 65,370 decaps taken out (a copy written by OpenROAD, judged by ``signoff run signoff/barbacena_rev_b.toml --only power,ir -D layout=final_without_decaps``) reads 0.4085% (4.90 mV) on VDD, at a clock buffer again (``clkbuf_7_120_0_core_clk``, on the stretch beyond the last stack), and 0.3415% (4.10 mV) on VSS, against 0.4388% and 0.3290% with them. Its power is 139.95 mW against 139.99 mW: the decaps leak 0.048 mW in all. Cell by cell, between the voltage files of the two sign-off runs (``build/signoff/rev_b_ir_after`` and ``build/signoff/rev_b_ir_without_decaps``), the decaps lower the median drop by 0.09 mV, as metal added beside the rail should, while 309 of 78,372 cells, in 51 squares of 50 um, read 0.2 to 0.7 mV more. The steps are thus those of the solver's network at the pin stubs, most of them a decap's, and not of the rail; the solver's code was not read.
 
 Attempts at the IR goal
 -----------------------
 
-Each attempt moved the clock cells, the largest currents of the core, in the tree stage, before they are fixed. Each was judged first by an estimate: the tree stage's database, filled as global routing fills it (decaps, then plain fillers), mapped by OpenROAD's grid solver set up as the sign-off run sets it (the same sources on the pads, layer resistances and instance powers, the powers those of the recorded run). On the recorded run's own tree-stage database that estimate reads 5.24 mV VDD and 3.92 mV VSS, against 5.27 and 3.95 mV on its final database. The goal is 5.04 mV VDD and 4.19 mV VSS (0.4202% and 0.3488% of 1.2 V).
+Each attempt moved the clock cells, the largest currents of the core, in the tree stage, before they are fixed. Each was judged first by an estimate: the tree stage's database, filled as global routing fills it (decaps, then plain fillers), mapped by OpenROAD's grid solver through the IR script that the recorded run's sign-off had written for its final database (the sources on the pads, layer resistances and the recorded run's instance powers), pointed at the filled database instead; these estimates ran outside the project and are not part of it. On the recorded run's own tree-stage database that estimate reads 5.24 mV VDD and 3.92 mV VSS, against 5.27 and 3.95 mV on its final database. The goal is 5.04 mV VDD and 4.19 mV VSS (0.4202% and 0.3488% of 1.2 V).
 
-#. A probe on the recorded final database, without legalization: 64 of its 1,358 clock cells stood on a one-sided rail stretch. Moved into the two-sided part of their rows, the map lost the spikes at (1180, 696) and (1188, 2131) um and kept the one in the channel row, 5.26 mV, where the buffer lies between two stacks.
+#. A probe on the recorded final database, with the same script, without legalization: 64 of its 1,358 clock cells stood on a one-sided rail stretch. Moved into the two-sided part of their rows, the map lost the spikes at (1180, 696) and (1188, 2131) um and kept the one in the channel row, 5.26 mV, where the buffer lies between two stacks.
 #. Commit cb8c4aa: every clock cell set over a VDD stack of its rails, or of a row up to three away, within 60 um and with at most six in a 40 um square, then fixed. The tree stage moved 1,339 cells and found no spot for 6; setup before repair read -0.21 ns (-0.19 ns on b2b41d6) and +0.14 ns after it. The estimate read 4.79 mV VDD and 4.14 mV VSS, the VSS worst at a trunk ``sg13g2_buf_16`` over the VDD stack at 807 um, which lies on the VSS rail's one-sided stretch from the halo at 797 um to its first stack at 832 um. The build stopped in global routing: after repair, ``global_route -end_incremental`` ended ``GRT-0116 Global routing finished with congestion``, where the first pass had no overflow (hold repair found 452 endpoints, 329 on b2b41d6, and added 72 delay cells). The same stage, rerun by hand to save its database at that point, ended the same way, and a full global route of that database then had no overflow on any layer (Metal2 32.2% used, Metal3 28.6%): the congestion was the incremental pass's, which reroutes only the changed nets around all the others, and not a lack of tracks. That database, routed in full by hand and carried on with the rest of the stage, then went through the flow's detailed routing, antenna, ECO and final stages (eight threads, the clone of cb8c4aa). Detailed routing left no violation. Extracted setup read +0.194 ns after antenna repair and +0.188 ns after the ECO stage, against +0.749 and +0.407 ns on b2b41d6, and hold +0.096 ns, in the stages' own reports. ``make rev-b-ir-after`` on its final database read 0.4038% (4.85 mV) on VDD, within the goal, and 0.3507% (4.21 mV) on VSS at (799, 1961) um, over its goal of 0.3488% by 0.0019%, at the VSS rail end that the estimate had named. So the placement over the VDD stacks met the VDD goal, missed the VSS goal at a spot that it had itself made, and gave away 0.22 ns of setup against the recorded run, below the +0.30 ns goal. Commit 37e5148 took the change out again.
 #. Over the nearest stack of either net, VDD or VSS (a trial commit, not on main): the estimate read 5.26 mV VDD at (1182, 695) um, where ``clkbuf_leaf_659_core_clk``, now over the VSS stack at 1182 um, stands on the VDD rail's one-sided stretch, the first spot of the recorded run. Stopped at global routing.
 #. Abutting a VDD stack instead of sitting under it, and only where both rails are fed from both sides (trial commits, not on main): the tree stage moved 1,327 cells and found no spot for 9; the estimate read 5.11 mV VDD at ``clkbuf_leaf_104_core_clk`` (23.5 uW), which abuts the stack at 755 um and reads 0.73 mV above the cells at 756 um, across the stack's edge; the step lies between the buffer and the stack. Stopped after the tree stage.
 
-A fifth placement, over a VDD stack only where both rails are fed from both sides under the cell (which would have kept the cell at (799, 1961) um off the VSS rail end), ran its tree stage (1,310 cells moved, 35 without a spot, after a first run with a fault in the trial script) and was set aside for the abutting placement above when cb8c4aa stopped at global routing; it was not estimated.
+A fifth placement, over a VDD stack only where both rails are fed from both sides under the cell (which would have kept the cell at (799, 1961) um off the VSS rail end), ran its tree stage (1,310 cells moved, 35 without a spot, after a first run with a fault in the trial script) and was set aside for the abutting placement above when cb8c4aa stopped at global routing. Estimated afterwards, it read 3.89 mV on VSS, within the goal, and 5.23 mV on VDD at ``clkbuf_leaf_659_core_clk``, the recorded run's first spot, which found no free spot over a stack within 60 um and three rows and stayed on the VDD rail end.
 
 Each placement moved the spikes rather than removing them: wherever a clock cell's current must cross one of the solver's steps, it reads 0.4 to 0.7 mV above the map around it, and the steps lie at pin stubs that a placement of the clock cells does not control. Revision B's flow stays that of its recorded run, and its IR goal stays open in signoff/pending with the reason ``tool:``. ``make rev-b-ir-without-decaps`` stands in for it: it takes the decaps out of a copy of the final database (``scripts/ir_without_decaps.tcl``), has the sign-off command map that copy (``--only power,ir``), and holds the map to 1.0's figures. The decaps draw 0.048 mW of leakage in all, 0.03% of the power, which the copy leaves out. It failed as it should on 1.0's final database, which has no decap (``final database without decaps: FAIL``).
 
