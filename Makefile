@@ -285,17 +285,25 @@ ir-maps:
 	python3 scripts/ir_maps.py --run $(SIGNOFF_OUT) --database $(DESIGN_DIR)/final.odb --out $(DESIGN_DIR)/ir \
 	  --scale $(IR_SCALE_MV) $(IR_BOUNDS)
 
+# IR maps of a copy of final.odb that a script writes: the sign-off command's
+# power and IR steps on the copy, then its maps. Arguments: the script, the
+# copy's name, the maps' name (the run goes to build/signoff/ir_NAME) and the
+# bounds, if any.
+define ir_copy_maps
+@status=0; \
+	$(OPENROAD) $(1) || exit 1; \
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D layout=$(2) --out build/signoff/$(IR_PREFIX)ir_$(3) || status=1; \
+	python3 scripts/ir_maps.py --run build/signoff/$(IR_PREFIX)ir_$(3) --database $(DESIGN_DIR)/$(2).odb \
+	  --name $(3) --out $(IR_IMAGES) --scale $(IR_SCALE_MV) $(4) || status=1; \
+	exit $$status
+endef
+
 # IR maps of one routed database before and after the hot-spot repair of the
 # power grid stage. The database before it is a copy of final.odb with the
 # repair's shapes removed.
 .PHONY: ir-before ir-after
 ir-before:
-	@status=0; \
-	$(OPENROAD) scripts/ir_without_repair.tcl || exit 1; \
-	signoff run $(SIGNOFF_CONFIG) --only power,ir -D layout=final_without_repair --out build/signoff/$(IR_PREFIX)ir_before || status=1; \
-	python3 scripts/ir_maps.py --run build/signoff/$(IR_PREFIX)ir_before --database $(DESIGN_DIR)/final_without_repair.odb \
-	  --name before --out $(IR_IMAGES) --scale $(IR_SCALE_MV) || status=1; \
-	exit $$status
+	$(call ir_copy_maps,scripts/ir_without_repair.tcl,final_without_repair,before,)
 
 ir-after:
 	@status=0; \
@@ -310,12 +318,7 @@ ir-after:
 # stands in for the IR goal; the decaps draw only their leakage.
 .PHONY: ir-without-decaps
 ir-without-decaps:
-	@status=0; \
-	$(OPENROAD) scripts/ir_without_decaps.tcl || exit 1; \
-	signoff run $(SIGNOFF_CONFIG) --only power,ir -D layout=final_without_decaps --out build/signoff/$(IR_PREFIX)ir_without_decaps || status=1; \
-	python3 scripts/ir_maps.py --run build/signoff/$(IR_PREFIX)ir_without_decaps --database $(DESIGN_DIR)/final_without_decaps.odb \
-	  --name without_decaps --out $(IR_IMAGES) --scale $(IR_SCALE_MV) $(IR_BOUNDS) || status=1; \
-	exit $$status
+	$(call ir_copy_maps,scripts/ir_without_decaps.tcl,final_without_decaps,without_decaps,$(IR_BOUNDS))
 
 # Release 1.1: the interrupt on TMR_MISMATCH as an ECO on the 1.0 routed chip.
 # The patches in eco/tmr_irq change a copy of the RTL and benches; the 1.0
