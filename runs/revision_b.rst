@@ -142,6 +142,20 @@ A fifth placement, over a VDD stack only where both rails are fed from both side
 
 Each placement moved the spikes rather than removing them: wherever a clock cell's current must cross one of the solver's steps, it reads 0.4 to 0.7 mV above the map around it, and the steps lie at pin stubs that a placement of the clock cells does not control. Revision B's flow stays that of its recorded run, and its IR goal stays open in signoff/pending with the reason ``tool:``. ``make rev-b-ir-without-decaps`` stands in for it: it takes the decaps out of a copy of the final database (``scripts/ir_without_decaps.tcl``), has the sign-off command map that copy (``--only power,ir``), and holds the map to 1.0's figures. The decaps draw 0.048 mW of leakage in all, 0.03% of the power, which the copy leaves out. It failed as it should on 1.0's final database, which has no decap (``final database without decaps: FAIL``).
 
+Its run on the recorded run's database (the clone of b2b41d6 pulled to commit f4f9254)::
+
+  removed 55085 sg13g2_decap_8
+  removed 10285 sg13g2_decap_4
+  VDD: worst drop 4.90 mV (0.408% of 1.2 V) at FILLER_409_1687 (1182.0, 1920.2) um; limit 19.20 mV
+  VSS: worst drop 4.10 mV (0.342% of 1.2 V) at clkbuf_7_23_0_core_clk (803.3, 1228.9) um; limit 19.20 mV
+  IR drop maps: PASS (every rail within 1.6%, VDD within its bound 0.4202%, VSS within its bound 0.3488%)
+
+and ``make rev-b-ir-after`` on the final database of cb8c4aa carried on by hand::
+
+  VDD: worst drop 4.85 mV (0.404% of 1.2 V) at DECAP_29086 (917.0, 1088.0) um; limit 19.20 mV
+  VSS: worst drop 4.21 mV (0.351% of 1.2 V) at DECAP_57789 (799.0, 1961.4) um; limit 19.20 mV
+  IR drop maps: FAIL (VSS 0.3507% over its bound 0.3488%)
+
 
 What is left
 ------------
