@@ -5,6 +5,137 @@
 # flow/decap_neighbours.py), so the list is empty.
 set decap_neighbours {}
 
+# Supply stubs of a master: the Metal1 rectangles of its VDD and VSS pins that
+# reach past the 0.44 um rail, as {rail xl xh} with rail 0 at the bottom edge
+# and 1 at the top, for the cell in orientation N
+proc supply_stubs {master} {
+  global supply_stub_cache
+  set name [$master getName]
+  if {[info exists supply_stub_cache($name)]} {
+    return $supply_stub_cache($name)
+  }
+  set height [$master getHeight]
+  set stubs {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne "Metal1"} {
+          continue
+        }
+        foreach rail {0 1} edge [list 0 $height] {
+          set touches [expr {[$box yMin] <= $edge && [$box yMax] >= $edge}]
+          set leaves [expr {[$box yMin] < $edge - 220 || [$box yMax] > $edge + 220}]
+          if {$touches && $leaves} {
+            lappend stubs [list $rail [$box xMin] [$box xMax]]
+          }
+        }
+      }
+    }
+  }
+  set supply_stub_cache($name) $stubs
+  return $stubs
+}
+
+# Stub edges of a cell whose box has its lower left corner at x, y, as a flat
+# list of rail y and edge x
+proc stub_edges {master x y orient} {
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set mirror_x [expr {$orient in {MY R180}}]
+  set mirror_y [expr {$orient in {MX R180}}]
+  set edges {}
+  foreach stub [supply_stubs $master] {
+    lassign $stub rail xl xh
+    if {$mirror_y} {
+      set rail [expr {1 - $rail}]
+    }
+    if {$mirror_x} {
+      lassign [list [expr {$width - $xh}] [expr {$width - $xl}]] xl xh
+    }
+    set rail_y [expr {$y + $rail * $height}]
+    lappend edges $rail_y [expr {$x + $xl}] $rail_y [expr {$x + $xh}]
+  }
+  return $edges
+}
+
+# Count the edges within the edge limit of an indexed edge on the same rail
+proc near_edge_count {edge_index edge_limit edges} {
+  set count 0
+  foreach {rail_y edge} $edges {
+    set bucket [expr {$edge / $edge_limit}]
+    foreach key [list [list $rail_y [expr {$bucket - 1}]] [list $rail_y $bucket] [list $rail_y [expr {$bucket + 1}]]] {
+      if {![dict exists $edge_index $key]} {
+        continue
+      }
+      foreach other [dict get $edge_index $key] {
+        set distance [expr {abs($edge - $other)}]
+        if {$distance > 0 && $distance < $edge_limit} {
+          incr count
+        }
+      }
+    }
+  }
+  return $count
+}
+
+# Plan the decaps of one gap of the given sites from x. Each stub edge near
+# another costs as much as ten empty sites, and a gap that takes a decap gets
+# at least one. Returns master, orientation, x and stub edges of each decap.
+proc plan_gap {edge_index edge_limit items x sites site_width} {
+  set smallest [lindex [lsort -integer [lmap item $items {lindex $item 1}]] 0]
+  set cost(0,0) 0
+  for {set position 0} {$position < $sites} {incr position} {
+    set start [expr {$x + $position * $site_width}]
+    foreach placed {0 1} {
+      if {![info exists cost($position,$placed)]} {
+        continue
+      }
+      set base $cost($position,$placed)
+
+      # Leave a site to the fillers
+      set next [expr {$position + 1}]
+      if {![info exists cost($next,$placed)] || $base + 1 < $cost($next,$placed)} {
+        set cost($next,$placed) [expr {$base + 1}]
+        set from($next,$placed) [list $position $placed {}]
+      }
+
+      # Or start a decap here
+      foreach item $items {
+        lassign $item master size orient edges
+        set next [expr {$position + $size}]
+        if {$next > $sites} {
+          continue
+        }
+        set shifted {}
+        foreach {rail_y edge} $edges {
+          lappend shifted $rail_y [expr {$edge + $start}]
+        }
+        set total [expr {$base + 10 * [near_edge_count $edge_index $edge_limit $shifted]}]
+        if {![info exists cost($next,1)] || $total < $cost($next,1)} {
+          set cost($next,1) $total
+          set from($next,1) [list $position $placed [list $master $orient $start $shifted]]
+        }
+      }
+    }
+  }
+
+  # Walk back from the end of the gap
+  set placed [expr {$sites >= $smallest}]
+  set position $sites
+  set plan {}
+  while {$position > 0} {
+    lassign $from($position,$placed) position placed decap
+    if {[llength $decap]} {
+      set plan [concat $decap $plan]
+    }
+  }
+  return $plan
+}
+
 # Fill every gap in the standard-cell rows. Revision B puts decaps first into
 # each gap that takes one, then plain fillers into the rest. remove_fillers
 # takes the decaps out with the fillers, since both are of class CORE SPACER.
@@ -54,11 +185,37 @@ proc fill_rows {} {
     lappend decaps $master [expr {[$master getWidth] / $site_width}]
   }
 
+  # Index the supply stub edges of the placed cells by rail and by the span of
+  # the edge limit. The sign-off IR solver cuts each rail at every edge, and
+  # a cut of a few nm between stubs on either side of the rail comes out as up
+  # to 47 ohm across the rail.
+  set edge_limit 100
+  set edge_index [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$inst isPlaced] || [$master getHeight] != $row_height} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach {rail_y edge} [stub_edges $master [$box xMin] [$box yMin] [$inst getOrient]] {
+      dict lappend edge_index [list $rail_y [expr {$edge / $edge_limit}]] $edge
+    }
+  }
+
   # Place the decaps from the left of each gap, largest first
   set placed 0
   set guarded 0
+  set near_edges 0
   foreach row $rows {
     lassign [$row getOrigin] row_start row_y
+    set row_orient [$row getOrient]
+    set flipped_orient [dict get {R0 MY MX R180} $row_orient]
+    set items {}
+    foreach {master size} $decaps {
+      foreach orient [list $row_orient $flipped_orient] {
+        lappend items [list $master $size $orient [stub_edges $master 0 $row_y $orient]]
+      }
+    }
     set row_end [expr {$row_start + [$row getSiteCount] * $site_width}]
     set index [expr {($row_y - $bottom) / $row_height}]
     set cursor $row_start
@@ -86,25 +243,28 @@ proc fill_rows {} {
       if {$sites >= [lindex $decaps end]} {
         incr guarded $guards
       }
-      foreach {master size} $decaps {
-        while {$sites >= $size} {
-          set inst [odb::dbInst_create $block $master DECAP_$placed]
-          if {$inst eq "NULL"} {
-            error "cannot create DECAP_$placed: the rows must be empty of fill"
-          }
-          $inst setOrient [$row getOrient]
-          $inst setLocation $x $row_y
-          $inst setPlacementStatus PLACED
-          set x [expr {$x + $size * $site_width}]
-          incr sites -$size
-          incr placed
+
+      # Choose the decaps and their orientations for the gap, then place them
+      foreach {master orient x edges} [plan_gap $edge_index $edge_limit $items $x $sites $site_width] {
+        set inst [odb::dbInst_create $block $master DECAP_$placed]
+        if {$inst eq "NULL"} {
+          error "cannot create DECAP_$placed: the rows must be empty of fill"
         }
+        $inst setOrient $orient
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus PLACED
+        incr near_edges [near_edge_count $edge_index $edge_limit $edges]
+        foreach {rail_y edge} $edges {
+          dict lappend edge_index [list $rail_y [expr {$edge / $edge_limit}]] $edge
+        }
+        incr placed
       }
       set cursor [expr {max($cursor, $span_end)}]
       set left $right
     }
   }
   puts "placed $placed decaps, with $guarded filler sites kept beside listed cells"
+  puts "decap stub edges within [expr {$edge_limit / 1000.0}] um of another: $near_edges"
 
   # Check the decaps before the plain fill. filler_placement reads the
   # database again only when the placer holds no cells, so after any earlier
