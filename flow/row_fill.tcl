@@ -41,7 +41,7 @@ proc supply_stubs {master} {
 }
 
 # Stub edges of a cell whose box has its lower left corner at x, y, as a flat
-# list of rail y and edge x
+# list of rail y and edge code: twice the edge's x, plus one at a stub's end
 proc stub_edges {master x y orient} {
   set width [$master getWidth]
   set height [$master getHeight]
@@ -57,7 +57,7 @@ proc stub_edges {master x y orient} {
       lassign [list [expr {$width - $xh}] [expr {$width - $xl}]] xl xh
     }
     set rail_y [expr {$y + $rail * $height}]
-    lappend edges $rail_y [expr {$x + $xl}] $rail_y [expr {$x + $xh}]
+    lappend edges $rail_y [expr {2 * ($x + $xl)}] $rail_y [expr {2 * ($x + $xh) + 1}]
   }
   return $edges
 }
@@ -65,15 +65,25 @@ proc stub_edges {master x y orient} {
 # Count the edges within the edge limit of an indexed edge on the same rail
 proc near_edge_count {edge_index edge_limit edges} {
   set count 0
-  foreach {rail_y edge} $edges {
+  foreach {rail_y code} $edges {
+    set edge [expr {$code >> 1}]
     set bucket [expr {$edge / $edge_limit}]
     foreach key [list [list $rail_y [expr {$bucket - 1}]] [list $rail_y $bucket] [list $rail_y [expr {$bucket + 1}]]] {
       if {![dict exists $edge_index $key]} {
         continue
       }
-      foreach other [dict get $edge_index $key] {
+      foreach other_code [dict get $edge_index $key] {
+        set other [expr {$other_code >> 1}]
         set distance [expr {abs($edge - $other)}]
-        if {$distance > 0 && $distance < $edge_limit} {
+        if {$distance == 0 || $distance >= $edge_limit} {
+          continue
+        }
+
+        # A stub that ends just before another starts leaves only rail
+        # between them, which the solver reads correctly
+        set ends_before [expr {($code & 1) && !($other_code & 1) && $edge < $other}]
+        set starts_after [expr {!($code & 1) && ($other_code & 1) && $other < $edge}]
+        if {!$ends_before && !$starts_after} {
           incr count
         }
       }
@@ -111,8 +121,8 @@ proc plan_gap {edge_index edge_limit items x sites site_width} {
           continue
         }
         set shifted {}
-        foreach {rail_y edge} $edges {
-          lappend shifted $rail_y [expr {$edge + $start}]
+        foreach {rail_y code} $edges {
+          lappend shifted $rail_y [expr {$code + 2 * $start}]
         }
         set total [expr {$base + 10 * [near_edge_count $edge_index $edge_limit $shifted]}]
         if {![info exists cost($next,1)] || $total < $cost($next,1)} {
@@ -197,8 +207,8 @@ proc fill_rows {} {
       continue
     }
     set box [$inst getBBox]
-    foreach {rail_y edge} [stub_edges $master [$box xMin] [$box yMin] [$inst getOrient]] {
-      dict lappend edge_index [list $rail_y [expr {$edge / $edge_limit}]] $edge
+    foreach {rail_y code} [stub_edges $master [$box xMin] [$box yMin] [$inst getOrient]] {
+      dict lappend edge_index [list $rail_y [expr {($code >> 1) / $edge_limit}]] $code
     }
   }
 
@@ -254,8 +264,8 @@ proc fill_rows {} {
         $inst setLocation $x $row_y
         $inst setPlacementStatus PLACED
         incr near_edges [near_edge_count $edge_index $edge_limit $edges]
-        foreach {rail_y edge} $edges {
-          dict lappend edge_index [list $rail_y [expr {$edge / $edge_limit}]] $edge
+        foreach {rail_y code} $edges {
+          dict lappend edge_index [list $rail_y [expr {($code >> 1) / $edge_limit}]] $code
         }
         incr placed
       }
