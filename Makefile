@@ -315,7 +315,7 @@ ir-after:
 # IR maps of the final database with its decaps taken out, against the IR
 # bounds. The sign-off command's solver reads steps at the decaps' pin stubs
 # that the rails do not have (runs/revision_b.rst), so in revision B this map
-# stands in for the IR goal; the decaps draw only their leakage.
+# shows the drop without them; the decaps draw only their leakage.
 .PHONY: ir-without-decaps
 ir-without-decaps:
 	$(call ir_copy_maps,scripts/ir_without_decaps.tcl,final_without_decaps,without_decaps,$(IR_BOUNDS))

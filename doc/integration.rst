@@ -345,7 +345,7 @@ Revision B carries 91 groups of spare cells for later changes in metal alone. Ev
 
 A later change in metal alone uses the spares as follows. It disconnects the chosen spare's inputs from their tie cell, connects them and its output to the nets of the change, and routes only those nets, on Metal1 to Metal5, the signal layers of the locked limits. It adds, removes, moves and resizes no cell. A spare flip-flop takes a clock by rewiring its ``CLK`` pin from the tie cell to the nearest leaf net of the ``clk`` tree, and its ``RESET_B`` from the tie cell to the reset of its neighbours. Such a change needs a sign-off configuration of its own with a ``[frozen]`` table that keeps placement without exception.
 
-These figures come from the recorded run of revision B on the flow of commit b2b41d6 (*Revision B* among the runs). It met every limit of the specification. The sign-off command reads its IR drop over one target of its own, no worse than 1.0's, at steps that its IR solver puts along the Metal1 rails where the pin stubs of a cell and of a decap in the next row meet; with the decaps taken out of a copy of the same database, the drop reads 0.4085% on VDD and 0.3415% on VSS (see *The IR hot spots* among the runs of revision B).
+These figures come from the recorded run of revision B on the flow of commit 5a05c5b (*Revision B* among the runs), which passed sign-off with every limit of the specification and every goal of revision B met. The sign-off command's IR solver reads a rail slice of a few nm between two pin stubs as a resistance of up to 47 ohm across the rail, so its maps overstate the drop along the rails. Revision B plans its decaps to keep their stub edges clear of such slices, and the figures below are the solver's.
 
 .. list-table::
    :header-rows: 1
@@ -355,16 +355,16 @@ These figures come from the recorded run of revision B on the flow of commit b2b
      - Revision B
    * - Worst setup slack, slow corner
      - +0.103 ns
-     - +0.407 ns (``lane1_fine[3]``)
+     - +0.392 ns (``lane1_fine[3]``)
    * - Worst hold slack, fast corner
      - +0.029 ns
-     - +0.063 ns
+     - +0.064 ns
    * - IR drop at the virus current, VDD / VSS
      - 0.420% / 0.349%
-     - 0.439% / 0.329% (0.4085% / 0.3415% with the decaps taken out)
+     - 0.394% / 0.329%
    * - Clock insertion delay / skew, slow corner
      - 3.230 ns / 0.570 ns
-     - 3.195 ns / 0.400 ns
+     - 3.192 ns / 0.404 ns
    * - Output hold / setup of the east pads
      - +0.146 ns / +4.511 ns
      - +0.122 ns / +4.510 ns
@@ -373,11 +373,11 @@ These figures come from the recorded run of revision B on the flow of commit b2b
      - 140.0 mW
    * - Decap capacitance
      - none
-     - 2,891 pF in 65,370 cells
+     - 2,427 pF in 77,895 cells
 
 The decap capacitance is the gate-oxide capacitance of the decaps' transistors, from their sizes in the kit's netlist and the oxide of the kit's MOS models at the typical corner, 48 fF for ``sg13g2_decap_8`` and 24 fF for ``sg13g2_decap_4``. It is an upper bound on what the supply sees. The hold figure at the fast corner rests on the SRAM's -55 C timing view (see `Not analysed`_).
 
-Every row gap of four sites or more holds decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``), and only the rest holds plain fillers. The clock nets from the ``clk`` pad to the inputs of the last buffer stage are routed with twice the default spacing of each layer, except within a few tracks of the pins that they reach.
+Every row gap of four sites or more holds at least one decap cell (``sg13g2_decap_8`` or ``sg13g2_decap_4``), and the sites that the decaps leave hold plain fillers. The clock nets from the ``clk`` pad to the inputs of the last buffer stage are routed with twice the default spacing of each layer, except within a few tracks of the pins that they reach.
 
 Sign-off
 ========

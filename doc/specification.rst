@@ -316,7 +316,9 @@ Revision B is a new full-layer base with the function of release 1.1, built by t
 
 Spare cells are placed for later changes in metal alone. The standard-cell rows, which the macro stage cuts around the SRAMs and their halos, are merged into eleven rectangles: the spine beside each SRAM, and the full core width across each channel and between the tiles. Each rectangle is cut into the fewest cells whose corners lie within 100 um of their centre, and one group of spares goes at each centre, 91 groups in all. A group holds two scan flip-flops with reset (``sg13g2_sdfrbpq_1``), two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_1``, and one each of ``sg13g2_buf_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1`` and ``sg13g2_a21oi_1``, with four ``sg13g2_tielo`` cells that hold every input low, at most eight pins to a tie cell. The outputs are open. The flip-flops' clock and reset pins are tied low, so they hold 0, belong to no scan chain and load no clock net. The spares are inserted after scan stitching and detailed placement, into free sites near their centre with every other cell locked, and are fixed before the clock tree. They are named ``spare_<group>_<cell>``, count in the placement density and not in the starting utilization.
 
-Every gap in the standard-cell rows that fits ``sg13g2_decap_8`` or ``sg13g2_decap_4`` takes as many decaps as fit, before the plain fillers. The fill runs before detailed routing and again in every later refill, so the router sees the decaps' Metal1. No core cell of the kit breaks a rule beside a decap, so no filler site is kept between them.
+Every gap in the standard-cell rows that fits ``sg13g2_decap_8`` or ``sg13g2_decap_4`` takes at least one decap, before the plain fillers. The fill runs before detailed routing and again in every later refill, so the router sees the decaps' Metal1. No core cell of the kit breaks a rule beside a decap, so no filler site is kept between them.
+
+Within a gap, the fill chooses the decaps, their kind and whether each is mirrored so that the edge of a decap's supply stub (the Metal1 of its VDD or VSS pin that reaches past the 0.44 um rail) lies on, or at least 0.1 um from, every other stub edge on the same rail. A pair where one stub ends before the other starts is allowed, since only rail lies between them. Each edge that breaks this costs as much as ten sites left to plain fillers, and within that the fill puts decaps on as many sites as it can. The rule is there for the sign-off IR solver, which cuts each rail into slices at every stub edge and reads a slice a few nm wide between stubs as up to 47 ohm across the rail (*Revision B* among the runs, section *The solver's rail slices*).
 
 The clock trunk is routed with twice the default spacing of each layer (0.36 um on Metal1, 0.42 um on Metal2 to Metal5) by a non-default rule, ``clock_trunk``, set at global routing. The trunk is every clock net from the ``clk`` pad that drives a later stage of the tree: a buffer, a clock multiplexer or the clock gate. The leaf nets, which drive only register and SRAM clock pins, keep the default rule. The detailed router narrows the trunk to the default rule within a few tracks of each pin that it reaches.
 

@@ -88,7 +88,7 @@ Third build
 
 The third build ran the flow of commit b2b41d6 in a clone of it: the stages up to the spare cells are the recorded run's (equal content stamps), the tree stage fixed 1,358 clock cells after the spreading (commit 8da1fe9), and hold repair at global routing kept 0.7 ns of setup. That repair found 329 endpoints and inserted 161 delay cells in 31 minutes, against an hour on the first build, and setup there read +0.33 ns after repair with hold at -0.15 ns, both corners loaded. After antenna repair the extracted setup slack was +0.749 ns and hold +0.063 ns. The ECO stage's slew and sizing repair changed 81 cells and rerouted 157 nets, which left setup at +0.407 ns and hold at +0.063 ns; hold stayed above the stage's 0.06 ns, so no delay cell was added there. Global routing took 31 minutes, detailed routing 22, antenna repair 19 and the ECO stage 29.
 
-This is the recorded run. ``signoff run signoff/barbacena_rev_b.toml --record`` on its final database ended ``SIGNOFF FAIL barbacena_rev_b: 28 passed; failed: goals`` and wrote the 16 rows of ``barbacena_rev_b`` into runs/signoff.csv::
+This was the recorded run until the fourth build. ``signoff run signoff/barbacena_rev_b.toml --record`` on its final database ended ``SIGNOFF FAIL barbacena_rev_b: 28 passed; failed: goals`` and wrote the 16 rows of ``barbacena_rev_b`` into runs/signoff.csv::
 
   PASS  lvs          22 of 22 items passed, 1325 s
   PASS  drc          3 of 3 items passed, 2168 s
@@ -126,7 +126,7 @@ Worst VDD point            Clock cell (power on the virus workload)       Drop  
 
 A flip-flop draws about 6 uW there, and most logic cells almost nothing. 1.0's worst point, 5.04 mV at (1180, 1913) um, lies on the same kind of rail stretch with three ``sg13g2_buf_16`` (45.7, 24.1 and 25.1 uW) on it. The VDD rail of a row joins the VDD straps through a via stack every 50 um; beyond the last stack before an SRAM halo it is fed from one side only, over 35 um at the first and third points.
 
-The steps are larger than the rail can give. At (1180, 696) um the map reads 4.545 mV at x = 1166.6 um and 5.260 mV at 1167.8 um on the same rail, which carries the buffer's 18.5 uA there: 0.72 mV over 1.2 um of a 0.44 um Metal1 line asks for about 39 ohm, where the line has 0.37 ohm. The solver's current file routes the rail's current at these places through the VDD pin stubs of the cells above and below the rail. At (1223, 869) um it passes between the stub of ``DECAP_16748`` (x 1217.345 to 1217.605 um) and that of the NAND2 ``_43928_`` in the row above (x 1217.600 to 1217.860 um), which overlap by 5 nm inside the rail. The same database with its 65,370 decaps taken out (a copy written by OpenROAD, judged by ``signoff run signoff/barbacena_rev_b.toml --only power,ir -D layout=final_without_decaps``) reads 0.4085% (4.90 mV) on VDD, at a clock buffer again (``clkbuf_7_120_0_core_clk``, on the stretch beyond the last stack), and 0.3415% (4.10 mV) on VSS, against 0.4388% and 0.3290% with them. Its power is 139.95 mW against 139.99 mW: the decaps leak 0.048 mW in all. Cell by cell, between the voltage files of the two sign-off runs (``build/signoff/rev_b_ir_after`` and ``build/signoff/rev_b_ir_without_decaps``), the decaps lower the median drop by 0.09 mV, as metal added beside the rail should, while 309 of 78,372 cells, in 51 squares of 50 um, read 0.2 to 0.7 mV more. The steps are thus those of the solver's network at the pin stubs, most of them a decap's, and not of the rail; the solver's code was not read.
+The steps are larger than the rail can give. At (1180, 696) um the map reads 4.545 mV at x = 1166.6 um and 5.260 mV at 1167.8 um on the same rail, which carries the buffer's 18.5 uA there: 0.72 mV over 1.2 um of a 0.44 um Metal1 line asks for about 39 ohm, where the line has 0.37 ohm. The solver's current file routes the rail's current at these places through the VDD pin stubs of the cells above and below the rail. At (1223, 869) um it passes between the stub of ``DECAP_16748`` (x 1217.345 to 1217.605 um) and that of the NAND2 ``_43928_`` in the row above (x 1217.600 to 1217.860 um), which overlap by 5 nm inside the rail. The same database with its 65,370 decaps taken out (a copy written by OpenROAD, judged by ``signoff run signoff/barbacena_rev_b.toml --only power,ir -D layout=final_without_decaps``) reads 0.4085% (4.90 mV) on VDD, at a clock buffer again (``clkbuf_7_120_0_core_clk``, on the stretch beyond the last stack), and 0.3415% (4.10 mV) on VSS, against 0.4388% and 0.3290% with them. Its power is 139.95 mW against 139.99 mW: the decaps leak 0.048 mW in all. Cell by cell, between the voltage files of the two sign-off runs (``build/signoff/rev_b_ir_after`` and ``build/signoff/rev_b_ir_without_decaps``), the decaps lower the median drop by 0.09 mV, as metal added beside the rail should, while 309 of 78,372 cells, in 51 squares of 50 um, read 0.2 to 0.7 mV more. The steps are thus those of the solver's network at the pin stubs, most of them a decap's, and not of the rail. Why, the solver's code showed afterwards (`The solver's rail slices`_).
 
 Attempts at the IR goal
 -----------------------
@@ -140,7 +140,7 @@ Each attempt moved the clock cells, the largest currents of the core, in the tre
 
 A fifth placement, over a VDD stack only where both rails are fed from both sides under the cell (which would have kept the cell at (799, 1961) um off the VSS rail end), ran its tree stage (1,310 cells moved, 35 without a spot, after a first run with a fault in the trial script) and was set aside for the abutting placement above when cb8c4aa stopped at global routing. Estimated afterwards, it read 3.89 mV on VSS, within the goal, and 5.23 mV on VDD at ``clkbuf_leaf_659_core_clk``, the recorded run's first spot, which found no free spot over a stack within 60 um and three rows and stayed on the VDD rail end.
 
-Each placement moved the spikes rather than removing them: wherever a clock cell's current must cross one of the solver's steps, it reads 0.4 to 0.7 mV above the map around it, and the steps lie at pin stubs that a placement of the clock cells does not control. Revision B's flow stays that of its recorded run, and its IR goal stays open in signoff/pending with the reason ``tool:``. ``make rev-b-ir-without-decaps`` stands in for it: it takes the decaps out of a copy of the final database (``scripts/ir_without_decaps.tcl``), has the sign-off command map that copy (``--only power,ir``), and holds the map to 1.0's figures. The decaps draw 0.048 mW of leakage in all, 0.03% of the power, which the copy leaves out. It failed as it should on 1.0's final database, which has no decap (``final database without decaps: FAIL``).
+Each placement moved the spikes rather than removing them: wherever a clock cell's current must cross one of the solver's steps, it reads 0.4 to 0.7 mV above the map around it, and the steps lie at pin stubs that a placement of the clock cells does not control. After these attempts revision B's flow stayed that of the third build, and its IR goal stood open in signoff/pending with the reason ``tool:``, with ``make rev-b-ir-without-decaps`` standing in for it. That check stays among revision B's project checks: it takes the decaps out of a copy of the final database (``scripts/ir_without_decaps.tcl``), has the sign-off command map that copy (``--only power,ir``), and holds the map to 1.0's figures. The decaps draw 0.048 mW of leakage in all, 0.03% of the power, which the copy leaves out. It failed as it should on 1.0's final database, which has no decap (``final database without decaps: FAIL``).
 
 Its run on the recorded run's database (the clone of b2b41d6 pulled to commit f4f9254)::
 
@@ -157,7 +157,72 @@ and ``make rev-b-ir-after`` on the final database of cb8c4aa carried on by hand:
   IR drop maps: FAIL (VSS 0.3507% over its bound 0.3488%)
 
 
+The solver's rail slices
+------------------------
+
+The steps come from the way the IR solver models a layer. Its source (OpenROAD's ``psm``, ``src/psm/src/ir_network.cpp`` and ``shape.cpp`` in the public repository, read for this; the build installed here, 26Q2, was not compared line by line) merges every shape of a supply net on a layer, the cells' pin shapes among them, into polygons, and cuts each polygon into rectangles at every vertex. On Metal1, whose preferred direction is horizontal, the cuts are vertical, so a rail with the pin stubs of the cells above and below it falls apart into slices at every stub edge. Each slice gets a node at its centre and one at the middle of each edge that it shares with a neighbour, and a connection between two nodes is taken along whichever of x and y differs more, with the slice's extent across it as its width. A slice a few nm wide that joins a stub going down to a stub going up has its two shared edges about 0.7 um apart in y, so the solver reads about 280 squares of Metal1, some 40 ohm, across the rail where the metal has a small fraction of an ohm.
+
+At (1223, 869) um this is the 5 nm slice between the stub of ``DECAP_16748`` (x 1217.345 to 1217.605 um, going down) and that of ``_43928_`` (x 1217.600 to 1217.860 um, going up), which matches the 39 ohm read off the map. Counted the same way over the recorded run's final database (a script outside the project that lists each rail's slices from the pin shapes and prices them as above), 55,568 slices read over 2 ohm: 46,156 with a decap stub on one side, and 9,412 between cells alone, which 1.0's rails have too. A slice is harmless when one stub ends before the other starts, since only rail lies between them.
+
+Decaps planned around the slices
+--------------------------------
+
+The decaps are the one part of the rails that the flow chooses freely, so the fill was changed rather than the clock cells (commits ff2ed45 and 5a05c5b). ``fill_rows`` in revision B now indexes the supply stub edges of every placed cell by rail, and plans each gap by dynamic programming over its sites: each site either takes the start of a ``sg13g2_decap_8`` or ``sg13g2_decap_4``, plain or mirrored, or is left to the plain fill. A site left over costs 1, and a stub edge of the decap within 0.1 um of another edge on the same rail costs 10, unless one stub ends before the other starts. A gap that fits a decap takes at least one. The rows are planned from the bottom up, so each row's plan sees the decaps of the row below. The fill log prints the edges that it could not keep apart.
+
+Each variant was estimated as before on the recorded run's tree-stage database (fill and maps outside the project; capacitance at 48 and 24 fF a decap):
+
+=========================================================  ==========  ==========  =======================  ===========
+Fill of the tree-stage database                            VDD worst   VSS worst   Slices over 2 ohm        Decaps
+=========================================================  ==========  ==========  =======================  ===========
+Left-justified, the recorded run's (b2b41d6)               5.24 mV     3.92 mV     54,537 (45,447 decap)    2,948 pF
+Shift by the leftover sites and mirror, first fit          5.04 mV     4.16 mV     not counted              not counted
+Planned, any near edge costs 10 (ff2ed45)                  4.70 mV     3.92 mV     15,553 (5,667 decap)     2,246 pF
+Planned, as ff2ed45 and off a 7-site grid costs 3          4.71 mV     3.92 mV     15,021 (5,086 decap)     2,180 pF
+Planned, a gap between stubs allowed (5a05c5b)             4.68 mV     3.91 mV     14,929 (5,581 decap)     2,472 pF
+As 5a05c5b, a near edge costs 4                            4.94 mV     3.91 mV     not counted              not counted
+=========================================================  ==========  ==========  =======================  ===========
+
+The first fit left the decaps of two neighbouring rows, which tile empty stretches at their own phase, facing each other at 0.05 and 0.065 um. The plan of 5a05c5b keeps the VDD worst 0.36 mV under the goal of 5.04 mV at 84% of the left-justified fill's capacitance; a cost of 4 kept more decaps but left the VDD worst 0.10 mV under the goal, too close for the estimate's 0.03 mV error on the recorded run.
+
+Fourth build
+------------
+
+The fourth build ran the flow of commit 5a05c5b in a clone of it, from the global-route stage on; the stages up to hold repair in shift are the third build's (equal content stamps), since the fill is first used at global routing. Global routing and its repair gave the third build's figures (+0.33 ns setup, -0.15 ns hold after repair, both corners loaded); its fill placed 77,964 decaps and logged 3,951 stub edges that it could not keep apart. Detailed routing left no violation. After antenna repair the extracted setup slack was +0.765 ns and hold +0.064 ns. The ECO stage's slew repair (52 slew and 6 fanout violations, 12 cells resized, 17 buffers) again took setup down, to +0.431 ns in the stage's own estimate, and the stage ended at +0.392 ns with hold at +0.064 ns; it changed 89 cells and rerouted 169 nets. Global routing took 64 minutes (the fill estimates above ran beside it), detailed routing 28, antenna repair 25 and the ECO stage 27.
+
+This is the recorded run. ``signoff run signoff/barbacena_rev_b.toml --record`` on its final database, with signoff/pending emptied of the three IR rows, ended ``SIGNOFF PASS barbacena_rev_b: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`` and rewrote the rows of ``barbacena_rev_b`` in runs/signoff.csv::
+
+  PASS  ir           2 of 2 items passed, 525 s
+  PASS  lvs          22 of 22 items passed, 1694 s
+  PASS  drc          3 of 3 items passed, 3029 s
+  PASS  goals        7 of 7 items passed, 0 s
+  figures: ... setup_slack_ns=0.39157 hold_slack_ns=0.063967 ...
+  SIGNOFF PASS barbacena_rev_b: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The goals item reads ``ir_drop_pct: 0.394 (at most 0.4202)``.
+
+=========================================  ==================================  ==================================
+Figure                                     Third build (b2b41d6)               Recorded run (5a05c5b)
+=========================================  ==================================  ==================================
+Setup slack, slow corner                   +0.407 ns (``lane1_fine[3]``)       +0.392 ns (``lane1_fine[3]``)
+Hold slack, fast corner                    +0.063 ns (``B_ADDR[2]``, bank 3)   +0.064 ns (``B_ADDR[2]``, bank 3)
+Recovery, slow / removal, fast             +0.689 / +0.320 ns                  +0.748 / +0.320 ns
+IR drop, VDD / VSS                         0.439% / 0.329%                     0.394% / 0.329%
+Clock insertion / skew, slow corner        3.195 ns / 0.400 ns                 3.192 ns / 0.404 ns
+Clock cells in the densest 40 um square    6                                   6
+Decaps                                     65,370, 2,891 pF                    77,895, 2,427 pF
+Cell area without SRAMs                    679,551 um2                         679,627 um2
+Power on the virus workload                139.99 mW                           139.98 mW
+=========================================  ==================================  ==================================
+
+Every project script passed on its final database (``make rev-b-scripts``, four threads): the scan flush and capture of every chain (1,206, 1,205, 1,206 and 1,205 flip-flops), the netlist BIST with its planted fault, the netlist upsets with ``irq``, the RTL upsets, reset skew and interrupt tests, the four-state check, the east latency (9 cycles), the clock tree (3.192 ns and 0.404 ns at the slow corner, within 1.0's 3.204 and 0.565 ns), clock density (6), TopMetal2 spacing, utilization (0.51991), the clock rule check (444 trunk nets, 2,491 places at their own pins exempt), the IR maps within 1.0's bounds, and the IR map without decaps. Before and after the hot-spot repair of the grid stage the worst VDD drop is 4.88 and 4.73 mV, both at (974.4, 778.1) um, and the worst VSS drop 4.12 mV at (802.1, 1961.4) um and 3.95 mV at (1265.8, 2029.9) um::
+
+  VDD: worst drop 4.73 mV (0.394% of 1.2 V) at DECAP_12916 (974.4, 778.1) um; limit 19.20 mV
+  VSS: worst drop 3.95 mV (0.329% of 1.2 V) at FILLER_438_1858 (1265.8, 2029.9) um; limit 19.20 mV
+  IR drop maps: PASS (every rail within 1.6%, VDD within its bound 0.4202%, VSS within its bound 0.3488%)
+
+The sign-off map's worst VDD point has moved from the clock buffers on the rail ends beside the SRAM halos to a decap in the spine's logic. The decap report gives 77,895 decaps (23,215 ``sg13g2_decap_8`` and 54,680 ``sg13g2_decap_4``), 2,426.5 pF, 1.04 nF/mm2 of core; the 200 um window around the worst VDD point holds 1,844 decaps and 54.48 pF (2.25% of the total), and the one around the worst VSS point 627 decaps and 18.98 pF (0.78%). The plan gave up 16% of the decap capacitance of the left-justified fill (2,891 pF in the third build) to keep the stub edges apart. Counted over the final database as above, 15,416 rail slices read over 2 ohm, 5,805 of them with a decap stub, against 46,156 with a decap stub in the third build. The map of the copy without decaps reads as before, 0.4084% on VDD and 0.3415% on VSS. ``make rev-b-image`` redrew doc/images/rev_b_spares.png from this build's final DEF, and ``make rev-b-handoff`` gathered the hand-off folder.
+
 What is left
 ------------
 
-The IR drop goal reads 0.019% of the supply (0.22 mV) over on VDD in the sign-off command's map, whose solver adds the steps described above; it stands in signoff/pending with the reason ``tool:``, and ``make rev-b-ir-without-decaps`` stands in for it. With that row open, revision B's verdict is SIGNOFF OPEN, and the release bars, which allow nothing open, cannot pass. No whole ``make signoff`` of the three designs has run, so no run has yet shown the three sign-offs and every project script from one clean checkout, and no release run of revision B exists. The ECO stage of revision B gave back 0.34 ns of setup in its slew and sizing repair (+0.749 ns after antenna repair, +0.407 ns after it); that repair was not examined further.
+Revision B meets every limit of the specification and every goal of its own in the recorded run on commit 5a05c5b, and every project script passes on that database. No release run of revision B exists yet, and no whole ``make signoff`` of the three designs has run, so no run has yet shown the three sign-offs and every project script from one clean checkout. The IR solver still reads the slices between the cells' own stubs, which 1.0's rails have too, so its maps overstate the drop along the rails; the figures above are those maps. The ECO stage of revision B gave back 0.37 ns of setup in its slew repair in this build too (+0.765 ns after antenna repair, +0.392 ns after it); that repair was not examined further.

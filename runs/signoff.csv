@@ -18,19 +18,19 @@ barbacena,wire_length_um,2.66326e+06
 barbacena_rev_b,bench_photons_lost,0
 barbacena_rev_b,bench_photons_per_cycle,1
 barbacena_rev_b,bench_report_cycles,168
-barbacena_rev_b,cell_area_um2,679551
+barbacena_rev_b,cell_area_um2,679627
 barbacena_rev_b,core_area_um2,2.32974e+06
 barbacena_rev_b,die_area_um2,5.21904e+06
 barbacena_rev_b,excepted_endpoints,588
 barbacena_rev_b,exceptions,18
-barbacena_rev_b,hold_slack_ns,0.063075
+barbacena_rev_b,hold_slack_ns,0.063967
 barbacena_rev_b,max_delays_ns,7.5
 barbacena_rev_b,period_ns,7.5
-barbacena_rev_b,power_mw,139.993
-barbacena_rev_b,setup_slack_ns,0.407225
+barbacena_rev_b,power_mw,139.984
+barbacena_rev_b,setup_slack_ns,0.391574
 barbacena_rev_b,synth_cells,30786
 barbacena_rev_b,timed_endpoints,45661
-barbacena_rev_b,wire_length_um,2.73619e+06
+barbacena_rev_b,wire_length_um,2.73616e+06
 barbacena_tmr_irq,bench_photons_lost,0
 barbacena_tmr_irq,bench_photons_per_cycle,1
 barbacena_tmr_irq,bench_report_cycles,168
