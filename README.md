@@ -16,7 +16,7 @@ Revision B, planned as release 2.0, is a new full-layer base with the 1.1 functi
 
 Release 1.1 is commit 6d078de, and its release run (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone, empty build folder, eight threads) ended `SIGNOFF PASS barbacena_tmr_irq: 31 passed` and `SIGNOFF PASS barbacena: 30 passed` with every project script passing; the 1.1 and 1.0 columns are from it and from the release run of 1.0 on commit 3de6c47 (runs/release_1_1.rst, runs/clean_checkout.rst). The 1.0 and 1.1 final DEFs built by the flow of commits 7b4d94e and 37e5148 (`make final eco_final` in a fresh clone, empty build folder, eight threads), which carry revision B's changes behind its setting, are byte-identical to those of the 1.1 release run (SHA-256 694c5d1888fad915c20e84d8a7127f1a6a2069aa21650f84547d699f6cc4720f and c91a18ecdfcfb2211c4e02589dd7d05195d4abb1a55b37a10be1ff242d4d7f11); the commits after 37e5148 change no stage script but flow/row_fill.tcl, whose new decap planning runs in revision B alone (1.0's fill is `filler_placement`, as before). Rebuilt on the flow of 266b2cf from the global-route stage on (the earlier stages from the 37e5148 rebuild, eight threads), 1.0's global-route, routed and antenna databases equal those of the 37e5148 rebuild byte for byte, and its final DEF is again 694c5d18...c4720f, and the 1.1 final DEF built on it is again c91a18ec...4d7f11.
 
-The revision B column is its recorded run on the flow of commit 5a05c5b, eight threads: `signoff run signoff/barbacena_rev_b.toml --record` ended `SIGNOFF PASS barbacena_rev_b: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every limit of the specification and every goal of its own met, and wrote its rows of runs/signoff.csv. The stages up to hold repair in shift are those of the build on b2b41d6 (equal content stamps) and the rest ran in a clone of 5a05c5b (runs/revision_b.rst). The commits after 5a05c5b change documents and records only. Figures marked (fast) rest on the SRAM's -55 C timing view, because the kit has no -40 C view of it.
+The revision B column is its recorded run on the flow of commit 5a05c5b, eight threads: `signoff run signoff/barbacena_rev_b.toml --record` ended `SIGNOFF PASS barbacena_rev_b: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every limit of the specification and every goal of its own met, and wrote its rows of runs/signoff.csv. The stages up to hold repair in shift are those of the build on b2b41d6 (equal content stamps) and the rest ran in a clone of 5a05c5b (runs/revision_b.rst). The commits after 5a05c5b change documents, records and one Makefile comment only. Figures marked (fast) rest on the SRAM's -55 C timing view, because the kit has no -40 C view of it.
 
 | Target | Limit (revision B goal) | Revision B | Release 1.1 | Release 1.0 | Measured by |
 |---|---|---|---|---|---|
