@@ -6,7 +6,7 @@ Barbacena-RC is one flat chip with its own pad ring in IHP SG13G2. The die is 1,
 
 .. note::
 
-   This note covers releases 1.0 and 1.1, and revision B, which is not released (see `Revision B`_). Release 1.0 is commit 3de6c47, and 1.1 is the same layout with one ECO (see `Release 1.1`_). Every figure in this note was measured on 1.0 and comes from the recorded sign-off run on commit c872f0b (``make signoff SIGNOFF_FLAGS=--record``, recorded in *Runs* and *Whole sign-off from a clean checkout*), unless a figure names another source. That run ended ``SIGNOFF PASS``, and the release run on 3de6c47, from a clean checkout with the same flow, ended ``SIGNOFF PASS`` with the same figures. Release 1.1 is commit 6d078de, and its figures in `Release 1.1`_ come from the recorded run on commit 73405e2, which its release run matched.
+   This note covers releases 1.0 and 1.1, and release 2.0, which is revision B (see `Revision B`_). Release 1.0 is commit 3de6c47, and 1.1 is the same layout with one ECO (see `Release 1.1`_). Every figure in this note was measured on 1.0 and comes from the recorded sign-off run on commit c872f0b (``make signoff SIGNOFF_FLAGS=--record``, recorded in *Runs* and *Whole sign-off from a clean checkout*), unless a figure names another source. That run ended ``SIGNOFF PASS``, and the release run on 3de6c47, from a clean checkout with the same flow, ended ``SIGNOFF PASS`` with the same figures. Release 1.1 is commit 6d078de, and its figures in `Release 1.1`_ come from the recorded run on commit 73405e2, which its release run matched. Release 2.0 is commit 305ae44, and its figures in `Revision B`_ come from the recorded run of revision B on the flow of commit 5a05c5b, which its release run matched with the same final layout.
 
 Pads
 ====
@@ -345,7 +345,7 @@ Revision B carries 91 groups of spare cells for later changes in metal alone. Ev
 
 A later change in metal alone uses the spares as follows. It disconnects the chosen spare's inputs from their tie cell, connects them and its output to the nets of the change, and routes only those nets, on Metal1 to Metal5, the signal layers of the locked limits. It adds, removes, moves and resizes no cell. A spare flip-flop takes a clock by rewiring its ``CLK`` pin from the tie cell to the nearest leaf net of the ``clk`` tree, and its ``RESET_B`` from the tie cell to the reset of its neighbours. Such a change needs a sign-off configuration of its own with a ``[frozen]`` table that keeps placement without exception.
 
-These figures come from the recorded run of revision B on the flow of commit 5a05c5b (*Revision B* among the runs), which passed sign-off with every limit of the specification and every goal of revision B met. The sign-off command's IR solver reads a rail slice of a few nm between two pin stubs as a resistance of up to 47 ohm across the rail, so its maps overstate the drop along the rails. Revision B plans its decaps to keep their stub edges clear of such slices, and the figures below are the solver's.
+These figures come from the recorded run of revision B on the flow of commit 5a05c5b (*Revision B* among the runs), which passed sign-off with every limit of the specification and every goal of revision B met. The release run of 2.0 on commit 305ae44 rebuilt the same final DEF and netlist byte for byte and passed sign-off with the same figures (*Release 2.0: revision B* among the runs). The sign-off command's IR solver reads a rail slice of a few nm between two pin stubs as a resistance of up to 47 ohm across the rail, so its maps overstate the drop along the rails. Revision B plans its decaps to keep their stub edges clear of such slices, and the figures below are the solver's.
 
 .. list-table::
    :header-rows: 1

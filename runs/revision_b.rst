@@ -225,4 +225,4 @@ The sign-off map's worst VDD point has moved from the clock buffers on the rail 
 What is left
 ------------
 
-Revision B meets every limit of the specification and every goal of its own in the recorded run on commit 5a05c5b, and every project script passes on that database. No release run of revision B exists yet, and no whole ``make signoff`` of the three designs has run, so no run has yet shown the three sign-offs and every project script from one clean checkout. The IR solver still reads the slices between the cells' own stubs, which 1.0's rails have too, so its maps overstate the drop along the rails; the figures above are those maps. The ECO stage of revision B gave back 0.37 ns of setup in its slew and fanout repair in this build too (+0.765 ns after antenna repair, +0.392 ns after it). On the recorded run's worst path (``rd_gray[0]`` to ``lane1_fine[3]``) a ``sg13g2_buf_1`` that this repair inserted, ``fanout7173``, drives 0.155 pF with a 0.80 ns delay at the slow corner, where the antenna database had none on that path. The setup repair after it acts only on paths below zero slack, so it left the buffer at size 1. A setup repair there with a margin above the 0.30 ns goal would size such buffers up; it was not tried.
+Revision B meets every limit of the specification and every goal of its own in the recorded run on commit 5a05c5b, and every project script passes on that database. The release run of 2.0 on commit 305ae44 (*Release 2.0: revision B* among the runs) then built the three designs from a clean clone in one ``make signoff``, passed the three sign-offs and every project script, and gave revision B the same final DEF and netlist as this run. The IR solver still reads the slices between the cells' own stubs, which 1.0's rails have too, so its maps overstate the drop along the rails; the figures above are those maps. The ECO stage of revision B gave back 0.37 ns of setup in its slew and fanout repair in this build too (+0.765 ns after antenna repair, +0.392 ns after it). On the recorded run's worst path (``rd_gray[0]`` to ``lane1_fine[3]``) a ``sg13g2_buf_1`` that this repair inserted, ``fanout7173``, drives 0.155 pF with a 0.80 ns delay at the slow corner, where the antenna database had none on that path. The setup repair after it acts only on paths below zero slack, so it left the buffer at size 1. A setup repair there with a margin above the 0.30 ns goal would size such buffers up; it was not tried.

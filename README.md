@@ -4,21 +4,23 @@ Barbacena-RC is a photon-timestamp ranging correlator for optical satellite term
 
 ![Revision B with its spare cell groups](doc/images/rev_b_spares.png)
 
-The picture shows revision B's routed chip, drawn by flow/layout_image.py from the final DEF of its recorded run: the pad ring with its bond pads, the twelve SRAMs in two columns of three tiles flush with the core edges, the standard cells of the spine and tile channels, the core ring and the straps on Metal5, TopMetal1 and TopMetal2, the clock tree from the north `clk` pad, and the 91 spare cell groups in red. doc/images/routed.png shows the routed chip of release 1.1, and doc/images/eco_cells.png the cells that the 1.1 ECO added.
+The picture shows revision B's routed chip, drawn by flow/layout_image.py from the final DEF of its recorded run, which the release run of 2.0 rebuilt byte for byte: the pad ring with its bond pads, the twelve SRAMs in two columns of three tiles flush with the core edges, the standard cells of the spine and tile channels, the core ring and the straps on Metal5, TopMetal1 and TopMetal2, the clock tree from the north `clk` pad, and the 91 spare cell groups in red. doc/images/routed.png shows the routed chip of release 1.1, and doc/images/eco_cells.png the cells that the 1.1 ECO added.
 
 ## Releases
 
 Release 1.0 is the chip as first laid out. Release 1.1 adds an interrupt on `STATUS.TMR_MISMATCH` (`IRQ_ENABLE` bit 2, reset 0) and reads `VERSION` 0x02. It is made as an ECO on the routed database of 1.0: the patches in eco/tmr_irq change a copy of the RTL and benches, and `make` builds 1.0 from the frozen sources first and then applies the ECO to its final database. Every 1.0 cell keeps its place, 212 gates and three flip-flops are added, and 176 gates are swept. *Barbacena-RC integration* gives what changes for you.
 
-Revision B, planned as release 2.0, is a new full-layer base with the 1.1 function, built by the flow from the patched 1.1 copy with `REVISION=B`. It adds 91 groups of spare cells for later changes in metal alone, decap cells in every row gap that takes one, a routing rule with twice the default spacing on the clock trunk, and hold repair with a wider margin. Its outline, pads, SRAM tiles, grid and clock plan are those of 1.0. It is not released yet: its recorded run passed sign-off with every goal of its own, and no release run of it has been made (below).
+Release 2.0 is revision B, a new full-layer base with the 1.1 function, built by the flow from the patched 1.1 copy with `REVISION=B`. It adds 91 groups of spare cells for later changes in metal alone, decap cells in every row gap that takes one, a routing rule with twice the default spacing on the clock trunk, and hold repair with a wider margin. Its outline, pads, SRAM tiles, grid and clock plan are those of 1.0. Release 2.0 is commit 305ae44, whose release run gave `SIGNOFF PASS` for revision B, 1.1 and 1.0 (below).
 
 ## Targets and results
 
+Release 2.0 is commit 305ae44. Its release run (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone, empty build folder, eight threads, nothing done by hand, 3 h 42 min) rebuilt 1.0, the 1.1 ECO and revision B and ended `SIGNOFF PASS barbacena_rev_b: 30 passed`, `SIGNOFF PASS barbacena_tmr_irq: 31 passed` and `SIGNOFF PASS barbacena: 30 passed`, each with all 18 record items equal to runs/signoff.csv, and every project script passed on the three final databases (*Release 2.0: revision B* among the runs). Its 1.0 and 1.1 final DEFs are byte-identical to those of the 1.1 release run (SHA-256 694c5d1888fad915c20e84d8a7127f1a6a2069aa21650f84547d699f6cc4720f and c91a18ecdfcfb2211c4e02589dd7d05195d4abb1a55b37a10be1ff242d4d7f11), and its revision B final DEF (28358928331b4e851c2fb7e77bbceebe7dec5cbc8ef9d77ba3449417bbafd731) and netlist to those of revision B's recorded run on the flow of 5a05c5b. The release 2.0 column below is therefore both runs' figures.
+
 Release 1.1 is commit 6d078de, and its release run (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone, empty build folder, eight threads) ended `SIGNOFF PASS barbacena_tmr_irq: 31 passed` and `SIGNOFF PASS barbacena: 30 passed` with every project script passing; the 1.1 and 1.0 columns are from it and from the release run of 1.0 on commit 3de6c47 (runs/release_1_1.rst, runs/clean_checkout.rst). The 1.0 and 1.1 final DEFs built by the flow of commits 7b4d94e and 37e5148 (`make final eco_final` in a fresh clone, empty build folder, eight threads), which carry revision B's changes behind its setting, are byte-identical to those of the 1.1 release run (SHA-256 694c5d1888fad915c20e84d8a7127f1a6a2069aa21650f84547d699f6cc4720f and c91a18ecdfcfb2211c4e02589dd7d05195d4abb1a55b37a10be1ff242d4d7f11); the commits after 37e5148 change no stage script but flow/row_fill.tcl, whose new decap planning runs in revision B alone (1.0's fill is `filler_placement`, as before). Rebuilt on the flow of 266b2cf from the global-route stage on (the earlier stages from the 37e5148 rebuild, eight threads), 1.0's global-route, routed and antenna databases equal those of the 37e5148 rebuild byte for byte, and its final DEF is again 694c5d18...c4720f, and the 1.1 final DEF built on it is again c91a18ec...4d7f11.
 
-The revision B column is its recorded run on the flow of commit 5a05c5b, eight threads: `signoff run signoff/barbacena_rev_b.toml --record` ended `SIGNOFF PASS barbacena_rev_b: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every limit of the specification and every goal of its own met, and wrote its rows of runs/signoff.csv. The stages up to hold repair in shift are those of the build on b2b41d6 (equal content stamps) and the rest ran in a clone of 5a05c5b (runs/revision_b.rst). The commits after 5a05c5b change documents, records and one Makefile comment only. Figures marked (fast) rest on the SRAM's -55 C timing view, because the kit has no -40 C view of it.
+The recorded run of revision B, on the flow of commit 5a05c5b, eight threads: `signoff run signoff/barbacena_rev_b.toml --record` ended `SIGNOFF PASS barbacena_rev_b: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every limit of the specification and every goal of its own met, and wrote its rows of runs/signoff.csv. The stages up to hold repair in shift are those of the build on b2b41d6 (equal content stamps) and the rest ran in a clone of 5a05c5b (runs/revision_b.rst). The commits after 5a05c5b up to 305ae44 change documents, records and one Makefile comment only. Figures marked (fast) rest on the SRAM's -55 C timing view, because the kit has no -40 C view of it.
 
-| Target | Limit (revision B goal) | Revision B | Release 1.1 | Release 1.0 | Measured by |
+| Target | Limit (revision B goal) | Release 2.0 (revision B) | Release 1.1 | Release 1.0 | Measured by |
 |---|---|---|---|---|---|
 | Setup, slow corner, every mode | slack at least 0 (+0.30 ns) | +0.392 ns (`lane1_fine[3]`); recovery +0.748 ns | +0.103 ns; recovery +1.103 ns | +0.585 ns; recovery +1.219 ns | `signoff run`, checks slack and goals |
 | Hold, every corner and mode | slack at least 0 (+0.05 ns) | +0.064 ns (fast); removal +0.320 ns (fast) | +0.029 ns (fast); removal +0.094 ns (shift, fast) | +0.030 ns (fast); removal +0.106 ns | `signoff run`, checks slack and goals |
@@ -37,7 +39,7 @@ The revision B column is its recorded run on the flow of commit 5a05c5b, eight t
 | Clock trunk rule | twice the default spacing from the `clk` pad to the last buffer stage | 444 trunk nets with the rule, none closer outside 2,491 places at their own pins | none | none | `make rev-b-clock-rule` |
 | ECO: 1.0 cells moved or resized; cells added, removed; nets rerouted | 0; ceilings 427, 176, 1,410 | | 0 moved, 0 resized; 215, 176, 986 | | `signoff run`, check frozen and goals |
 
-In all three runs DRC (the kit's deck with its extra rules), LVS, antennas, routing, the power grid, equivalence, crossings, the benches on RTL and netlists, coverage (98.4% of lines, 96.8% of branches) and mutants passed; power is 140.0 mW (revision B), 140.3 mW (1.1) and 140.2 mW (1.0). On revision B's final database of its run, the scan flush and capture of every chain (1,206, 1,205, 1,206 and 1,205 flip-flops), the netlist BIST with its planted fault, the netlist upsets with `irq`, the RTL upsets, the four-state check, the east latency, the clock tree and clock density, TopMetal2 spacing, utilization, the clock rule check, the IR maps within 1.0's bounds and the IR map without decaps passed. The history of the runs is in runs/.
+In all three recorded runs DRC (the kit's deck with its extra rules; the release runs leave the extra rules out above 10,000 cells), LVS, antennas, routing, the power grid, equivalence, crossings, the benches on RTL and netlists, coverage (98.4% of lines, 96.8% of branches) and mutants passed; power is 140.0 mW (revision B), 140.3 mW (1.1) and 140.2 mW (1.0). On revision B's final database, in its recorded run and again in the release run of 2.0, the scan flush and capture of every chain (1,206, 1,205, 1,206 and 1,205 flip-flops), the netlist BIST with its planted fault, the netlist upsets with `irq`, the RTL upsets, the four-state check, the east latency, the clock tree and clock density, TopMetal2 spacing, utilization, the clock rule check, the IR maps within 1.0's bounds and the IR map without decaps passed. The history of the runs is in runs/.
 
 ## Building and testing
 
@@ -83,9 +85,11 @@ The IR maps in doc/images (`ir_vdd_before.png`, `ir_vdd_after.png`, `ir_vss_befo
 
 The RTL of 1.0 changed last in commit 5c2093b and is frozen. Release 1.0 is commit 3de6c47, signed off with `--release` (runs/clean_checkout.rst). Release 1.1 changes only the copy that the patches in eco/tmr_irq make.
 
-Released: 1.1, commit 6d078de, SIGNOFF PASS with `--release` for both configurations (runs/release_1_1.rst).
+Released: 1.1, commit 6d078de, SIGNOFF PASS with `--release` for both configurations (runs/release_1_1.rst); 2.0 (revision B), commit 305ae44, SIGNOFF PASS with `--release` for `barbacena_rev_b`, `barbacena_tmr_irq` and `barbacena` in one `make signoff` from a fresh clone, with every project script passing on the three final databases (*Release 2.0: revision B* among the runs).
 
-Revision B (release 2.0) passed sign-off in its recorded run on commit 5a05c5b (`SIGNOFF PASS barbacena_rev_b: 29 passed`), with its goals met: setup +0.392 ns (+0.30 ns), hold +0.064 ns (+0.05 ns), clock insertion and skew 3.192 and 0.404 ns at the slow corner (1.0's 3.204 and 0.565 ns), and IR drop 0.394% on VDD and 0.329% on VSS (1.0's 0.4202% and 0.3488%); every project script passed on its final database. It is not released: no release run of it has been made, and no whole `make signoff` of the three designs together has run. signoff/pending is empty.
+Release 2.0 meets the specification's limits and its own goals: setup +0.392 ns (goal +0.30 ns), hold +0.064 ns (+0.05 ns), clock insertion and skew 3.192 and 0.404 ns at the slow corner (1.0's 3.204 and 0.565 ns), and IR drop 0.394% on VDD and 0.329% on VSS (1.0's 0.4202% and 0.3488%). These are the figures of its recorded run on 5a05c5b, which the release run on 305ae44 repeated with the same final DEF. signoff/pending is empty.
+
+Open: the ECO stage of revision B gives back 0.37 ns of setup, through a size-1 buffer that its fanout repair puts on the worst path, and its setup repair acts only below zero slack (*Revision B* among the runs, section *What is left*); no configuration for a metal-only change on the spares exists yet; findings from reading the flow are not mended, since they are stage inputs of the released flow: the tree stage's own count of clock cells per 40 um square skips the clock gate (a sequential cell), and flow/row_fill.tcl has a stale comment, a count made twice per site and literals that assume 1000 database units per micron.
 
 The sign-off command's IR solver cuts each Metal1 rail into slices at every edge of the pin stubs above and below it, and reads a slice a few nm wide between a stub going down and one going up as up to 47 ohm across the rail; the decaps added tens of thousands of such slices, and the map's spikes were clock buffers whose current crossed one. Five placements of the clock cells at the via stacks moved the spikes without removing them. The fill now plans the decaps of each gap so that no decap stub edge lies within 0.1 um of another on the same rail (commits ff2ed45, 5a05c5b), which took the VDD drop from 0.439% to 0.394% at the cost of 16% of the decap capacitance (2,427 pF against 2,891 pF). The solver still reads the slices between the cells' own stubs, as in 1.0, so its maps overstate the drop along the rails (runs/revision_b.rst). Two earlier builds missed setup (+0.041 and +0.232 ns) and clock density (7), which commits b629403, 8da1fe9 and b2b41d6 mended.
 
