@@ -12,7 +12,7 @@ Release run on commit 305ae44
   SIGNOFF PASS barbacena_tmr_irq: 31 passed; not applicable: rebuilt, levels, faults
   SIGNOFF PASS barbacena_rev_b: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-In each run the record check found all 18 items of runs/signoff.csv within their bounds, each measured figure equal to the recorded one to the digits printed: for revision B setup slack 0.39157 ns, hold slack 0.063967 ns, cell area 6.7963e+05 um2, wire length 2.7362e+06 um and power 139.98 mW, against its recorded run on commit 5a05c5b. The DRC check of all three runs left out the kit's extra rules, with the note ``the kit's extra rules were not run: this is a release of over 10,000 cells`` (1,325 s for 1.0, 1,354 s for 1.1, 1,430 s for revision B); the recorded runs ran the full deck on the same databases and passed. LVS passed in 1,808, 1,813 and 1,873 s. The goals of revision B read::
+In each run the record check found all 18 items of runs/signoff.csv within their bounds, each measured figure equal to the recorded one to the digits printed: for revision B setup slack 0.39157 ns, hold slack 0.063967 ns, cell area 6.7963e+05 um2, wire length 2.7362e+06 um and power 139.98 mW, against its recorded run on commit 5a05c5b. The DRC check of all three runs left out the kit's extra rules, with the note ``the kit's extra rules were not run: this is a release of over 10,000 cells`` (1,325 s for 1.0, 1,354 s for 1.1, 1,430 s for revision B); the recorded runs ran the full deck on the same databases and passed. LVS passed in 1,808, 1,813 and 1,873 s. The goal items of revision B's report (``report.json`` of its run), each given here as name and text, read::
 
   setup_slack_ns: 0.39157 (at least 0.3)
   hold_slack_ns: 0.063967 (at least 0.05)
@@ -22,7 +22,7 @@ In each run the record check found all 18 items of runs/signoff.csv within their
   bench_photons_lost: 0 (at most 0)
   bench_max_report_cycles: 168 (at most 320)
 
-and its IR check ``drop/VDD 0.394 % (at most 1.6), 4.73 mV`` and ``drop/VSS 0.32942 % (at most 1.6), 3.95 mV``.
+and the items of its IR check read ``0.394 % (at most 1.6), 4.73 mV at clkbuf_7_14_0_core_clk (975.12, 779.187)`` for VDD and ``0.32942 % (at most 1.6), 3.95 mV at clkbuf_5_30_0_core_clk (1270.32, 2029.47)`` for VSS.
 
 Final databases
 ---------------

@@ -14,7 +14,7 @@ Release 2.0 is revision B, a new full-layer base with the 1.1 function, built by
 
 ## Targets and results
 
-Release 2.0 is commit 305ae44. Its release run (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone, empty build folder, eight threads, nothing done by hand, 3 h 42 min) rebuilt 1.0, the 1.1 ECO and revision B and ended `SIGNOFF PASS barbacena_rev_b: 30 passed`, `SIGNOFF PASS barbacena_tmr_irq: 31 passed` and `SIGNOFF PASS barbacena: 30 passed`, each with all 18 record items equal to runs/signoff.csv, and every project script passed on the three final databases (*Release 2.0: revision B* among the runs). Its 1.0 and 1.1 final DEFs are byte-identical to those of the 1.1 release run (SHA-256 694c5d1888fad915c20e84d8a7127f1a6a2069aa21650f84547d699f6cc4720f and c91a18ecdfcfb2211c4e02589dd7d05195d4abb1a55b37a10be1ff242d4d7f11), and its revision B final DEF (28358928331b4e851c2fb7e77bbceebe7dec5cbc8ef9d77ba3449417bbafd731) and netlist to those of revision B's recorded run on the flow of 5a05c5b. The release 2.0 column below is therefore both runs' figures.
+The release run of 2.0 on commit 305ae44 (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone, empty build folder, eight threads, nothing done by hand, 3 h 42 min) rebuilt 1.0, the 1.1 ECO and revision B and ended `SIGNOFF PASS barbacena_rev_b: 30 passed`, `SIGNOFF PASS barbacena_tmr_irq: 31 passed` and `SIGNOFF PASS barbacena: 30 passed`, each with all 18 record items equal to runs/signoff.csv, and every project script passed on the three final databases (*Release 2.0: revision B* among the runs). Its 1.0 and 1.1 final DEFs are byte-identical to those of the 1.1 release run (SHA-256 694c5d1888fad915c20e84d8a7127f1a6a2069aa21650f84547d699f6cc4720f and c91a18ecdfcfb2211c4e02589dd7d05195d4abb1a55b37a10be1ff242d4d7f11), and its revision B final DEF (28358928331b4e851c2fb7e77bbceebe7dec5cbc8ef9d77ba3449417bbafd731) and netlist to those of revision B's recorded run on the flow of 5a05c5b. The release 2.0 column below is therefore both runs' figures.
 
 Release 1.1 is commit 6d078de, and its release run (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone, empty build folder, eight threads) ended `SIGNOFF PASS barbacena_tmr_irq: 31 passed` and `SIGNOFF PASS barbacena: 30 passed` with every project script passing; the 1.1 and 1.0 columns are from it and from the release run of 1.0 on commit 3de6c47 (runs/release_1_1.rst, runs/clean_checkout.rst). The 1.0 and 1.1 final DEFs built by the flow of commits 7b4d94e and 37e5148 (`make final eco_final` in a fresh clone, empty build folder, eight threads), which carry revision B's changes behind its setting, are byte-identical to those of the 1.1 release run (SHA-256 694c5d1888fad915c20e84d8a7127f1a6a2069aa21650f84547d699f6cc4720f and c91a18ecdfcfb2211c4e02589dd7d05195d4abb1a55b37a10be1ff242d4d7f11); the commits after 37e5148 change no stage script but flow/row_fill.tcl, whose new decap planning runs in revision B alone (1.0's fill is `filler_placement`, as before). Rebuilt on the flow of 266b2cf from the global-route stage on (the earlier stages from the 37e5148 rebuild, eight threads), 1.0's global-route, routed and antenna databases equal those of the 37e5148 rebuild byte for byte, and its final DEF is again 694c5d18...c4720f, and the 1.1 final DEF built on it is again c91a18ec...4d7f11.
 
