@@ -463,6 +463,55 @@ rev-b-image: $(call eco_stamp,eco_src)
 rev-b-scripts: $(call eco_stamp,eco_src)
 	$(rev_b_make) $(rev_b_check_vars) project-checks
 
+# Release 2.1: the interrupt on FIFO_OVERFLOW as a change in metal alone on
+# revision B's final database. The patches in eco/fifo_irq go on top of the 1.1
+# copy; revision B's stages, scripts and databases stay as they are.
+FIFO_DIR := build/fifo_irq
+FIFO_SRC := $(FIFO_DIR)/src
+FIFO_PATCHES := $(sort $(wildcard eco/fifo_irq/*.patch))
+FIFO_RTL := $(addprefix $(FIFO_SRC)/,$(BASE_RTL))
+fifo_src_hash := $(call hash,$(ECO_PATCHES) $(FIFO_PATCHES) $(BASE_RTL) $(BENCH_FILES),)
+fifo_synth_hash := $(call hash,flow/synth.tcl flow/abc.script flow/check_tmr.tcl flow/settings.tcl,$(fifo_src_hash) $(HYPOTHESES) $(overrides))
+fifo_stamp = $(FIFO_DIR)/stamps/$(1).$($(1)_hash)
+
+# Run a 2.1 stage, keep its log and leave its stamp
+define fifo_stage
+	@mkdir -p $(FIFO_DIR)/stamps $(FIFO_DIR)/logs
+	@rm -f $(FIFO_DIR)/stamps/$(1).*
+	@echo "== $(1)"
+	($(2)) > $(FIFO_DIR)/logs/$(1).log 2>&1 || (tail -20 $(FIFO_DIR)/logs/$(1).log; exit 1)
+	@touch $@
+endef
+
+.PHONY: fifo_src fifo_synth
+fifo_src: $(call fifo_stamp,fifo_src)
+fifo_synth: $(call fifo_stamp,fifo_synth)
+
+# Copy the RTL and benches, and apply the 1.1 patches and then the 2.1 ones
+$(call fifo_stamp,fifo_src):
+	$(call fifo_stage,fifo_src,rm -rf $(FIFO_SRC) && mkdir -p $(FIFO_SRC) && cp -r rtl tb $(FIFO_SRC)/ && \
+	  for patch in $(ECO_PATCHES) $(FIFO_PATCHES); do echo "applying $$patch"; patch -d $(FIFO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done)
+
+# Synthesize the patched RTL with the 1.0 script
+$(call fifo_stamp,fifo_synth): $(call fifo_stamp,fifo_src)
+	$(call fifo_stage,fifo_synth,TMPDIR=/tmp RTL_FILES="$(FIFO_RTL)" DESIGN_DIR=$(FIFO_DIR) yosys -c flow/synth.tcl && \
+	  tclsh flow/check_tmr.tcl $(FIFO_DIR))
+
+# Release 2.1 checks on the patched copy
+FIFO_SIGNOFF_CONFIG := signoff/barbacena_fifo_irq.toml
+FIFO_SIGNOFF_OUT := build/signoff/barbacena_fifo_irq
+FIFO_DESIGN := eco/fifo_irq/design.json
+fifo_check_vars := DESIGN_DIR=$(FIFO_DIR) CHECK_SOURCE=$(FIFO_SRC) CHECK_DESIGN=$(FIFO_DESIGN) CHECK_WORK=fifo_irq \
+  UPSET_FLAGS=--interrupt RTL_UPSET_TESTS="--test upsets --test reset_skew --test tmr_irq" \
+  SIGNOFF_CONFIG=$(FIFO_SIGNOFF_CONFIG) SIGNOFF_OUT=$(FIFO_SIGNOFF_OUT) IR_IMAGES=$(FIFO_DIR)/ir IR_PREFIX=fifo_irq_
+
+.PHONY: fifo-function fifo-rtl-upset
+fifo-function: $(call fifo_stamp,fifo_src)
+	signoff run $(FIFO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_fifo_irq_function
+
+fifo-rtl-upset: $(call fifo_stamp,fifo_src)
+	$(MAKE) --no-print-directory rtl-upset $(fifo_check_vars)
+
 # Whole sign-off: release 1.0 and its 1.1 ECO, and revision B beside them,
 # each to GDS and its views; then the sign-off command on the three, side by
 # side, and the project's checks on each. Every part runs; the target fails at
