@@ -355,6 +355,9 @@ def main():
     parser.add_argument("--max-fanout", type=int, default=8, help="the kit's fanout limit")
     parser.add_argument("--out", required=True, help="JSON file of the patch")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--difference", action="store_true",
+                        help="give a changed register its old next state with a small difference where one is found, "
+                             "as for a change on spare cells")
     args = parser.parse_args()
 
     # Read both netlists and the cell library
@@ -367,15 +370,25 @@ def main():
     report(f"old: {len(old.netlist['instances'])} instances, new: {len(new.netlist['instances'])}")
 
     # Evaluate both on the same random leaves: outputs of registers, latches,
-    # macros and pads by instance and pin, input ports by name
+    # macros and pads by instance and pin, input ports by name. For a
+    # difference the new registers are drawn uniformly, so that their copies
+    # disagree often and a difference that rests on a disagreement is seen in
+    # many patterns.
     random.seed(args.seed)
     leaves = {}
+    new_registers_named = set()
+    if args.difference:
+        new_registers_named = {name for name, entry in new.netlist["instances"].items()
+                               if library.get(entry["cell"], {}).get("sequential") and name not in old.netlist["instances"]}
 
     def leaf_value(key):
         if key[0] == "port" and key[1] in args.hold:
             return 0
         if key not in leaves:
-            leaves[key] = leaf_pattern(key, leaves)
+            if key[0] in new_registers_named:
+                leaves[key] = random.getrandbits(WIDTH)
+            else:
+                leaves[key] = leaf_pattern(key, leaves)
         return leaves[key]
 
     cache = {}
@@ -413,9 +426,13 @@ def main():
                 if pin != "D":
                     fail(f"{instance}: pin {pin} changed, which the patch does not handle")
                 changed.append(instance)
+    spares = [name for name, entry in old.netlist["instances"].items()
+              if library.get(entry["cell"], {}).get("sequential") and tied_clock(old, name)]
+    if spares:
+        report(f"spare flip-flops of the routed chip, with their clock pins on tie cells: {len(spares)}")
     removed = [name for name, entry in old.netlist["instances"].items()
                if library.get(entry["cell"], {}).get("sequential") and name not in new.netlist["instances"]
-               and not name.startswith("scan_lockup")]
+               and not name.startswith("scan_lockup") and name not in spares]
     changed = sorted(set(changed))
     report(f"registers with a new next state: {len(changed)}")
     for name in changed:
@@ -534,29 +551,155 @@ def main():
         bits = entry["pins"][pin]
         return old.resolve(bits[len(bits) - 1 - bit])
 
-    # Rebuild each changed register's next state, then each new register's inputs
-    rewired = []
-    for instance in changed:
-        d_net = register_inputs(new, instance)["D"]
-        anchor = places.get(instance)
-        rewired.append({"instance": instance, "pin": "D", "net": build(d_net, anchor)})
-    new_registers = []
-    for instance in added:
-        entry = new.netlist["instances"][instance]
-        cell = library[entry["cell"]]
-        sibling = sibling_of(instance, old.netlist["instances"])
-        anchor = places.get(sibling)
-        connections = {}
-        for pin, bits in entry["pins"].items():
-            direction = cell["pins"].get(pin, {}).get("direction")
-            if not bits:
+    # Combinational nets in the cone of a net, the net included
+    def cone_nets(design, net):
+        seen = set()
+        work = [net]
+        while work:
+            current = work.pop()
+            if current in seen or current.startswith("1'b"):
                 continue
-            if direction == "input" and pin != "CLK":
-                connections[pin] = build(new.resolve(bits[0]), anchor)
-            elif direction == "output":
-                connections[pin] = f"@{instance}/{pin}"
-        new_registers.append({"name": instance, "master": entry["cell"], "pins": connections,
-                              "clock": clock_of(new, instance), "sibling": sibling, "near": anchor})
+            seen.add(current)
+            driver = design.driver.get(current)
+            if driver is None or not design.is_combinational(driver[0]):
+                continue
+            cell = design.cell_of(driver[0])
+            for pin, bits in design.netlist["instances"][driver[0]]["pins"].items():
+                if bits and cell["pins"].get(pin, {}).get("direction") == "input":
+                    work.append(design.resolve(bits[0]))
+        return sorted(seen)
+
+    # Estimate the gates that building a net of the new netlist takes
+    build_costs = {}
+
+    def build_cost(net):
+        if net in build_costs:
+            return build_costs[net]
+        build_costs[net] = 0
+        value = new_value(net)
+        driver = new.driver.get(net)
+        if net.startswith("1'b") or driver is None or not new.is_combinational(driver[0]) or value in by_pattern \
+                or net in realized:
+            return 0
+        total = 1
+        cell = new.cell_of(driver[0])
+        for pin, bits in new.netlist["instances"][driver[0]]["pins"].items():
+            if bits and cell["pins"].get(pin, {}).get("direction") == "input":
+                total += build_cost(new.resolve(bits[0]))
+        build_costs[net] = total
+        return total
+
+    def gate(master, pins, anchor, origin):
+        counter[0] += 1
+        output = f"{args.prefix}_net_{counter[0]}"
+        output_pin = {"sg13g2_inv_1": "Y"}.get(master, "X")
+        cells.append({"name": f"{args.prefix}_cell_{counter[0]}", "master": master,
+                      "pins": {**pins, output_pin: output}, "near": anchor, "from": origin})
+        return output
+
+    # Give a changed register its old next state with a difference h: new =
+    # old | h where the old state never exceeds the new one, new = old & ~h
+    # where the new never exceeds the old. h is an AND of terms, each a net of
+    # the old cone or a cheap net of the new one, or its complement, chosen
+    # greedily on the patterns; the spare mapping proves the result.
+    def difference(instance, d_new, d_old, anchor):
+        old_bits = old_value(d_old)
+        new_bits = new_value(d_new)
+        if old_bits & ~new_bits & MASK == 0:
+            form, cover, bound = "or", new_bits & ~old_bits & MASK, new_bits
+        elif new_bits & ~old_bits & MASK == 0:
+            form, cover, bound = "and", old_bits & ~new_bits & MASK, ~new_bits & MASK
+        else:
+            return None
+        terms = []
+        for net in cone_nets(old, d_old):
+            if net != d_old and room(net):
+                terms.append((0, "old", net, old_value(net)))
+        for net in cone_nets(new, d_new):
+            if net != d_new and build_cost(net) <= 4:
+                terms.append((build_cost(net), "new", net, new_value(net)))
+        pool = []
+        for cost, kind, net, value in terms:
+            for inverted in (False, True):
+                bits = ~value & MASK if inverted else value
+                if bits & cover == cover and bin(bits).count("1") > 0:
+                    pool.append((cost + inverted, kind, net, inverted, bits))
+        chosen = []
+        product = MASK
+        while product & ~bound & MASK:
+            outside = bin(product & ~bound & MASK).count("1")
+            best = max(pool, key=lambda term: (outside - bin(product & term[4] & ~bound & MASK).count("1"))
+                       / (1.0 + term[0]), default=None)
+            if best is None or bin(product & best[4] & ~bound & MASK).count("1") == outside or len(chosen) == 6:
+                return None
+            chosen.append(best)
+            product &= best[4]
+        total = sum(term[0] for term in chosen) + len(chosen)
+        if total >= build_cost(d_new):
+            return None
+
+        # Realize the terms, their AND and the merge with the old next state
+        nets = []
+        reused[d_old] = d_old
+        for cost, kind, net, inverted, bits in chosen:
+            term = net if kind == "old" else build(net, anchor)
+            if kind == "old":
+                added_loads[net] = added_loads.get(net, 0) + 1
+                reused[net] = net
+            if inverted:
+                term = gate("sg13g2_inv_1", {"A": term}, anchor, "difference")
+            nets.append(term)
+        while len(nets) > 1:
+            nets = [gate("sg13g2_and2_1", {"A": nets[0], "B": nets[1]}, anchor, "difference")] + nets[2:]
+        if form == "or":
+            result = gate("sg13g2_or2_1", {"A": d_old, "B": nets[0]}, anchor, "difference")
+        else:
+            result = gate("sg13g2_and2_1", {"A": d_old, "B": gate("sg13g2_inv_1", {"A": nets[0]}, anchor, "difference")},
+                          anchor, "difference")
+        report(f"  {instance}: old next state {form} an AND of {len(chosen)} terms, "
+               + ", ".join(("not " if term[3] else "") + term[2] for term in chosen))
+        return result
+
+    # Build each changed register's next state and each new register's
+    # inputs. For a difference the new registers come first, since a
+    # difference may use their nets.
+    def build_changed():
+        for instance in changed:
+            d_net = register_inputs(new, instance)["D"]
+            anchor = places.get(instance)
+            net = None
+            if args.difference:
+                net = difference(instance, d_net, register_inputs(old, instance)["D"], anchor)
+            if net is None:
+                net = build(d_net, anchor)
+            rewired.append({"instance": instance, "pin": "D", "net": net})
+
+    def build_added():
+        for instance in added:
+            entry = new.netlist["instances"][instance]
+            cell = library[entry["cell"]]
+            sibling = sibling_of(instance, old.netlist["instances"])
+            anchor = places.get(sibling)
+            connections = {}
+            for pin, bits in entry["pins"].items():
+                direction = cell["pins"].get(pin, {}).get("direction")
+                if not bits:
+                    continue
+                if direction == "input" and pin != "CLK":
+                    connections[pin] = build(new.resolve(bits[0]), anchor)
+                elif direction == "output":
+                    connections[pin] = f"@{instance}/{pin}"
+            new_registers.append({"name": instance, "master": entry["cell"], "pins": connections,
+                                  "clock": clock_of(new, instance), "sibling": sibling, "near": anchor})
+
+    rewired = []
+    new_registers = []
+    if args.difference:
+        build_added()
+        build_changed()
+    else:
+        build_changed()
+        build_added()
 
     # Set each new gate down between the drivers of its inputs and the register
     # that it feeds, so that the nets taken over from the routed chip stay short.
@@ -735,6 +878,21 @@ def sibling_of(instance, instances):
     if not candidates:
         fail(f"no register beside {instance}")
     return candidates[-1]
+
+
+# Tell a spare flip-flop by its clock pin, which a tie cell or a constant holds
+def tied_clock(design, instance):
+    bits = design.netlist["instances"][instance]["pins"].get("CLK")
+    if not bits:
+        return False
+    net = design.resolve(bits[0])
+    if net.startswith("1'b"):
+        return True
+    driver = design.driver.get(net)
+    if driver is None:
+        return False
+    cell = design.cell_of(driver[0])
+    return cell is not None and not any(pin["direction"] == "input" for pin in cell["pins"].values())
 
 
 def clock_of(design, instance):

@@ -6,6 +6,7 @@ set corners [list $::env(CORNER)]
 source flow/views.tcl
 read_db $design_dir/$stage.odb
 source flow/parasitics.tcl
+source flow/clock_cells.tcl
 
 # Propagate clocks once the tree is built
 if {$stage ne "placed"} {
@@ -103,45 +104,9 @@ report_clock_skew -hold
 # when it drives a clock net and is neither a register nor a macro.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set side [expr {40.0 * $units}]
-set points {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set inst [$driver getInst]
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [$master isSequential]} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]]
-}
-set points [lsort -integer -index 0 $points]
-set densest 0
-set where {0 0}
+set points [clock_cells $block]
 set count [llength $points]
-for {set i 0} {$i < $count} {incr i} {
-  set left [lindex $points $i 0]
-  set column {}
-  for {set j $i} {$j < $count && [lindex $points $j 0] <= $left + $side} {incr j} {
-    lappend column [lindex $points $j 1]
-  }
-  set column [lsort -integer $column]
-  set top 0
-  for {set bottom 0} {$bottom < [llength $column]} {incr bottom} {
-    while {$top < [llength $column] && [lindex $column $top] <= [lindex $column $bottom] + $side} {
-      incr top
-    }
-    if {$top - $bottom > $densest} {
-      set densest [expr {$top - $bottom}]
-      set where [list $left [lindex $column $bottom]]
-    }
-  }
-}
+lassign [densest_square $points [expr {40 * $units}]] densest left bottom
+set where [list $left $bottom]
 puts [format "clock buffers and gates: %d, densest 40 um square holds %d (lower left at %.1f %.1f um)" \
   $count $densest [expr {[lindex $where 0] / double($units)}] [expr {[lindex $where 1] / double($units)}]]

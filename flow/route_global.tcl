@@ -2,6 +2,7 @@
 source flow/settings.tcl
 source flow/views.tcl
 source flow/buffer_chains.tcl
+source flow/clock_cells.tcl
 source flow/row_fill.tcl
 read_db $design_dir/shift_hold.odb
 set ::clock_tree_built 1
@@ -64,8 +65,7 @@ if {$revision eq "B"} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      set register [expr {[$master isSequential] && ![string match sg13g2_*lgcp_* [$master getName]]}]
-      if {![$iterm isInputSignal] || [$master getType] ne "CORE" || $register} {
+      if {![$iterm isInputSignal] || [$master getType] ne "CORE" || [is_register $master]} {
         continue
       }
       foreach output [$inst getITerms] {

@@ -14,6 +14,7 @@ proc supply_stubs {master} {
   if {[info exists supply_stub_cache($name)]} {
     return $supply_stub_cache($name)
   }
+  set half_rail [expr {round(0.22 * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set height [$master getHeight]
   set stubs {}
   foreach mterm [$master getMTerms] {
@@ -28,7 +29,7 @@ proc supply_stubs {master} {
         }
         foreach rail {0 1} edge [list 0 $height] {
           set touches [expr {[$box yMin] <= $edge && [$box yMax] >= $edge}]
-          set leaves [expr {[$box yMin] < $edge - 220 || [$box yMax] > $edge + 220}]
+          set leaves [expr {[$box yMin] < $edge - $half_rail || [$box yMax] > $edge + $half_rail}]
           if {$touches && $leaves} {
             lappend stubs [list $rail [$box xMin] [$box xMax]]
           }
@@ -60,6 +61,14 @@ proc stub_edges {master x y orient} {
     lappend edges $rail_y [expr {2 * ($x + $xl)}] $rail_y [expr {2 * ($x + $xh) + 1}]
   }
   return $edges
+}
+
+# Add stub edges to the index, by rail and by the span of the edge limit
+proc index_edges {index_name edge_limit edges} {
+  upvar $index_name edge_index
+  foreach {rail_y code} $edges {
+    dict lappend edge_index [list $rail_y [expr {($code >> 1) / $edge_limit}]] $code
+  }
 }
 
 # Count the edges within the edge limit of an indexed edge on the same rail
@@ -100,6 +109,21 @@ proc plan_gap {edge_index edge_limit items x sites site_width} {
   set cost(0,0) 0
   for {set position 0} {$position < $sites} {incr position} {
     set start [expr {$x + $position * $site_width}]
+
+    # Shift each decap's edges here and count its near edges, once for both states
+    set choices {}
+    foreach item $items {
+      lassign $item master size orient edges
+      if {$position + $size > $sites} {
+        continue
+      }
+      set shifted {}
+      foreach {rail_y code} $edges {
+        lappend shifted $rail_y [expr {$code + 2 * $start}]
+      }
+      lappend choices [list $master $size $orient $shifted [near_edge_count $edge_index $edge_limit $shifted]]
+    }
+
     foreach placed {0 1} {
       if {![info exists cost($position,$placed)]} {
         continue
@@ -114,17 +138,10 @@ proc plan_gap {edge_index edge_limit items x sites site_width} {
       }
 
       # Or start a decap here
-      foreach item $items {
-        lassign $item master size orient edges
+      foreach choice $choices {
+        lassign $choice master size orient shifted near
         set next [expr {$position + $size}]
-        if {$next > $sites} {
-          continue
-        }
-        set shifted {}
-        foreach {rail_y code} $edges {
-          lappend shifted $rail_y [expr {$code + 2 * $start}]
-        }
-        set total [expr {$base + 10 * [near_edge_count $edge_index $edge_limit $shifted]}]
+        set total [expr {$base + 10 * $near}]
         if {![info exists cost($next,1)] || $total < $cost($next,1)} {
           set cost($next,1) $total
           set from($next,1) [list $position $placed [list $master $orient $start $shifted]]
@@ -199,7 +216,7 @@ proc fill_rows {} {
   # the edge limit. The sign-off IR solver cuts each rail at every edge, and
   # a cut of a few nm between stubs on either side of the rail comes out as up
   # to 47 ohm across the rail.
-  set edge_limit 100
+  set edge_limit [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
   set edge_index [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -207,12 +224,10 @@ proc fill_rows {} {
       continue
     }
     set box [$inst getBBox]
-    foreach {rail_y code} [stub_edges $master [$box xMin] [$box yMin] [$inst getOrient]] {
-      dict lappend edge_index [list $rail_y [expr {($code >> 1) / $edge_limit}]] $code
-    }
+    index_edges edge_index $edge_limit [stub_edges $master [$box xMin] [$box yMin] [$inst getOrient]]
   }
 
-  # Place the decaps from the left of each gap, largest first
+  # Plan the decaps of each gap and place them
   set placed 0
   set guarded 0
   set near_edges 0
@@ -264,9 +279,7 @@ proc fill_rows {} {
         $inst setLocation $x $row_y
         $inst setPlacementStatus PLACED
         incr near_edges [near_edge_count $edge_index $edge_limit $edges]
-        foreach {rail_y code} $edges {
-          dict lappend edge_index [list $rail_y [expr {($code >> 1) / $edge_limit}]] $code
-        }
+        index_edges edge_index $edge_limit $edges
         incr placed
       }
       set cursor [expr {max($cursor, $span_end)}]
@@ -274,7 +287,7 @@ proc fill_rows {} {
     }
   }
   puts "placed $placed decaps, with $guarded filler sites kept beside listed cells"
-  puts "decap stub edges within [expr {$edge_limit / 1000.0}] um of another: $near_edges"
+  puts "decap stub edges within [expr {$edge_limit / double([$block getDbUnitsPerMicron])}] um of another: $near_edges"
 
   # Check the decaps before the plain fill. filler_placement reads the
   # database again only when the placer holds no cells, so after any earlier

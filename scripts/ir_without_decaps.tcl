@@ -6,14 +6,8 @@
 # copy of the final database leaves the decaps out, so that the same solver
 # maps the rails with the pin stubs of the logic cells alone. The decaps draw
 # no current but their leakage, 0.048 mW in all on the virus workload.
-set design_dir build/barbacena
-if {[info exists ::env(DESIGN_DIR)]} {
-  set design_dir $::env(DESIGN_DIR)
-}
-
-puts "reading $design_dir/final.odb"
-read_db $design_dir/final.odb
-set block [ord::get_db_block]
+source scripts/ir_copy.tcl
+set block [read_design final]
 
 # Take out every decap
 set removed [dict create]
@@ -33,11 +27,5 @@ dict for {master count} $removed {
   puts "removed $count $master"
 }
 
-# The grid stays whole
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
-
-write_db $design_dir/final_without_decaps.odb
-puts "wrote $design_dir/final_without_decaps.odb"
-puts "final database without decaps: PASS"
+# Check that the grid stays whole and write the copy
+write_copy final_without_decaps "final database without decaps"

@@ -1,8 +1,5 @@
 # Grid without the hot-spot repair
-set design_dir build/barbacena
-if {[info exists ::env(DESIGN_DIR)]} {
-  set design_dir $::env(DESIGN_DIR)
-}
+source scripts/ir_copy.tcl
 set source_name final
 if {[info exists ::env(SOURCE)]} {
   set source_name $::env(SOURCE)
@@ -13,9 +10,7 @@ if {[info exists ::env(TARGET)]} {
 }
 
 # Read the routed database
-puts "reading $design_dir/$source_name.odb"
-read_db $design_dir/$source_name.odb
-set block [ord::get_db_block]
+set block [read_design $source_name]
 
 # Read the repair's shapes, which the power grid stage named
 set property [odb::dbStringProperty_find $block hot_spot_repair]
@@ -61,12 +56,6 @@ if {[dict size $listed] > 0} {
   exit 1
 }
 
-# Check what is left of the grid
+# Check what is left of the grid and write it
 odb::dbProperty_destroy $property
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
-
-write_db $design_dir/$target_name.odb
-puts "wrote $design_dir/$target_name.odb"
-puts "grid without repair: PASS"
+write_copy $target_name "grid without repair"
