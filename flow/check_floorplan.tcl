@@ -257,16 +257,37 @@ foreach port [concat $scan_in_ports $scan_out_ports] wanted [list west west west
     fail "scan port $port is on the [side_of $pad] side, planned $wanted"
   }
 }
-# Every flip-flop must be a scan flop. Spare flops are set apart by name: they
-# come after scan stitching, on no chain.
+# Every flip-flop must be a scan flop. Spare flops whose clock pin is still on
+# a tie cell's net are unused and set apart, since they come after scan
+# stitching, on no chain. A spare whose clock pin went onto a clock net counts
+# as any other flop.
+proc clock_tied {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^sg13g2_tie(lo|hi)$} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set flops {}
 set spare_flops {}
+set used_spares {}
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^sg13g2_s?df} $master] && [string match spare_* [$inst getName]]} {
+  set spare [expr {[regexp {^sg13g2_s?df} $master] && [string match spare_* [$inst getName]]}]
+  if {$spare && [clock_tied $inst]} {
     lappend spare_flops [$inst getName]
-  } elseif {[regexp {^sg13g2_sdf} $master]} {
+    continue
+  }
+  if {$spare} {
+    lappend used_spares [$inst getName]
+  }
+  if {[regexp {^sg13g2_sdf} $master]} {
     lappend flops $inst
   } elseif {[regexp {^sg13g2_df} $master]} {
     lappend plain [$inst getName]
@@ -278,10 +299,13 @@ if {[llength $plain]} {
   pass "[llength $flops] flip-flops, each a scan flop"
 }
 if {[llength $spare_flops]} {
-  puts "     [llength $spare_flops] spare flops set apart:"
+  puts "     [llength $spare_flops] unused spare flops set apart, clock pin on a tie cell:"
   for {set first 0} {$first < [llength $spare_flops]} {incr first 6} {
     puts "       [join [lrange $spare_flops $first [expr {$first + 5}]] { }]"
   }
+}
+if {[llength $used_spares]} {
+  puts "     [llength $used_spares] spare flops with the clock pin off the tie cells, counted as scan flops: [join $used_spares { }]"
 }
 
 # Trace each chain back from its east pad: through the scan-out mux, then from
@@ -328,8 +352,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set head $inst
       break
     }
-    if {[string match spare_* [$inst getName]]} {
-      fail "chain $chain passes the spare flop [$inst getName]"
+    if {[lsearch -exact $spare_flops [$inst getName]] >= 0} {
+      fail "chain $chain passes the unused spare flop [$inst getName]"
     }
     if {[dict exists $on_chain [$inst getName]]} {
       fail "chain $chain passes [$inst getName] twice"

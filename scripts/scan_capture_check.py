@@ -6,7 +6,7 @@ import argparse
 from netlist_sim import (CLOCK_TO_Q_NS, FINAL_NETLIST, IO_MODELS, ROOT, STDCELL_MODELS, CheckError, bench_models,
                          check_netlist, compile_bench, main_guard, project_path, require_files, say, simulate,
                          source_arguments, work_dir, write_delays)
-from scan_flush_check import CHAINS, SCAN_FLOP, family, plain, read_chains, spare_flops
+from scan_flush_check import CHAINS, SCAN_FLOP, family, flops_on_no_chain, plain, read_chains
 
 
 def write_probes(chains, netlist_name, work):
@@ -62,7 +62,9 @@ def check(arguments):
                 raise CheckError(f"chain {chain}: {instance} is {cell_of.get(instance, 'missing')} in the netlist, listed as {cell}")
         lengths.append(sum(1 for _, cell in chains[chain] if cell == SCAN_FLOP))
         say(f"chain {chain}: {lengths[-1]} flops listed")
-    spare_flops(cells, chains)
+    missing = flops_on_no_chain(netlist, cells, chains)
+    if missing:
+        return False, f"{len(missing)} flops on no chain"
 
     # Probe every chained flop, annotate the flops and build the bench
     probes, probed = write_probes(chains, netlist_name, work)

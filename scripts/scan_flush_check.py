@@ -5,14 +5,16 @@ import argparse
 import re
 from collections import Counter
 
-from netlist_sim import (CLOCK_TO_Q_NS, FINAL_NETLIST, FLOP_CELL, IO_MODELS, ROOT, STDCELL_MODELS, CheckError,
-                         bench_models, check_netlist, compile_bench, main_guard, project_path, require_files, say, simulate,
-                         source_arguments, work_dir, write_delays)
+from netlist_sim import (CLOCK_TO_Q_NS, FINAL_NETLIST, FLOP_CELL, INSTANCE_LINE, IO_MODELS, ROOT, STDCELL_MODELS,
+                         CheckError, bench_models, check_netlist, compile_bench, main_guard, project_path, require_files,
+                         say, simulate, source_arguments, work_dir, write_delays)
 
 CHAINS = 4
 SCAN_FLOP = "sg13g2_sdfrbpq_1"
 LOCKUP_LATCH = "sg13g2_dllrq_1"
 SPARE = re.compile(r"^spare_")
+TIE_CELL = re.compile(r"^sg13g2_tie(lo|hi)$")
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)\s*\)")
 
 
 def plain(name):
@@ -46,15 +48,58 @@ def read_chains(path):
     return chains
 
 
-def spare_flops(cells, chains):
-    """List the spare flops of the netlist apart by name. They are placed after scan stitching and are on no chain."""
-    spares = sorted(plain(instance) for cell, instance in cells if FLOP_CELL.match(cell) and SPARE.match(plain(instance)))
-    listed = [instance for elements in chains.values() for instance, _ in elements if SPARE.match(instance)]
+def clock_pins(netlist):
+    """Read the net on each flop's CLK pin, and the nets that tie cells drive."""
+    clocks = {}
+    tie_nets = set()
+    statement = None
+    with open(netlist) as text:
+        for line in text:
+            if statement is None:
+                match = INSTANCE_LINE.match(line)
+                if not match:
+                    continue
+                statement = [match.group(1), plain(match.group(2)), line[match.end():]]
+            else:
+                statement[2] += line
+            if not line.rstrip().endswith(";"):
+                continue
+            cell, instance, body = statement
+            statement = None
+            pins = {pin: plain(net) for pin, net in PIN.findall(body)}
+            if FLOP_CELL.match(cell) and "CLK" in pins:
+                clocks[instance] = pins["CLK"]
+            elif TIE_CELL.match(cell):
+                tie_nets.update(pins.values())
+    return clocks, tie_nets
+
+
+def spare_flops(netlist, cells, chains):
+    """List the unused spare flops: named as spares, with the clock pin still on a net that a tie cell drives.
+    A spare whose clock pin was moved onto a clock net counts as any other flop."""
+    clocks, tie_nets = clock_pins(netlist)
+    named = {plain(instance) for cell, instance in cells if FLOP_CELL.match(cell) and SPARE.match(plain(instance))}
+    spares = {instance for instance in named if clocks.get(instance) in tie_nets}
+    listed = [instance for elements in chains.values() for instance, _ in elements if instance in spares]
     if listed:
-        raise CheckError(f"the chain list holds the spare flop {listed[0]}")
+        raise CheckError(f"the chain list holds the spare flop {listed[0]}, whose clock pin is tied")
     if spares:
-        say(f"{len(spares)} spare flops set apart: {' '.join(spares)}")
-    return spares
+        say(f"{len(spares)} unused spare flops set apart, clock pin on a tie cell: {' '.join(sorted(spares))}")
+    untied = sorted(named - spares)
+    if untied:
+        say(f"{len(untied)} spare flops with the clock pin off the tie cells, counted as any flop: {' '.join(untied)}")
+    return sorted(spares)
+
+
+def flops_on_no_chain(netlist, cells, chains):
+    """Name the flops of the netlist that are neither on a chain nor unused spares."""
+    spares = set(spare_flops(netlist, cells, chains))
+    listed = {instance for elements in chains.values() for instance, cell in elements if cell == SCAN_FLOP}
+    flops = {plain(instance) for cell, instance in cells if FLOP_CELL.match(cell)}
+    missing = sorted(flops - spares - listed)
+    if missing:
+        say(f"error: {len(missing)} flops of the netlist are on no chain: {' '.join(missing[:10])}")
+    return missing
 
 
 def check(arguments):
@@ -79,10 +124,11 @@ def check(arguments):
         latches = len(elements) - flops
         lengths.append(flops)
         say(f"chain {chain}: {flops} flops and {latches} lockup latches listed")
-    listed = {instance for elements in chains.values() for instance, cell in elements if cell == SCAN_FLOP}
     flop_cells = Counter(cell for cell, _ in cells if FLOP_CELL.match(cell))
     say(f"netlist flops: {', '.join(f'{count} {cell}' for cell, count in sorted(flop_cells.items()))}")
-    off_chain = sum(flop_cells.values()) - len(spare_flops(cells, chains)) - len(listed)
+    missing = flops_on_no_chain(netlist, cells, chains)
+    if missing:
+        return False, f"{len(missing)} flops on no chain"
 
     # Annotate the flops and build the bench
     delays, flops = write_delays(cells, "scan_flush_tb", work)
@@ -95,10 +141,6 @@ def check(arguments):
     # Shift all four chains at once
     plusargs = [f"+length{chain}={length}" for chain, length in enumerate(lengths)]
     passed, detail, _ = simulate(image, plusargs, work / "simulate.log", arguments.timeout)
-    if off_chain != 0:
-        say(f"error: {off_chain} flops of the netlist are on no chain")
-        passed = False
-        detail += f"; {off_chain} flops on no chain"
     return passed, detail
 
 
