@@ -184,11 +184,13 @@ def fill_column(column):
     return column, boxes, drawn, added
 
 
-# Fill the columns in parallel; the workers share the layout read above
+# Fill the columns in parallel; the workers share the layout read above.
+# The columns are taken back in die order rather than as they finish, because
+# the shapes are written in the order they are inserted.
 columns = list(range(die.left, die.right, um(tile)))
 drawn_total, added_total, count = {}, {}, 0
 with multiprocessing.get_context("fork").Pool(workers) as pool:
-    for column, boxes, drawn, added in pool.imap_unordered(fill_column, columns):
+    for column, boxes, drawn, added in pool.imap(fill_column, columns):
         for target, found in boxes.items():
             shapes_of_layer = top.shapes(layout.layer(*target))
             for box in found:
@@ -218,6 +220,10 @@ for layer in (device_keepout, metal_keepout, lower_keepout):
     layout.delete_layer(layer)
 options = db.SaveLayoutOptions()
 options.write_context_info = False
+
+# Write zero dates instead of the clock time, so that the same DEF always
+# gives the same bytes
+options.gds2_write_timestamps = False
 layout.write(output, options)
 report(f"wrote {output}")
 if misses:
