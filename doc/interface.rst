@@ -2,7 +2,7 @@
 Barbacena-RC interface
 ==========================
 
-This document gives what you see at the pins and in the registers of Barbacena-RC, and the outcome wherever two requests meet on one address or resource. The behaviour behind it is in *Barbacena-RC specification*. It describes release 1.1. Release 1.0 differs only in two registers and the interrupt, as `Release 1.0`_ gives.
+This document gives what you see at the pins and in the registers of Barbacena-RC, and the outcome wherever two requests meet on one address or resource. The behaviour behind it is in *Barbacena-RC specification*. It describes release 2.1. Releases 1.0, 1.1 and 2.0 differ from it only in two registers and the interrupt, as `Earlier releases`_ gives.
 
 Ports
 =====
@@ -197,7 +197,7 @@ Registers are eight bits wide. Multi-byte registers are little-endian. Writing a
    * - 0x01
      - ``VERSION``
      - RO
-     - 0x02
+     - 0x03
      - design version
    * - 0x02
      - ``HYPOTHESES``
@@ -218,7 +218,7 @@ Registers are eight bits wide. Multi-byte registers are little-endian. Writing a
      - ``IRQ_ENABLE``
      - RW
      - 0x03
-     - bit 0 enables ``irq`` on ``REPORT``, bit 1 on ``BIST_DONE`` and bit 2 on ``TMR_MISMATCH``
+     - bit 0 enables ``irq`` on ``REPORT``, bit 1 on ``BIST_DONE``, bit 2 on ``TMR_MISMATCH`` and bit 3 on ``FIFO_OVERFLOW``. Bits 7:4 read 0
    * - 0x06
      - ``OVERRUN``
      - RO, clear on write
@@ -320,7 +320,9 @@ The report registers (0x40 onwards) hold the read buffer. They change only when 
 Interrupt
 ---------
 
-``irq`` is high while (``STATUS.REPORT`` and ``IRQ_ENABLE`` bit 0) or (``STATUS.BIST_DONE`` and ``IRQ_ENABLE`` bit 1) or (``STATUS.TMR_MISMATCH`` and ``IRQ_ENABLE`` bit 2). It is a ``clk`` register loaded from these bits on every rising edge, so it follows a change of a status bit or an enable one ``clk`` cycle later. To clear the interrupt, write 1 to the status bit that raised it or clear its enable.
+``irq`` is high while (``STATUS.REPORT`` and ``IRQ_ENABLE`` bit 0) or (``STATUS.BIST_DONE`` and ``IRQ_ENABLE`` bit 1) or (``STATUS.TMR_MISMATCH`` and ``IRQ_ENABLE`` bit 2) or (``STATUS.FIFO_OVERFLOW`` and ``IRQ_ENABLE`` bit 3). It is a ``clk`` register loaded from these bits on every rising edge, so it follows a change of a status bit or an enable one ``clk`` cycle later. To clear an interrupt on ``REPORT``, ``BIST_DONE`` or ``TMR_MISMATCH``, write 1 to the status bit that raised it or clear its enable.
+
+``FIFO_OVERFLOW`` is set when a frame arrives while the input FIFO is full, and the frame is dropped. The flag is kept on the ``west_clk`` side and reaches ``STATUS`` and ``irq`` through a synchronizer on ``clk``. Counting the first rising ``clk`` edge after the ``west_clk`` edge that drops the frame as the first edge, ``STATUS.FIFO_OVERFLOW`` is set on the second edge and, with ``IRQ_ENABLE`` bit 3 set, ``irq`` is high from the third. Both come one edge later when the first sample misses the change. ``FIFO_OVERFLOW`` is read-only, so its interrupt ends with a datapath reset (``DATAPATH_RESET`` or ``BIST_START``), which clears the flag whether or not ``west_clk`` runs, or when you clear ``IRQ_ENABLE`` bit 3.
 
 ``TMR_MISMATCH`` is set when the three copies of a triplicated register disagree, as they do after an upset in one copy. Counting the first rising ``clk`` edge after the upset as the first edge, the bit and, with ``IRQ_ENABLE`` bit 2 set, the interrupt follow on these edges:
 
@@ -339,24 +341,31 @@ Interrupt
 
 ``irq`` then reaches the pin within the budget of `Port timing`_. After a chip reset, disagreement is ignored until the copies have settled, as *Barbacena-RC specification* gives under *Triplicated registers*.
 
-Release 1.0
------------
+Earlier releases
+----------------
 
-Release 1.0 sets and clears ``TMR_MISMATCH`` as 1.1 does. It differs from 1.1 only in these points:
+Every release sets and clears ``TMR_MISMATCH`` and ``FIFO_OVERFLOW`` as 2.1 does. Releases 1.1 and 2.0 have the same function, and the earlier releases differ from 2.1 only in these points:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
+     - Releases 1.1 and 2.0
      - Release 1.0
    * - ``VERSION``
+     - reads 0x02
      - reads 0x01
    * - ``IRQ_ENABLE`` bit 2
+     - as in 2.1
+     - reads 0 and ignores writes
+   * - ``IRQ_ENABLE`` bit 3
+     - reads 0 and ignores writes
      - reads 0 and ignores writes
    * - ``irq``
-     - has no ``TMR_MISMATCH`` term
+     - has no ``FIFO_OVERFLOW`` term
+     - has no ``TMR_MISMATCH`` or ``FIFO_OVERFLOW`` term
 
-``IRQ_ENABLE`` resets to 0x03 on both releases, so software written for 1.0 sees no new interrupt on 1.1 unless it writes 1 to bit 2. Read ``VERSION`` to tell the releases apart.
+``IRQ_ENABLE`` resets to 0x03 on every release, so the newer interrupts are off after reset. Software written for 1.1 or 2.0 sees no new interrupt on 2.1 unless it writes 1 to bit 3, for example by writing 0x0F to ``IRQ_ENABLE``, which reads back 0x07 on 1.1 and 2.0. Software written for 1.0 sees no new interrupt on a later release unless it writes 1 to bit 2 or bit 3. Read ``VERSION`` to tell the releases apart. Releases 1.1 and 2.0 read the same value, because they have the same function.
 
 Where requests meet
 ===================

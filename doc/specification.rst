@@ -4,7 +4,7 @@ Barbacena-RC specification
 
 Barbacena-RC is a photon-timestamp ranging correlator for optical satellite terminals. It sits between the detector's time-to-digital front end and the terminal's demodulator. Every 15 ns frame the front end forwards up to two photon timestamps on the west pads. The chip folds each photon modulo the downlink's pulse-pattern period into 256 phase bins under ``HYPOTHESES`` Doppler rate hypotheses, keeps one histogram per hypothesis and dwell, finds the best peak, and steers a second-order delay-and-rate loop with it. Each photon also leaves on the east pads as its phase under the tracked hypothesis. An SPI slave carries configuration, dwell reports and memory BIST control.
 
-The chip is one flat design with its own pad ring in IHP SG13G2. The core runs at 133.33 MHz. ``HYPOTHESES`` is a parameter of ``barbacena_core`` from 4 to 6. The chip is built with 6, the count whose synthesized size comes nearest the planned 31,000 cells, so it has twelve SRAMs. Ports, registers and the outcome of colliding requests are given in *Barbacena-RC interface*. This document gives the behaviour behind them. It describes release 1.1, and `Releases`_ gives how 1.1 was made from release 1.0.
+The chip is one flat design with its own pad ring in IHP SG13G2. The core runs at 133.33 MHz. ``HYPOTHESES`` is a parameter of ``barbacena_core`` from 4 to 6. The chip is built with 6, the count whose synthesized size comes nearest the planned 31,000 cells, so it has twelve SRAMs. Ports, registers and the outcome of colliding requests are given in *Barbacena-RC interface*. This document gives the behaviour behind them. It describes release 2.1, and `Releases`_ gives how each release was made from the one before.
 
 Clocks
 ======
@@ -76,7 +76,7 @@ Data flow
 West capture and input FIFO
 ---------------------------
 
-The words of the input FIFO are the west capture registers. On every rising ``west_clk`` edge while ``READY`` is high in the ``west_clk`` domain, ``west_frame``, ``west_valid``, ``west_fine1`` and ``west_fine0`` are written from the pads into the word at the write pointer as a 19-bit word (bit 18 frame mark, bits 17:16 lane valid, bits 15:8 lane 1 fine time, bits 7:0 lane 0 fine time), and the write pointer advances on the same edge. Every frame, marked or not, is therefore in the FIFO once the edge that samples it has passed, and a pause in ``west_clk`` after the last frame of a dwell does not hold back its report. The FIFO holds eight words, with Gray-coded pointers that cross through two-stage synchronizers. A push into a full FIFO drops the frame and sets the sticky ``FIFO_OVERFLOW`` status bit. Because ``clk`` runs at exactly twice the frame rate and one frame is popped every two cycles, the FIFO never fills in operation.
+The words of the input FIFO are the west capture registers. On every rising ``west_clk`` edge while ``READY`` is high in the ``west_clk`` domain, ``west_frame``, ``west_valid``, ``west_fine1`` and ``west_fine0`` are written from the pads into the word at the write pointer as a 19-bit word (bit 18 frame mark, bits 17:16 lane valid, bits 15:8 lane 1 fine time, bits 7:0 lane 0 fine time), and the write pointer advances on the same edge. Every frame, marked or not, is therefore in the FIFO once the edge that samples it has passed, and a pause in ``west_clk`` after the last frame of a dwell does not hold back its report. The FIFO holds eight words, with Gray-coded pointers that cross through two-stage synchronizers. A push into a full FIFO drops the frame and sets the sticky ``FIFO_OVERFLOW`` status bit, which from release 2.1 can also raise ``irq`` (see `Register file and interrupt`_). Because ``clk`` runs at exactly twice the frame rate and one frame is popped every two cycles, the FIFO never fills in operation.
 
 Frame sequencer
 ---------------
@@ -210,14 +210,14 @@ The loop's rate and pending correction, the staged values, the sequencer's state
 
 Disagreement is ignored until all three release stages of the register file have been released for one full cycle. The three synchronizers can release one edge apart (skew between their reset pins, or a metastable first stage), and copy 0 of a counter then advances one cycle before copies 1 and 2 with no upset. The copies agree again one cycle after the last release, so ``TMR_MISMATCH`` counts disagreement from the second rising ``clk`` edge after the last stage flip-flop is released. Every region's stage flip-flop of one copy releases on the same edge, so the register file's stage stands for all regions.
 
-The voters of the configuration registers in the register file report their disagreement to ``TMR_MISMATCH`` directly. Those of the sequencer, fold and loop are first collected into one register of the core, which their disagreement passes on its way. In release 1.1 ``TMR_MISMATCH`` can also raise ``irq`` (see `Register file and interrupt`_). *Barbacena-RC interface* gives the cycles from an upset to ``TMR_MISMATCH`` and to ``irq``.
+The voters of the configuration registers in the register file report their disagreement to ``TMR_MISMATCH`` directly. Those of the sequencer, fold and loop are first collected into one register of the core, which their disagreement passes on its way. From release 1.1 on, ``TMR_MISMATCH`` can also raise ``irq`` (see `Register file and interrupt`_). *Barbacena-RC interface* gives the cycles from an upset to ``TMR_MISMATCH`` and to ``irq``.
 
 Register file and interrupt
 ===========================
 
-The register file holds the configuration registers, the status bits, the report buffer and the interrupt. ``REPORT``, ``BIST_DONE`` and ``TMR_MISMATCH`` are sticky flip-flops. Each is set by its event and cleared by a write of 1 to its bit of ``STATUS``, and when the event and the write come in one cycle the event wins.
+The register file holds the configuration registers, the status bits, the report buffer and the interrupt. ``REPORT``, ``BIST_DONE`` and ``TMR_MISMATCH`` are sticky flip-flops. Each is set by its event and cleared by a write of 1 to its bit of ``STATUS``, and when the event and the write come in one cycle the event wins. ``FIFO_OVERFLOW`` is the input FIFO's sticky flag, which is held on the ``west_clk`` side. The register file takes it into ``clk`` through a ``sync_2ff`` synchronizer, and ``STATUS`` reads that copy. No write clears it. The chip reset and the datapath reset clear the flag at the FIFO, as `Resets`_ gives, and the copy follows.
 
-``irq`` is a flip-flop reset with the register file. On every ``clk`` edge it loads the OR of the three sticky bits, each gated by its bit of ``IRQ_ENABLE``, and it drives the ``irq`` pad. ``IRQ_ENABLE`` is a triplicated register of three bits that resets to 0x03. The ``TMR_MISMATCH`` term is therefore off until software sets bit 2. Disagreement among the copies of ``IRQ_ENABLE``, bit 2 included, sets ``TMR_MISMATCH`` like that of every other configuration register.
+``irq`` is a flip-flop reset with the register file. On every ``clk`` edge it loads the OR of ``REPORT``, ``BIST_DONE``, ``TMR_MISMATCH`` and the synchronized ``FIFO_OVERFLOW``, each gated by its bit of ``IRQ_ENABLE``, and it drives the ``irq`` pad. The ``FIFO_OVERFLOW`` term takes the same ``clk`` copy that ``STATUS`` reads, so it adds no clock crossing. ``IRQ_ENABLE`` is a triplicated register of four bits that resets to 0x03. The ``TMR_MISMATCH`` and ``FIFO_OVERFLOW`` terms are therefore off until software sets bit 2 or bit 3. Disagreement among the copies of ``IRQ_ENABLE``, bits 2 and 3 included, sets ``TMR_MISMATCH`` like that of every other configuration register. In releases 1.1 and 2.0 ``IRQ_ENABLE`` has three bits and ``irq`` no ``FIFO_OVERFLOW`` term, and in release 1.0 ``IRQ_ENABLE`` has two bits and ``irq`` neither of those two terms.
 
 Memory BIST
 ===========
@@ -329,4 +329,6 @@ Releases
 
 Release 1.0 is the released layout, commit 3de6c47. Release 1.1 adds the interrupt on ``TMR_MISMATCH`` as an ECO on that layout. Its RTL is the 1.0 RTL with one patch to the register file (in ``eco/tmr_irq``). The 1.0 RTL, flow scripts and database stay as they are, and the build of 1.0 does not change.
 
-The ECO adds three flip-flops, the copies of ``IRQ_ENABLE`` bit 2. It changes three pieces of logic: the input of ``irq``, the input of ``TMR_MISMATCH``, which now also takes the disagreement of the new copies, and the read data of ``IRQ_ENABLE`` and ``VERSION``. The new and changed cells are placed in free sites beside the register file's logic at the north end of the spine. The three flip-flops are clocked from the nearest leaf buffer of the ``clk`` tree and stitched into a scan chain. Every 1.0 cell stays in place, and the floorplan, pads and power grid are those of 1.0. *Barbacena-RC interface* gives what software sees of each release.
+The ECO adds three flip-flops, the copies of ``IRQ_ENABLE`` bit 2. It changes three pieces of logic: the input of ``irq``, the input of ``TMR_MISMATCH``, which now also takes the disagreement of the new copies, and the read data of ``IRQ_ENABLE`` and ``VERSION``. The new and changed cells are placed in free sites beside the register file's logic at the north end of the spine. The three flip-flops are clocked from the nearest leaf buffer of the ``clk`` tree and stitched into a scan chain. Every 1.0 cell stays in place, and the floorplan, pads and power grid are those of 1.0.
+
+Release 2.0 is revision B (see `Revision B`_), a new full-layer base with the function of release 1.1. Release 2.1 adds the interrupt on ``FIFO_OVERFLOW``. Its RTL is the 1.1 RTL with a second patch to the register file (in ``eco/fifo_irq``), which adds the three copies of ``IRQ_ENABLE`` bit 3 and changes the input of ``irq``, the input of ``TMR_MISMATCH``, which now also takes the disagreement of the new copies, and the read data of ``IRQ_ENABLE`` and ``VERSION``. Release 2.1 is made in metal alone on revision B's spare cells, so its ports and timing are those of revision B. *Barbacena-RC interface* gives what software sees of each release.
