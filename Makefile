@@ -173,7 +173,7 @@ image: $(call stamp,placed)
 # Landing checks: reference model, bench with mutants, the RTL upsets, the flow through
 # detailed placement with its gates, and the early sign-off of the placed constraints
 SIGNOFF_CONFIG := signoff/barbacena.toml
-ci: model-test function eco-function rtl-upset eco-rtl-upset gates early rev-b-gates rev-b-early
+ci: model-test function eco-function fifo-function rtl-upset eco-rtl-upset fifo-rtl-upset gates early rev-b-gates rev-b-early fifo-map-check
 
 model-test:
 	python3 -m unittest -v model.test_model
@@ -467,11 +467,13 @@ rev-b-scripts: $(call eco_stamp,eco_src)
 # revision B's final database. The patches in eco/fifo_irq go on top of the 1.1
 # copy; revision B's stages, scripts and databases stay as they are.
 FIFO_DIR := build/fifo_irq
+FIFO_SIGNOFF_CONFIG := signoff/barbacena_fifo_irq.toml
 FIFO_SRC := $(FIFO_DIR)/src
 FIFO_PATCHES := $(sort $(wildcard eco/fifo_irq/*.patch))
 FIFO_RTL := $(addprefix $(FIFO_SRC)/,$(BASE_RTL))
 fifo_src_hash := $(call hash,$(ECO_PATCHES) $(FIFO_PATCHES) $(BASE_RTL) $(BENCH_FILES),)
-fifo_synth_hash := $(call hash,flow/synth.tcl flow/abc.script flow/check_tmr.tcl flow/settings.tcl,$(fifo_src_hash) $(HYPOTHESES) $(overrides))
+# Synthesis is the same in either context, so its hash leaves out REVISION
+fifo_synth_hash := $(call hash,flow/synth.tcl flow/abc.script flow/check_tmr.tcl flow/settings.tcl,$(fifo_src_hash) $(HYPOTHESES))
 fifo_stamp = $(FIFO_DIR)/stamps/$(1).$($(1)_hash)
 
 # Run a 2.1 stage, keep its log and leave its stamp
@@ -497,13 +499,77 @@ $(call fifo_stamp,fifo_synth): $(call fifo_stamp,fifo_src)
 	$(call fifo_stage,fifo_synth,TMPDIR=/tmp RTL_FILES="$(FIFO_RTL)" DESIGN_DIR=$(FIFO_DIR) yosys -c flow/synth.tcl && \
 	  tclsh flow/check_tmr.tcl $(FIFO_DIR))
 
+# The change itself runs in revision B's context (make fifo-build), where the
+# final stamp is revision B's
+ifeq ($(REVISION),B)
+fifo_patch_hash := $(call hash,flow/eco_cones.py,$(fifo_synth_hash) $(final_hash))
+fifo_map_hash := $(call hash,flow/spare_map.py flow/eco_frozen.py,$(fifo_patch_hash))
+fifo_route_hash := $(call hash,flow/eco_spares.tcl flow/eco_spares_timing.tcl flow/extract.tcl constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc,$(fifo_map_hash))
+fifo_final_hash := $(call hash,flow/final.tcl,$(fifo_route_hash))
+fifo_gds_hash := $(call hash,flow/gds.py flow/fill.py,$(fifo_final_hash))
+fifo_views_hash := $(call hash,flow/handoff.tcl constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc,$(fifo_final_hash))
+
+.PHONY: fifo_patch fifo_map fifo_route fifo_final fifo_gds fifo_views
+fifo_patch: $(call fifo_stamp,fifo_patch)
+fifo_map: $(call fifo_stamp,fifo_map)
+fifo_route: $(call fifo_stamp,fifo_route)
+fifo_final: $(call fifo_stamp,fifo_final)
+fifo_gds: $(call fifo_stamp,fifo_gds)
+fifo_views: $(call fifo_stamp,fifo_views)
+
+# Find the cones that change against revision B's final netlist, each changed
+# register as its old next state with a small difference where one exists
+$(call fifo_stamp,fifo_patch): $(call fifo_stamp,fifo_synth) $(call stamp,final)
+	$(call fifo_stage,fifo_patch,python3 flow/eco_cones.py --difference --old $(DESIGN_DIR)/final.v --new $(FIFO_DIR)/synth.v \
+	  --def $(DESIGN_DIR)/final.def --liberty $(slow_libs) --prefix eco_fifo_irq --out $(FIFO_DIR)/patch.json)
+
+# Map the patch onto the spare types, give each cell the nearest free spare,
+# prove the mapped patch, and check that the configuration holds its frozen
+# table and ceilings
+$(call fifo_stamp,fifo_map): $(call fifo_stamp,fifo_patch)
+	$(call fifo_stage,fifo_map,python3 flow/spare_map.py --patch $(FIFO_DIR)/patch.json --old $(DESIGN_DIR)/final.v \
+	  --new $(FIFO_DIR)/synth.v --def $(DESIGN_DIR)/final.def --spares $(DESIGN_DIR)/spare_cells.txt \
+	  --liberty $(slow_libs) --prefix eco_fifo_irq --work $(FIFO_DIR)/map --out $(FIFO_DIR)/map.json && \
+	  python3 flow/eco_frozen.py --map $(FIFO_DIR)/map.json --config $(FIFO_SIGNOFF_CONFIG) --check)
+
+# Rewire the spares on revision B's final database and route globally, check
+# setup and hold through the changed nets in every mode at both corners, then
+# route in detail and extract in a session of its own
+$(call fifo_stamp,fifo_route): $(call fifo_stamp,fifo_map)
+	$(call fifo_stage,fifo_route,mkdir -p $(FIFO_DIR)/reports && cp $(DESIGN_DIR)/reports/eco_slack.txt $(FIFO_DIR)/reports/start_slack.txt && \
+	  START=$(DESIGN_DIR)/final.odb START_CHAINS=$(DESIGN_DIR)/scan_chains.txt MAP=$(FIFO_DIR)/map.json PREFIX=eco_fifo_irq \
+	  DESIGN_DIR=$(FIFO_DIR) $(OPENROAD) flow/eco_spares.tcl && \
+	  for corner in slow fast; do for mode in func mbist shift; do \
+	    MODE=$$mode CORNER=$$corner DESIGN_DIR=$(FIFO_DIR) $(OPENROAD) flow/eco_spares_timing.tcl || exit 1; done; done && \
+	  INPUT=eco REFERENCE=start DESIGN_DIR=$(FIFO_DIR) $(OPENROAD) flow/extract.tcl)
+
+$(call fifo_stamp,fifo_final): $(call fifo_stamp,fifo_route)
+	$(call fifo_stage,fifo_final,DESIGN_DIR=$(FIFO_DIR) $(OPENROAD) flow/final.tcl)
+
+$(call fifo_stamp,fifo_gds): $(call fifo_stamp,fifo_final)
+	$(call fifo_stage,fifo_gds,$(KLAYOUT_PYTHON) flow/gds.py $(FIFO_DIR) && $(KLAYOUT_PYTHON) flow/fill.py $(FIFO_DIR))
+
+$(call fifo_stamp,fifo_views): $(call fifo_stamp,fifo_final)
+	$(call fifo_stage,fifo_views,for corner in slow typ fast; do CORNER=$$corner DESIGN_DIR=$(FIFO_DIR) $(OPENROAD) flow/handoff.tcl || exit 1; done; \
+	  for mode in func mbist shift; do MODE=$$mode DESIGN_DIR=$(FIFO_DIR) $(OPENROAD) flow/handoff.tcl || exit 1; done)
+endif
+
+# Any 2.1 stage in revision B's context: make fifo-build, fifo-route
+.PHONY: fifo-build
+fifo-build: $(call eco_stamp,eco_src)
+	$(rev_b_make) fifo_gds fifo_views
+
+fifo-%: $(call eco_stamp,eco_src)
+	$(rev_b_make) fifo_$*
+
 # Release 2.1 checks on the patched copy
-FIFO_SIGNOFF_CONFIG := signoff/barbacena_fifo_irq.toml
 FIFO_SIGNOFF_OUT := build/signoff/barbacena_fifo_irq
 FIFO_DESIGN := eco/fifo_irq/design.json
 fifo_check_vars := DESIGN_DIR=$(FIFO_DIR) CHECK_SOURCE=$(FIFO_SRC) CHECK_DESIGN=$(FIFO_DESIGN) CHECK_WORK=fifo_irq \
-  UPSET_FLAGS=--interrupt RTL_UPSET_TESTS="--test upsets --test reset_skew --test tmr_irq" \
-  SIGNOFF_CONFIG=$(FIFO_SIGNOFF_CONFIG) SIGNOFF_OUT=$(FIFO_SIGNOFF_OUT) IR_IMAGES=$(FIFO_DIR)/ir IR_PREFIX=fifo_irq_
+  UPSET_FLAGS="--interrupt --fifo-flops $(FIFO_DIR)/map.json" RTL_UPSET_TESTS="--test upsets --test reset_skew --test tmr_irq --test fifo_irq" \
+  SIGNOFF_CONFIG=$(FIFO_SIGNOFF_CONFIG) SIGNOFF_OUT=$(FIFO_SIGNOFF_OUT) IR_IMAGES=$(FIFO_DIR)/ir IR_PREFIX=fifo_irq_ \
+  FLOORPLAN_LOG=build/barbacena_rev_b/logs/floorplan.log IR_BOUNDS="--at-most VDD 0.4202 --at-most VSS 0.3488" \
+  CLOCK_SLOW_BOUNDS="MAX_SKEW=0.424 MAX_INSERTION=3.204" REVISION=B
 
 .PHONY: fifo-function fifo-rtl-upset
 fifo-function: $(call fifo_stamp,fifo_src)
@@ -512,15 +578,117 @@ fifo-function: $(call fifo_stamp,fifo_src)
 fifo-rtl-upset: $(call fifo_stamp,fifo_src)
 	$(MAKE) --no-print-directory rtl-upset $(fifo_check_vars)
 
-# Whole sign-off: release 1.0 and its 1.1 ECO, and revision B beside them,
-# each to GDS and its views; then the sign-off command on the three, side by
-# side, and the project's checks on each. Every part runs; the target fails at
-# the end if any part failed. The ECO stages are defined above, so this target
-# comes last, where its prerequisites expand to their stamps.
+# The project's own checks on the 2.1 final database. Its clock tree bounds
+# are the smaller of revision B's figures plus 20 ps and revision B's own
+# bounds; its IR bounds are revision B's.
+.PHONY: fifo-scripts fifo-handoff fifo-map-check
+fifo-scripts: $(call fifo_stamp,fifo_src)
+	$(MAKE) --no-print-directory project-checks $(fifo_check_vars)
+
+# Hand-off folder of 2.1: the views, the change list, the spare cell list
+# with each cell used or free, and the masks that change
+fifo-handoff: $(call eco_stamp,eco_src)
+	$(rev_b_make) fifo_gds fifo_views
+	python3 flow/change_list.py --map $(FIFO_DIR)/map.json --spares $(REV_B_DIR)/spare_cells.txt \
+	  --chains $(FIFO_DIR)/scan_chains.txt --out $(FIFO_DIR)
+	$(MAKE) --no-print-directory gds-compare
+	python3 flow/handoff.py --design $(FIFO_DIR) --out $(FIFO_DIR)/handoff --spares --extra change_list.txt changed_masks.txt \
+	  $(if $(COMMIT),--commit "$(COMMIT)")
+
+# Steps 1 and 2 of the change for the landing checks: the patch against
+# revision B's placement with spares, its mapping onto the spare types alone,
+# a free spare for every cell, and the proof of the mapped patch
+FIFO_PLACED_DIR := build/fifo_irq_placed
+fifo-map-check: $(call fifo_stamp,fifo_synth)
+	$(rev_b_make) spares
+	mkdir -p $(FIFO_PLACED_DIR)
+	echo 'read_db $(REV_B_DIR)/spares.odb; write_verilog $(FIFO_PLACED_DIR)/spares.v; write_def $(FIFO_PLACED_DIR)/spares.def' | $(OPENROAD)
+	python3 flow/eco_cones.py --difference --old $(FIFO_PLACED_DIR)/spares.v --new $(FIFO_DIR)/synth.v \
+	  --def $(FIFO_PLACED_DIR)/spares.def --liberty $(slow_libs) --prefix eco_fifo_irq --out $(FIFO_PLACED_DIR)/patch.json
+	python3 flow/spare_map.py --patch $(FIFO_PLACED_DIR)/patch.json --old $(FIFO_PLACED_DIR)/spares.v \
+	  --new $(FIFO_DIR)/synth.v --def $(FIFO_PLACED_DIR)/spares.def --spares $(REV_B_DIR)/spare_cells.txt \
+	  --liberty $(slow_libs) --prefix eco_fifo_irq --work $(FIFO_PLACED_DIR)/map --out $(FIFO_PLACED_DIR)/map.json
+	python3 tests/cases/spares/bad_patch.py $(FIFO_PLACED_DIR)/patch.json $(FIFO_PLACED_DIR)/bad_patch.json
+	@if python3 flow/spare_map.py --patch $(FIFO_PLACED_DIR)/bad_patch.json --old $(FIFO_PLACED_DIR)/spares.v \
+	  --new $(FIFO_DIR)/synth.v --def $(FIFO_PLACED_DIR)/spares.def --spares $(REV_B_DIR)/spare_cells.txt \
+	  --liberty $(slow_libs) --prefix eco_fifo_irq --work $(FIFO_PLACED_DIR)/bad_map --out $(FIFO_PLACED_DIR)/bad_map.json \
+	  > $(FIFO_PLACED_DIR)/bad_map.log 2>&1; then \
+	  echo "the proof passed a patch with a wrong gate"; exit 1; \
+	fi; \
+	grep "FAIL the mapped patch is not proved" $(FIFO_PLACED_DIR)/bad_map.log && \
+	  echo "fifo-map-check: the proof fails on the patch with a wrong gate, as it must"
+
+# Bad inputs of the project's checks, each of which must fail on them. The
+# spare cases need revision B (make rev-b-spares-bad); the clock gate case runs
+# on any final database. The inputs are written into the design's folder.
+comma := ,
+spare_work = --work $(if $(CHECK_WORK),$(CHECK_WORK)/)$(1)
+
+# Run a check that must fail, and pass only if it failed and printed the given
+# text. Arguments: the command, its log and the text.
+define expect_failure
+@($(1)) > $(2) 2>&1; status=$$?; grep -v "^\[INFO ODB" $(2); \
+	if [ $$status -ne 0 ] && grep -qF -- "$(3)" $(2); then echo "failed as it must: $(3)"; \
+	else echo "error: no failure with '$(3)' (exit status $$status)"; exit 1; fi
+endef
+
+# Both spare cases of one scan check: the small netlist kept in tests/cases/spares,
+# and revision B's final netlist with a spare flop put to use. Argument: the script.
+small_spare_case := --netlist tests/cases/spares/used_spare.v --chains tests/cases/spares/used_spare_chains.txt
+used_spare_case = --netlist $(DESIGN_DIR)/final_used_spare.v --chains $(DESIGN_DIR)/scan_chains.txt $(source_flag)
+define scan_bad
+$(call expect_failure,python3 scripts/$(1).py $(small_spare_case) $(call spare_work,small_spare_$(1)),$(DESIGN_DIR)/logs/small_spare_$(1).log,1 flops of the netlist are on no chain: spare_0_sdfrbpq_1)
+$(call expect_failure,python3 scripts/$(1).py $(used_spare_case) $(call spare_work,used_spare_$(1)),$(DESIGN_DIR)/logs/used_spare_$(1).log,1 flops of the netlist are on no chain: spare_0_sdfrbpq_0)
+endef
+
+.PHONY: spare-inputs scan-flush-bad scan-capture-bad floorplan-bad spares-bad clock-density-bad
+spare-inputs:
+	INPUT=spares $(OPENROAD) tests/cases/spares/used_spare.tcl
+	INPUT=final $(OPENROAD) tests/cases/spares/used_spare.tcl
+
+scan-flush-bad: spare-inputs
+	$(call scan_bad,scan_flush_check)
+
+scan-capture-bad: spare-inputs
+	$(call scan_bad,scan_capture_check)
+
+floorplan-bad: spare-inputs
+	$(call expect_failure,STAGE=spares_used_spare $(OPENROAD) flow/check_floorplan.tcl,$(DESIGN_DIR)/logs/used_spare_floorplan.log,FAIL 1 scan flops on no chain$(comma) such as spare_0_sdfrbpq_0)
+
+spares-bad: scan-flush-bad scan-capture-bad floorplan-bad
+
+# The clock gate as the seventh clock cell of a 40 um square
+clock-density-bad:
+	$(OPENROAD) tests/cases/clock_gate_square.tcl
+	$(call expect_failure,DATABASE=$(DESIGN_DIR)/clock_gate_square.odb $(OPENROAD) scripts/clock_density.tcl,$(DESIGN_DIR)/logs/clock_gate_square.log,FIGURE clock_cells_per_square 7)
+
+# Layer comparison of revision B's and 2.1's GDS, which writes the masks that
+# change for the hand-off
+GDS_BAD_DIR := build/gds_compare_bad
+.PHONY: gds-compare gds-compare-bad
+gds-compare:
+	$(KLAYOUT_PYTHON) scripts/gds_compare.py $(REV_B_DIR)/final.gds $(FIFO_DIR)/final.gds --changed-masks $(FIFO_DIR)/changed_masks.txt
+
+# Move one Activ shape of revision B's GDS by 10 nm; the comparison must fail
+gds-compare-bad:
+	mkdir -p $(GDS_BAD_DIR)
+	$(KLAYOUT_PYTHON) scripts/gds_compare.py --make-bad $(REV_B_DIR)/final.gds $(GDS_BAD_DIR)/final.gds
+	@$(KLAYOUT_PYTHON) scripts/gds_compare.py $(REV_B_DIR)/final.gds $(GDS_BAD_DIR)/final.gds > $(GDS_BAD_DIR)/compare.log 2>&1; \
+	status=$$?; cat $(GDS_BAD_DIR)/compare.log; \
+	if [ $$status -ne 0 ] && grep -q "FAIL base layers differ: Activ" $(GDS_BAD_DIR)/compare.log; then \
+	  echo "gds-compare-bad: the comparison failed on the moved Activ shape, as it must"; \
+	else echo "gds-compare-bad: error, the comparison did not fail on the moved Activ shape (exit status $$status)"; exit 1; fi
+
+# Whole sign-off: release 1.0 and its 1.1 ECO, and revision B with the 2.1
+# change beside them, each to GDS and its views; then the sign-off command on
+# the four, side by side, the project's checks on each, and the layer
+# comparison of revision B's and 2.1's GDS. Every part runs; the target fails
+# at the end if any part failed. The ECO stages are defined above, so this
+# target comes last, where its prerequisites expand to their stamps.
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
 signoff:
 	@status=0; mkdir -p build/signoff; \
-	$(MAKE) --no-print-directory rev-b-build > build/signoff/rev_b_build.log 2>&1 & \
+	( $(MAKE) --no-print-directory rev-b-build && $(MAKE) --no-print-directory fifo-build ) > build/signoff/rev_b_build.log 2>&1 & \
 	rev_b_run=$$!; \
 	$(MAKE) --no-print-directory gds views eco_gds eco_views || status=1; \
 	wait $$rev_b_run || status=1; \
@@ -530,16 +698,23 @@ signoff:
 	eco_run=$$!; \
 	signoff run $(REV_B_SIGNOFF_CONFIG) --out $(REV_B_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/barbacena_rev_b.log 2>&1 & \
 	rev_b_run=$$!; \
+	signoff run $(FIFO_SIGNOFF_CONFIG) --out $(FIFO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/barbacena_fifo_irq.log 2>&1 & \
+	fifo_run=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$eco_run || status=1; \
 	wait $$rev_b_run || status=1; \
-	cat build/signoff/barbacena_tmr_irq.log build/signoff/barbacena_rev_b.log; \
+	wait $$fifo_run || status=1; \
+	cat build/signoff/barbacena_tmr_irq.log build/signoff/barbacena_rev_b.log build/signoff/barbacena_fifo_irq.log; \
 	$(MAKE) --no-print-directory scripts > build/signoff/scripts.log 2>&1 & \
 	scripts_run=$$!; \
 	$(MAKE) --no-print-directory rev-b-scripts > build/signoff/rev_b_scripts.log 2>&1 & \
 	rev_b_scripts_run=$$!; \
+	$(MAKE) --no-print-directory fifo-scripts > build/signoff/fifo_scripts.log 2>&1 & \
+	fifo_scripts_run=$$!; \
 	$(MAKE) --no-print-directory eco-scripts || status=1; \
 	wait $$scripts_run || status=1; \
 	wait $$rev_b_scripts_run || status=1; \
-	cat build/signoff/scripts.log build/signoff/rev_b_scripts.log; \
+	wait $$fifo_scripts_run || status=1; \
+	cat build/signoff/scripts.log build/signoff/rev_b_scripts.log build/signoff/fifo_scripts.log; \
+	$(MAKE) --no-print-directory gds-compare || status=1; \
 	exit $$status

@@ -597,68 +597,194 @@ def main():
                       "pins": {**pins, output_pin: output}, "near": anchor, "from": origin})
         return output
 
-    # Give a changed register its old next state with a difference h: new =
-    # old | h where the old state never exceeds the new one, new = old & ~h
-    # where the new never exceeds the old. h is an AND of terms, each a net of
-    # the old cone or a cheap net of the new one, or its complement, chosen
-    # greedily on the patterns; the spare mapping proves the result.
+    # Logic depth of a net of the old netlist from the registers and ports,
+    # which stands in for its arrival time
+    depths = {}
+
+    def depth(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in depths:
+                stack.pop()
+                continue
+            driver = old.driver.get(current)
+            if current.startswith("1'b") or driver is None or not old.is_combinational(driver[0]):
+                depths[current] = 0
+                stack.pop()
+                continue
+            inputs = gate_inputs(old, driver[0]).values()
+            missing = [source for source in inputs if source not in depths]
+            if missing:
+                stack.extend(missing)
+                continue
+            depths[current] = 1 + max([depths[source] for source in inputs], default=0)
+            stack.pop()
+        return depths[net]
+
+    def gate_inputs(design, instance):
+        cell = design.cell_of(instance)
+        return {pin: design.resolve(bits[0]) for pin, bits in design.netlist["instances"][instance]["pins"].items()
+                if bits and cell["pins"].get(pin, {}).get("direction") == "input"}
+
+    def gate_output(design, instance):
+        cell = design.cell_of(instance)
+        for pin, bits in design.netlist["instances"][instance]["pins"].items():
+            if bits and cell["pins"].get(pin, {}).get("direction") == "output":
+                return pin, design.resolve(bits[0])
+        fail(f"{instance} has no connected output")
+
+    # Give a changed register its new next state by changing one input pin of
+    # its old cone: the pin takes its old net with a difference h, as n | h or
+    # n & ~h. The pin's gate must feed only this register, so no other
+    # register sees the change. h is an AND of terms, each a net of the old
+    # cone or a cheap net of the new one, or its complement, chosen greedily
+    # on the patterns; the spare mapping proves the result. Of the pins that
+    # allow it, the one whose change adds least logic depth ahead of the gate's
+    # slowest other input is taken, so that the change stays off the critical
+    # path where it can; the register's own D pin is one of them.
     def difference(instance, d_new, d_old, anchor):
-        old_bits = old_value(d_old)
-        new_bits = new_value(d_new)
-        if old_bits & ~new_bits & MASK == 0:
-            form, cover, bound = "or", new_bits & ~old_bits & MASK, new_bits
-        elif new_bits & ~old_bits & MASK == 0:
-            form, cover, bound = "and", old_bits & ~new_bits & MASK, ~new_bits & MASK
-        else:
-            return None
+        target = new_value(d_new)
+        gates = [net for net in cone_nets(old, d_old) if old.driver.get(net)
+                 and old.is_combinational(old.driver[net][0])]
+        gates = [old.driver[net][0] for net in gates]
+        gate_set = set(gates)
+        order = []
+        placed = set()
+
+        def visit(gate_name):
+            if gate_name in placed:
+                return
+            placed.add(gate_name)
+            for source in gate_inputs(old, gate_name).values():
+                driver = old.driver.get(source)
+                if driver and driver[0] in gate_set:
+                    visit(driver[0])
+            order.append(gate_name)
+
+        for gate_name in sorted(gates):
+            visit(gate_name)
+
+        # A gate qualifies when everything that it drives ends at this D pin
+        def feeds_only_register(gate_name):
+            work = [gate_output(old, gate_name)[1]]
+            seen = set()
+            while work:
+                net = work.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                for load, pin, bit in old.loads.get(net, []):
+                    if load == instance and pin == "D":
+                        continue
+                    if load not in gate_set:
+                        return False
+                    work.append(gate_output(old, load)[1])
+            return True
+
+        def d_with(gate_name, pin, value):
+            values = {}
+            for current in order:
+                inputs = {name: values.get(source, old_value(source) if not source.startswith("1'b") else
+                                           (MASK if source == "1'b1" else 0))
+                          for name, source in gate_inputs(old, current).items()}
+                if current == gate_name:
+                    inputs[pin] = value
+                output_pin, output = gate_output(old, current)
+                values[output] = eval(compiled(old.cell_of(current)["pins"][output_pin]["function"]), {"MASK": MASK},
+                                      {"v": inputs})
+            return values[d_old] if d_old in values else old_value(d_old)
+
+        candidates = [(instance, "D", d_old, MASK & ~target, target, 0)]
+        for gate_name in order:
+            if not feeds_only_register(gate_name):
+                continue
+            inputs = gate_inputs(old, gate_name)
+            for pin, net in inputs.items():
+                if net.startswith("1'b"):
+                    continue
+                low = d_with(gate_name, pin, 0)
+                high = d_with(gate_name, pin, MASK)
+                if (low ^ target) & (high ^ target) & MASK:
+                    continue
+                must_one = ~(high ^ target) & (low ^ target) & MASK
+                must_zero = ~(low ^ target) & (high ^ target) & MASK
+                others = max([depth(source) for name, source in inputs.items() if name != pin], default=0)
+                candidates.append((gate_name, pin, net, must_zero, must_one, others))
+
         terms = []
         for net in cone_nets(old, d_old):
             if net != d_old and room(net):
-                terms.append((0, "old", net, old_value(net)))
+                terms.append((0, "old", net, old_value(net), depth(net)))
         for net in cone_nets(new, d_new):
             if net != d_new and build_cost(net) <= 4:
-                terms.append((build_cost(net), "new", net, new_value(net)))
-        pool = []
-        for cost, kind, net, value in terms:
-            for inverted in (False, True):
-                bits = ~value & MASK if inverted else value
-                if bits & cover == cover and bin(bits).count("1") > 0:
-                    pool.append((cost + inverted, kind, net, inverted, bits))
-        chosen = []
-        product = MASK
-        while product & ~bound & MASK:
-            outside = bin(product & ~bound & MASK).count("1")
-            best = max(pool, key=lambda term: (outside - bin(product & term[4] & ~bound & MASK).count("1"))
-                       / (1.0 + term[0]), default=None)
-            if best is None or bin(product & best[4] & ~bound & MASK).count("1") == outside or len(chosen) == 6:
-                return None
-            chosen.append(best)
-            product &= best[4]
-        total = sum(term[0] for term in chosen) + len(chosen)
-        if total >= build_cost(d_new):
+                terms.append((build_cost(net), "new", net, new_value(net), build_cost(net)))
+
+        best = None
+        for gate_name, pin, net, must_zero, must_one, others in candidates:
+            value = old_value(net)
+            if value & must_zero == 0:
+                form, cover, bound = "or", must_one & ~value & MASK, ~must_zero & MASK
+            elif must_one & ~value & MASK == 0:
+                form, cover, bound = "and", must_zero & value & MASK, ~must_one & MASK
+            else:
+                continue
+            if cover == 0:
+                continue
+            pool = []
+            for cost, kind, term_net, term_value, term_depth in terms:
+                for inverted in (False, True):
+                    bits = ~term_value & MASK if inverted else term_value
+                    if bits & cover == cover:
+                        pool.append((cost + inverted, kind, term_net, inverted, bits, term_depth + inverted))
+            chosen = []
+            product = MASK
+            while product & ~bound & MASK:
+                outside = bin(product & ~bound & MASK).count("1")
+                pick = max(pool, key=lambda term: ((outside - bin(product & term[4] & ~bound & MASK).count("1"))
+                                                   / (1.0 + term[0] + term[5] / 4.0), -term[5], term[2]), default=None)
+                if pick is None or bin(product & pick[4] & ~bound & MASK).count("1") == outside or len(chosen) == 6:
+                    chosen = None
+                    break
+                chosen.append(pick)
+                product &= pick[4]
+            if chosen is None:
+                continue
+            cost = sum(term[0] for term in chosen) + len(chosen) + (1 if form == "and" else 0)
+            h_depth = max(term[5] for term in chosen) + max(len(chosen) - 1, 0).bit_length()
+            changed_depth = max(depth(net), h_depth) + 1
+            added = max(changed_depth - max(others, depth(net)), 0) if gate_name != instance else changed_depth - depth(net)
+            key = (max(added - max(others - depth(net), 0), 0) if gate_name != instance else added, cost, gate_name, pin)
+            if best is None or key < best[0]:
+                best = (key, gate_name, pin, net, form, chosen)
+        if best is None:
+            return None
+        key, gate_name, pin, net, form, chosen = best
+        if key[1] >= build_cost(d_new):
             return None
 
-        # Realize the terms, their AND and the merge with the old next state
+        # Realize the terms, their AND and the merge with the pin's old net
         nets = []
-        reused[d_old] = d_old
-        for cost, kind, net, inverted, bits in chosen:
-            term = net if kind == "old" else build(net, anchor)
+        reused[net] = net
+        for cost, kind, term_net, inverted, bits, term_depth in chosen:
+            term = term_net if kind == "old" else build(term_net, anchor)
             if kind == "old":
-                added_loads[net] = added_loads.get(net, 0) + 1
-                reused[net] = net
+                added_loads[term_net] = added_loads.get(term_net, 0) + 1
+                reused[term_net] = term_net
             if inverted:
                 term = gate("sg13g2_inv_1", {"A": term}, anchor, "difference")
             nets.append(term)
         while len(nets) > 1:
             nets = [gate("sg13g2_and2_1", {"A": nets[0], "B": nets[1]}, anchor, "difference")] + nets[2:]
         if form == "or":
-            result = gate("sg13g2_or2_1", {"A": d_old, "B": nets[0]}, anchor, "difference")
+            result = gate("sg13g2_or2_1", {"A": net, "B": nets[0]}, anchor, "difference")
         else:
-            result = gate("sg13g2_and2_1", {"A": d_old, "B": gate("sg13g2_inv_1", {"A": nets[0]}, anchor, "difference")},
+            result = gate("sg13g2_and2_1", {"A": net, "B": gate("sg13g2_inv_1", {"A": nets[0]}, anchor, "difference")},
                           anchor, "difference")
-        report(f"  {instance}: old next state {form} an AND of {len(chosen)} terms, "
-               + ", ".join(("not " if term[3] else "") + term[2] for term in chosen))
-        return result
+        report(f"  {instance}: pin {gate_name}/{pin} takes its net {form} an AND of {len(chosen)} terms, "
+               + ", ".join(("not " if term[3] else "") + term[2] for term in chosen)
+               + f"; logic depth added ahead of the gate's other inputs: {key[0]}")
+        return {"instance": gate_name, "pin": pin, "net": result, "register": instance}
 
     # Build each changed register's next state and each new register's
     # inputs. For a difference the new registers come first, since a
@@ -667,12 +793,14 @@ def main():
         for instance in changed:
             d_net = register_inputs(new, instance)["D"]
             anchor = places.get(instance)
-            net = None
+            entry = None
             if args.difference:
-                net = difference(instance, d_net, register_inputs(old, instance)["D"], anchor)
-            if net is None:
-                net = build(d_net, anchor)
-            rewired.append({"instance": instance, "pin": "D", "net": net})
+                entry = difference(instance, d_net, register_inputs(old, instance)["D"], anchor)
+            if entry is None:
+                entry = {"instance": instance, "pin": "D", "net": build(d_net, anchor)}
+                if args.difference:
+                    entry["register"] = instance
+            rewired.append(entry)
 
     def build_added():
         for instance in added:
@@ -756,10 +884,38 @@ def main():
         patched[net] = value
         return value
 
+    # A rewired gate pin changes its register's next state through the rest of the old cone
+    def patched_register(entry):
+        register = entry.get("register", entry["instance"])
+        d_old = register_inputs(old, register)["D"]
+        if entry["instance"] == register:
+            return register, patched_value(entry["net"])
+        values = {}
+
+        def value_of(net):
+            if net in values:
+                return values[net]
+            driver = old.driver.get(net)
+            if net.startswith("1'b") or driver is None or not old.is_combinational(driver[0]):
+                return old_check(net)
+            cell = old.cell_of(driver[0])
+            inputs = {}
+            for pin, bits in old.netlist["instances"][driver[0]]["pins"].items():
+                if bits and cell["pins"].get(pin, {}).get("direction") == "input":
+                    if driver[0] == entry["instance"] and pin == entry["pin"]:
+                        inputs[pin] = patched_value(entry["net"])
+                    else:
+                        inputs[pin] = value_of(old.resolve(bits[0]))
+            values[net] = eval(compiled(cell["pins"][driver[1]]["function"]), {"MASK": MASK}, {"v": inputs})
+            return values[net]
+
+        return register, value_of(d_old)
+
     mismatches = 0
     for entry in rewired:
-        if patched_value(entry["net"]) != new_check(register_inputs(new, entry["instance"])["D"]):
-            report(f"  patched D of {entry['instance']} differs from the new netlist")
+        register, value = patched_register(entry)
+        if value != new_check(register_inputs(new, register)["D"]):
+            report(f"  patched D of {register} differs from the new netlist")
             mismatches += 1
     for entry in new_registers:
         pins = new.netlist["instances"][entry["name"]]["pins"]
@@ -788,7 +944,7 @@ def main():
     reused_nets = set(reused)
     dead_cells = set()
     dead_nets = set()
-    work = [register_inputs(old, instance)["D"] for instance in changed]
+    work = [] if args.difference else [register_inputs(old, instance)["D"] for instance in changed]
     while work:
         net = work.pop()
         if net in dead_nets or net in reused_nets or net in old.netlist["ports"] or net.startswith("1'b"):
@@ -832,6 +988,8 @@ def main():
     for entry in rewired:
         entry["instance"] = database_name(entry["instance"])
         entry["net"] = database_name(entry["net"])
+        if "register" in entry:
+            entry["register"] = database_name(entry["register"])
     patch = {"changed": [database_name(name) for name in changed], "added": new_registers, "cells": cells,
              "rewired": rewired, "reused": sorted(database_name(name) for name in reused),
              "removed": sorted(database_name(name) for name in dead_cells), "width": WIDTH}

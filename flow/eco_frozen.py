@@ -12,10 +12,14 @@ END = "# End of the part written by flow/eco_frozen.py"
 def main():
     parser = argparse.ArgumentParser(description="Write the [frozen] exceptions and the ECO's ceilings of an ECO "
                                                  "configuration from the patch that flow/eco_cones.py found")
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--patch")
     parser.add_argument("--config", required=True)
+    parser.add_argument("--map", help="the patch mapped onto spare cells by flow/spare_map.py, for a change in metal")
     parser.add_argument("--check", action="store_true", help="fail if the configuration differs instead of writing it")
     args = parser.parse_args()
+    if args.map:
+        write_block(args, spare_block(json.loads(Path(args.map).read_text())), "")
+        return
 
     patch = json.loads(Path(args.patch).read_text())
     removed = [name.replace("\\", "") for name in patch["removed"]]
@@ -74,7 +78,47 @@ def main():
               f"max = {nets_ceiling}",
               END]
     block = "\n".join(lines) + "\n"
+    write_block(args, block, f"wrote {len(flops) + len(removed)} exceptions and ceilings of {cells_ceiling} cells added "
+                             f"and {nets_ceiling} nets rerouted into {args.config}")
 
+
+# Frozen table of a change in metal on spare cells: no cell added, removed,
+# moved or resized, the grid layers kept, and the clock pins of the used spare
+# flip-flops named as the only change to the clock tree
+def spare_block(spare_map):
+    flops = [entry["spare"] for entry in spare_map["flops"]]
+    touched = spare_map["nets_touched"]
+    lines = [BEGIN,
+             f"# The change uses {len(spare_map['spares_used'])} spare cells, {len(flops)} of them flip-flops, and touches "
+             f"{touched} nets.",
+             "[frozen]",
+             'start = "$start.odb"',
+             'keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]',
+             'layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]',
+             "except = ["]
+    for name in flops:
+        lines.append(f'  "{name}",')
+    lines += ["]",
+              'reason = "the spare flip-flops that take the new copies of IRQ_ENABLE bit 3 move their clock pins from '
+              'their tie cells onto leaves of the clk tree; the spare map lists them"',
+              ""]
+    lines.append("# A change in metal adds, removes, moves and resizes no cell")
+    for figure in ("cells_added", "cells_removed", "cells_moved", "cells_resized"):
+        lines += ["[[goal]]",
+                  f'figure = "{figure}"',
+                  "max = 0",
+                  ""]
+    lines += [f"# Twice the {touched} nets that the change touches: the nets on the used spares' pins before",
+              "# and after, the old next states of the rewired registers, and the clock leaf, scan enable and",
+              "# scan link of each new register, since detailed routing rips up neighbours too",
+              "[[goal]]",
+              'figure = "nets_rerouted"',
+              f"max = {2 * touched}",
+              END]
+    return "\n".join(lines) + "\n"
+
+
+def write_block(args, block, message):
     text = Path(args.config).read_text()
     if BEGIN in text:
         start = text.index(BEGIN)
@@ -84,13 +128,12 @@ def main():
         updated = text.rstrip("\n") + "\n\n" + block
     if args.check:
         if updated != text:
-            print(f"FAIL {args.config} does not hold the exceptions and ceilings of {args.patch}: run flow/eco_frozen.py")
+            print(f"FAIL {args.config} does not hold the exceptions and ceilings of {args.map or args.patch}: run flow/eco_frozen.py")
             sys.exit(1)
-        print(f"{args.config} holds the exceptions and ceilings of {args.patch}")
+        print(f"{args.config} holds the exceptions and ceilings of {args.map or args.patch}")
         return
     Path(args.config).write_text(updated)
-    print(f"wrote {len(flops) + len(removed)} exceptions and ceilings of {cells_ceiling} cells added and "
-          f"{nets_ceiling} nets rerouted into {args.config}")
+    print(message or f"wrote the frozen table and ceilings into {args.config}")
 
 
 if __name__ == "__main__":

@@ -46,6 +46,7 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--commit", help="commit the build was made from, when it is not this checkout's")
     parser.add_argument("--spares", action="store_true", help="add the spare cell list of revision B")
+    parser.add_argument("--extra", nargs="*", default=[], help="more files of the design folder, such as a change list")
     arguments = parser.parse_args()
 
     # Every file must be there and not empty
@@ -53,6 +54,7 @@ def main():
     sources = [design / "views" / name for name in VIEWS] + [design / "final.gds", design / "scan_chains.txt"]
     if arguments.spares:
         sources.append(design / "spare_cells.txt")
+    sources += [design / name for name in arguments.extra]
     missing = [str(path) for path in sources if not path.is_file() or path.stat().st_size == 0]
     if missing:
         say("error: missing or empty: " + ", ".join(missing))

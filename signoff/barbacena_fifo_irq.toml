@@ -134,3 +134,41 @@ min = 0.05
 [[goal]]
 figure = "ir_drop_pct"
 max = 0.4202
+
+# Written by flow/eco_frozen.py from the patch; do not edit by hand
+# The change uses 36 spare cells, 3 of them flip-flops, and touches 95 nets.
+[frozen]
+start = "$start.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = [
+  "spare_90_sdfrbpq_0",
+  "spare_90_sdfrbpq_1",
+  "spare_89_sdfrbpq_1",
+]
+reason = "the spare flip-flops that take the new copies of IRQ_ENABLE bit 3 move their clock pins from their tie cells onto leaves of the clk tree; the spare map lists them"
+
+# A change in metal adds, removes, moves and resizes no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Twice the 95 nets that the change touches: the nets on the used spares' pins before
+# and after, the old next states of the rewired registers, and the clock leaf, scan enable and
+# scan link of each new register, since detailed routing rips up neighbours too
+[[goal]]
+figure = "nets_rerouted"
+max = 190
+# End of the part written by flow/eco_frozen.py
