@@ -472,8 +472,10 @@ FIFO_SRC := $(FIFO_DIR)/src
 FIFO_PATCHES := $(sort $(wildcard eco/fifo_irq/*.patch))
 FIFO_RTL := $(addprefix $(FIFO_SRC)/,$(BASE_RTL))
 fifo_src_hash := $(call hash,$(ECO_PATCHES) $(FIFO_PATCHES) $(BASE_RTL) $(BENCH_FILES),)
-# Synthesis is the same in either context, so its hash leaves out REVISION
-fifo_synth_hash := $(call hash,flow/synth.tcl flow/abc.script flow/check_tmr.tcl flow/settings.tcl,$(fifo_src_hash) $(HYPOTHESES))
+# Synthesis reads the RTL patches alone and is the same in either context, so
+# its hash leaves out the bench patches and REVISION
+FIFO_RTL_PATCHES := $(filter %/rtl.patch,$(ECO_PATCHES) $(FIFO_PATCHES))
+fifo_synth_hash := $(call hash,$(FIFO_RTL_PATCHES) $(BASE_RTL) flow/synth.tcl flow/abc.script flow/check_tmr.tcl flow/settings.tcl,$(HYPOTHESES))
 fifo_stamp = $(FIFO_DIR)/stamps/$(1).$($(1)_hash)
 
 # Run a 2.1 stage, keep its log and leave its stamp
@@ -495,7 +497,7 @@ $(call fifo_stamp,fifo_src):
 	  for patch in $(ECO_PATCHES) $(FIFO_PATCHES); do echo "applying $$patch"; patch -d $(FIFO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done)
 
 # Synthesize the patched RTL with the 1.0 script
-$(call fifo_stamp,fifo_synth): $(call fifo_stamp,fifo_src)
+$(call fifo_stamp,fifo_synth): | $(call fifo_stamp,fifo_src)
 	$(call fifo_stage,fifo_synth,TMPDIR=/tmp RTL_FILES="$(FIFO_RTL)" DESIGN_DIR=$(FIFO_DIR) yosys -c flow/synth.tcl && \
 	  tclsh flow/check_tmr.tcl $(FIFO_DIR))
 

@@ -59,6 +59,44 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_buffering
 detailed_placement
 optimize_mirroring
+
+# Revision B takes the mirroring of its release. optimize_mirroring breaks
+# ties in an order that differs from run to run on the same input (16,767
+# against 16,769 cells mirrored), and one flop flipped either way moved two
+# tree buffers by up to 1 um after the clock tree.
+if {$revision eq "B"} {
+  set file [open flow/rev_b_mirrored.txt]
+  set mirrored [dict create]
+  foreach line [split [read $file] "\n"] {
+    if {$line ne "" && [string index $line 0] ne "#"} {
+      dict set mirrored $line 1
+    }
+  }
+  close $file
+  set flipped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set orient [$inst getOrient]
+    if {[dict exists $mirrored [$inst getName]]} {
+      set wanted [dict get {R0 MY MX R180 MY MY R180 R180} $orient]
+    } else {
+      set wanted [dict get {R0 R0 MX MX MY R0 R180 MX} $orient]
+    }
+    if {$wanted ne $orient} {
+      lassign [$inst getLocation] x y
+      $inst setOrient $wanted
+      $inst setLocation $x $y
+      incr flipped
+    }
+    dict unset mirrored [$inst getName]
+  }
+  if {[dict size $mirrored] > 0} {
+    error "[dict size $mirrored] cells of the mirroring record are not in the design, such as [lindex [dict keys $mirrored] 0]"
+  }
+  puts "mirroring of the release taken: $flipped cells flipped back"
+}
 check_placement -verbose
 
 # Tie the supply pins of the repair buffers to the grid
