@@ -2,6 +2,7 @@
 # Triplicated register upsets on the netlist
 
 import argparse
+import json
 import re
 import sys
 from concurrent.futures import ThreadPoolExecutor
@@ -50,6 +51,9 @@ INTERRUPT_FLOPS = [("IRQ_ENABLE bit 2", "u_core.u_register_file.u_irq_enable.cop
 # Flop that holds a write for the cycle in which the register file applies it
 REGISTER_WRITE = "u_core.u_register_file.write"
 
+# Cell suffix that synthesis gives a flop's instance name
+FLOP_SUFFIX = re.compile(r"\$_DFF\w*$")
+
 INSTANCE_START = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|[A-Za-z_][\w$.]*)\s*\(")
 Q_PIN = re.compile(r"\.Q\(\s*(\\\S+\s|[A-Za-z_][\w$]*(?:\[\d+\])?)\s*\)")
 
@@ -71,8 +75,7 @@ def flop_outputs(netlist):
             if ");" in line:
                 found = Q_PIN.search(block)
                 if found:
-                    name = re.sub(r"\$_DFF\w*$", "", instance)
-                    outputs[name] = found.group(1).strip()
+                    outputs[FLOP_SUFFIX.sub("", instance)] = found.group(1).strip()
                 instance = None
     return outputs
 
@@ -124,7 +127,7 @@ def dut_net(net):
     return ("netlist_upset_tb.dut." + net + " ") if net.startswith("\\") else "netlist_upset_tb.dut." + net
 
 
-def write_upsets(outputs, upsets, copies, first_copy, work, interrupt):
+def write_upsets(outputs, upsets, copies, first_copy, work, interrupt, fifo_nets):
     # Force the Q net of one flop per kind for one clk cycle, then let the flop drive it again
     lines = ["// Upsets of this netlist", "", "module netlist_upsets;", "", "    logic upset_value;", "",
              "    task automatic flip(input int index);", "        case (index)"]
@@ -147,6 +150,19 @@ def write_upsets(outputs, upsets, copies, first_copy, work, interrupt):
             lines.append(f"                release {net};")
         lines.append("            end")
     lines += ["            default: ;", "        endcase", "    endtask", ""]
+
+    # Flip the listed copies of IRQ_ENABLE bit 3 together for one clk cycle
+    lines += ["    logic [2:0] fifo_value;", "", "    task automatic flip_fifo(input logic [2:0] copies);"]
+    if fifo_nets:
+        for copy, net in enumerate(fifo_nets):
+            lines += [f"        if (copies[{copy}]) begin", f"            fifo_value[{copy}] = {net};",
+                      f"            force {net} = ~fifo_value[{copy}];", "        end"]
+        lines += ["        @(posedge netlist_upset_tb.clk);", "        #1.0;"]
+        for copy, net in enumerate(fifo_nets):
+            lines += [f"        if (copies[{copy}])", f"            release {net};"]
+    else:
+        lines.append('        netlist_upset_tb.fail("no flops of IRQ_ENABLE bit 3 were listed");')
+    lines += ["    endtask", ""]
 
     # Flip in the cycle in which the register file applies a write
     if interrupt:
@@ -172,6 +188,36 @@ def write_interrupt_case(upsets, work):
     return len(words)
 
 
+def fifo_flop_names(path):
+    """Return the instance names of the copies of IRQ_ENABLE bit 3 from a list file, or from the change's map."""
+    require_files(path)
+    if path.suffix != ".json":
+        return [line.strip() for line in path.read_text().splitlines() if line.strip()]
+
+    # Take the spare flop that holds each copy, copy 0 first
+    spares = {}
+    for flop in json.loads(path.read_text()).get("flops", []):
+        found = re.search(r"u_irq_enable\.copy(\d)\\?\[3\\?\]", flop["name"])
+        if found:
+            spares[int(found.group(1))] = flop["spare"]
+    return [spares[copy] for copy in sorted(spares)]
+
+
+def read_fifo_flops(path, outputs):
+    """Return the Q nets of the three copies of IRQ_ENABLE bit 3 that a list file or map names, in its order."""
+    names = [FLOP_SUFFIX.sub("", name.lstrip("\\")) for name in fifo_flop_names(path)]
+    if len(names) != 3 or len(set(names)) != 3:
+        raise CheckError(f"{path} gives {len(names)} flops ({len(set(names))} distinct), not the three copies of "
+                         f"IRQ_ENABLE bit 3")
+    nets = []
+    for copy, name in enumerate(names):
+        if name not in outputs:
+            raise CheckError(f"no flop {name} in the netlist ({path}, copy {copy})")
+        nets.append(dut_net(outputs[name]))
+        say(f"IRQ_ENABLE bit 3, copy {copy}: {name}: {outputs[name]}")
+    return nets
+
+
 def check(arguments):
     netlist = arguments.netlist
     say(f"netlist {netlist}, sources {arguments.source}")
@@ -190,12 +236,17 @@ def check(arguments):
     outputs = flop_outputs(netlist)
     say(f"{len(outputs)} flip-flops, {photons} east frames expected")
     upsets = UPSETS + (INTERRUPT_FLOPS if arguments.interrupt else [])
-    forces = write_upsets(outputs, upsets, arguments.copies, arguments.first_copy, work, arguments.interrupt)
+    fifo_nets = read_fifo_flops(arguments.fifo_flops, outputs) if arguments.fifo_flops else []
+    forces = write_upsets(outputs, upsets, arguments.copies, arguments.first_copy, work, arguments.interrupt, fifo_nets)
     if arguments.copies > 1:
         say(f"{arguments.copies} copies flipped together, which outvotes the third: the upset run must fail")
     flip_plusargs = ["+flip"]
     if arguments.interrupt:
         flip_plusargs.append(f"+interrupt={write_interrupt_case(upsets, work)}")
+    if fifo_nets:
+        flip_plusargs.append("+fifo")
+        say("interrupt on FIFO_OVERFLOW: a west_clk burst after the run, then flips of each copy of IRQ_ENABLE bit 3 "
+            "alone, with bit 3 set and with bit 2 set, and of each pair with no enable")
 
     # Annotate the flops and build the bench
     delays, flops = write_delays(cells, "netlist_upset_tb", work)
@@ -229,6 +280,13 @@ def main():
     parser.add_argument("--interrupt", action="store_true",
                         help="after the run, flip further copies with IRQ_ENABLE bit 2 set and once in the cycle of a "
                              "clearing write, and check irq; the bench and netlist must have that interrupt (release 1.1)")
+    parser.add_argument("--fifo-flops", type=project_path, metavar="FILE",
+                        help="the three flip-flops that hold IRQ_ENABLE bit 3: a text file with one instance name per "
+                             "line as the netlist gives it (a synthesis name or a spare cell's name), or the change's "
+                             "map (a .json file whose flops give the spare cell of each copy); after the run a west_clk "
+                             "burst faster than the frame rate sets FIFO_OVERFLOW, and the check holds irq to it and "
+                             "bit 3, flips each copy alone and each pair together, and clears the flag with a datapath "
+                             "reset; the bench and netlist must have that interrupt (release 2.1)")
     parser.add_argument("--work", default="netlist_upset")
     parser.add_argument("--timeout", type=int, default=1500)
     arguments = parser.parse_args()

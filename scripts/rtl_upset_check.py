@@ -15,6 +15,7 @@ TESTS = {
     "upsets": (r"upsets: copy \d of .* flipped for one cycle", 12),
     "reset_skew": (r"reset_skew: (synchronizer \d|copy 0 of every release stage) released one cycle (early|late)", 8),
     "tmr_irq": (r"tmr_irq: copy \d of .* flipped", 20),
+    "fifo_irq": (r"fifo_irq: copy \d of IRQ_ENABLE bit 3 flipped", 9),
 }
 DEFAULT_TESTS = ["upsets", "reset_skew"]
 

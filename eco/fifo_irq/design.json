@@ -62,7 +62,7 @@
       "+test=cases",
       "+test=bins",
       "+test=chip_reset",
-      "+test=datapath_reset",
+      "+test=datapath_reset +then=fifo_irq",
       "+test=spi +then=tmr_irq",
       "+test=resets_together",
       "+test=bist",
