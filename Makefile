@@ -504,9 +504,9 @@ $(call fifo_stamp,fifo_synth): | $(call fifo_stamp,fifo_src)
 # The change itself runs in revision B's context (make fifo-build), where the
 # final stamp is revision B's
 ifeq ($(REVISION),B)
-fifo_patch_hash := $(call hash,flow/eco_cones.py,$(fifo_synth_hash) $(final_hash))
+fifo_patch_hash := $(call hash,flow/eco_cones.py flow/eco_slacks.tcl,$(fifo_synth_hash) $(final_hash))
 fifo_map_hash := $(call hash,flow/spare_map.py flow/eco_frozen.py,$(fifo_patch_hash))
-fifo_route_hash := $(call hash,flow/eco_spares.tcl flow/eco_spares_timing.tcl flow/extract.tcl constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc,$(fifo_map_hash))
+fifo_route_hash := $(call hash,flow/eco_spares.tcl flow/eco_spares_timing.tcl flow/eco_spares_route.tcl flow/extract.tcl constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc,$(fifo_map_hash))
 fifo_final_hash := $(call hash,flow/final.tcl,$(fifo_route_hash))
 fifo_gds_hash := $(call hash,flow/gds.py flow/fill.py,$(fifo_final_hash))
 fifo_views_hash := $(call hash,flow/handoff.tcl constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc,$(fifo_final_hash))
@@ -520,10 +520,12 @@ fifo_gds: $(call fifo_stamp,fifo_gds)
 fifo_views: $(call fifo_stamp,fifo_views)
 
 # Find the cones that change against revision B's final netlist, each changed
-# register as its old next state with a small difference where one exists
+# register through one pin of its old cone with a small difference where one
+# exists, the pin chosen by revision B's extracted setup slack
 $(call fifo_stamp,fifo_patch): $(call fifo_stamp,fifo_synth) $(call stamp,final)
-	$(call fifo_stage,fifo_patch,python3 flow/eco_cones.py --difference --old $(DESIGN_DIR)/final.v --new $(FIFO_DIR)/synth.v \
-	  --def $(DESIGN_DIR)/final.def --liberty $(slow_libs) --prefix eco_fifo_irq --out $(FIFO_DIR)/patch.json)
+	$(call fifo_stage,fifo_patch,mkdir -p $(FIFO_DIR) && SLACKS=$(FIFO_DIR)/start_slacks.txt $(OPENROAD) flow/eco_slacks.tcl && \
+	  python3 flow/eco_cones.py --difference --slacks $(FIFO_DIR)/start_slacks.txt --old $(DESIGN_DIR)/final.v \
+	  --new $(FIFO_DIR)/synth.v --def $(DESIGN_DIR)/final.def --liberty $(slow_libs) --prefix eco_fifo_irq --out $(FIFO_DIR)/patch.json)
 
 # Map the patch onto the spare types, give each cell the nearest free spare,
 # prove the mapped patch, and check that the configuration holds its frozen
@@ -535,14 +537,15 @@ $(call fifo_stamp,fifo_map): $(call fifo_stamp,fifo_patch)
 	  python3 flow/eco_frozen.py --map $(FIFO_DIR)/map.json --config $(FIFO_SIGNOFF_CONFIG) --check)
 
 # Rewire the spares on revision B's final database and route globally, check
-# setup and hold through the changed nets in every mode at both corners, then
-# route in detail and extract in a session of its own
+# setup and hold through the changed nets in every mode at both corners on the
+# global routes, then route in detail and extract, each in a session of its own
 $(call fifo_stamp,fifo_route): $(call fifo_stamp,fifo_map)
 	$(call fifo_stage,fifo_route,mkdir -p $(FIFO_DIR)/reports && cp $(DESIGN_DIR)/reports/eco_slack.txt $(FIFO_DIR)/reports/start_slack.txt && \
 	  START=$(DESIGN_DIR)/final.odb START_CHAINS=$(DESIGN_DIR)/scan_chains.txt MAP=$(FIFO_DIR)/map.json PREFIX=eco_fifo_irq \
 	  DESIGN_DIR=$(FIFO_DIR) $(OPENROAD) flow/eco_spares.tcl && \
 	  for corner in slow fast; do for mode in func mbist shift; do \
 	    MODE=$$mode CORNER=$$corner DESIGN_DIR=$(FIFO_DIR) $(OPENROAD) flow/eco_spares_timing.tcl || exit 1; done; done && \
+	  DESIGN_DIR=$(FIFO_DIR) $(OPENROAD) flow/eco_spares_route.tcl && \
 	  INPUT=eco REFERENCE=start DESIGN_DIR=$(FIFO_DIR) $(OPENROAD) flow/extract.tcl)
 
 $(call fifo_stamp,fifo_final): $(call fifo_stamp,fifo_route)
@@ -556,13 +559,17 @@ $(call fifo_stamp,fifo_views): $(call fifo_stamp,fifo_final)
 	  for mode in func mbist shift; do MODE=$$mode DESIGN_DIR=$(FIFO_DIR) $(OPENROAD) flow/handoff.tcl || exit 1; done)
 endif
 
-# Any 2.1 stage in revision B's context: make fifo-build, fifo-route
-.PHONY: fifo-build
+# The 2.1 stages in revision B's context: make fifo-build, fifo-route
+.PHONY: fifo-build fifo-patch fifo-map fifo-route fifo-final fifo-gds fifo-views
 fifo-build: $(call eco_stamp,eco_src)
 	$(rev_b_make) fifo_gds fifo_views
 
-fifo-%: $(call eco_stamp,eco_src)
-	$(rev_b_make) fifo_$*
+fifo-patch fifo-map fifo-route fifo-final fifo-gds fifo-views: $(call eco_stamp,eco_src)
+	$(rev_b_make) $(subst -,_,$@)
+
+# Any project check of 2.1: make fifo-clock-tree, fifo-scan-flush
+fifo-%:
+	$(MAKE) --no-print-directory $* $(fifo_check_vars)
 
 # Release 2.1 checks on the patched copy
 FIFO_SIGNOFF_OUT := build/signoff/barbacena_fifo_irq

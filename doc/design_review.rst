@@ -142,3 +142,41 @@ Revision B adds spare cells, decap fill, a routing rule on the clock trunk and m
      - minor
      - Revision B repairs hold with a margin of 0.10 ns, 0.13 ns at global routing.
      - Hold slack of the revision B sign-off run against its goal
+
+Release 2.1
+===========
+
+Release 2.1 is a change in metal alone on revision B's released database: an interrupt on ``FIFO_OVERFLOW`` through a new triplicated ``IRQ_ENABLE`` bit 3 on spare flip-flops, and ``VERSION`` 0x03. Its plan was read by a reviewer who had the requirements, the plan and the project, worked the cases below from the RTL, the flow and check scripts, the kit's Liberty and the sign-off command's help, and ran nothing. Each case changed the plan before the work began. The runs named below are recorded in *Release 2.1: a change in metal alone* among the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30. A new copy hung on the nearest clock leaf may land on a leaf behind the report buffer's clock gate (``u_report_gate``), which pulses only when a report is taken, so an ``IRQ_ENABLE`` write is lost and equivalence fails; or on a leaf that already drives 8 sinks, the kit's fanout limit.
+     - serious
+     - Copy k hangs on the nearest leaf whose root, traced up through tree buffers and inverters, is that of copy k of the existing bits (ungated ``clk``), and which drives fewer than 8 sinks (``flow/eco_spares.tcl``).
+     - The hookup report (``build/fifo_irq/reports/hookup.txt``) names each copy's leaf, root and sink count; equivalence and the fanout check of the 2.1 sign-off run; the netlist upset run writes bit 3 and flips each copy.
+   * - 31. Stitching a copy into the nearest chain link can join a flop of the core tree to one of the report-buffer or SPI trees, which run about 0.6 ns later at the fast corner, giving shift hold near -0.5 ns, and no spare group holds a lockup latch.
+     - serious
+     - Each copy is stitched right after its sibling copy of bit 2, whose link ends share its clock root. Setup and hold through the changed nets are checked in every mode at both corners before detailed routing (``flow/eco_spares_timing.tcl``).
+     - Shift-mode hold at the fast corner in the 2.1 sign-off run; the scan flush and capture of every chain, the grown one too, on the 2.1 final netlist.
+   * - 32. The scan checks and the floorplan gate reject any ``spare_*`` flop on a chain by name, and the used spares keep their names, so the final-netlist flush and capture fail.
+     - serious
+     - The checks set apart only spare flops whose clock pin is still on a tie cell's net, found by connectivity.
+     - Scan flush and capture on 2.1 with the three used spares on their chain; each check fails on a used spare that is on no chain (``make rev-b-spares-bad``, tests/cases/spares).
+   * - 33. The configuration registers' reset is three nets, ``registers_rst_tmr_n[2:0]``; one net to all three copies fails the reset comparison and lets one reset glitch clear every copy.
+     - minor
+     - Copy k takes a net of the buffer tree of ``registers_rst_tmr_n[k]``; the spare mapping proves each copy's reset pin equal to the new netlist's.
+     - The proof in ``flow/spare_map.py`` and the hookup report; equivalence of the 2.1 sign-off run.
+   * - 34. Revision B's skew and insertion plus 20 ps (0.424 and 3.212 ns) loosens the insertion bound past revision B's own 3.204 ns.
+     - minor
+     - The bounds are the smaller of the two: 0.424 ns and 3.204 ns.
+     - ``make fifo-clock-tree`` with those bounds.
+   * - 35. Routing "the changed nets alone" contradicts the reroute ceiling: the 1.1 ECO rerouted 986 nets for 705 changed ones, and revision B's hold is only 14 ps over its goal.
+     - minor
+     - The changed nets and the neighbours that the router rips up are rerouted, within ``nets_rerouted`` (twice the nets that the change touches), and hold is checked again after routing.
+     - Frozen and goal items of the 2.1 sign-off run.

@@ -358,7 +358,17 @@ def main():
     parser.add_argument("--difference", action="store_true",
                         help="give a changed register its old next state with a small difference where one is found, "
                              "as for a change on spare cells")
+    parser.add_argument("--slacks", help="setup slack of each net of the routed chip, name and ns a line, to choose "
+                                         "where a difference goes; without it, logic depth stands in")
     args = parser.parse_args()
+    slacks = {}
+    if args.slacks:
+        for line in Path(args.slacks).read_text().splitlines():
+            fields = line.split()
+            if len(fields) != 2:
+                fail(f"unread slack line: {line}")
+            slacks[fields[0]] = float(fields[1])
+        report(f"read the setup slack of {len(slacks)} nets")
 
     # Read both netlists and the cell library
     report("reading Liberty")
@@ -712,13 +722,22 @@ def main():
                 others = max([depth(source) for name, source in inputs.items() if name != pin], default=0)
                 candidates.append((gate_name, pin, net, must_zero, must_one, others))
 
+        # Lateness of a term: its logic depth, or with slacks how far its
+        # slack lies below 1.5 ns. A net of the new cone is built from
+        # registers and nets of the routed chip, taken as early.
+        def lateness(kind, net, cost):
+            if not slacks:
+                return depth(net) if kind == "old" else cost
+            slack = slacks.get(net, 2.0) if kind == "old" else 2.0 - 0.3 * cost
+            return 4.0 * max(1.5 - slack, 0.0)
+
         terms = []
         for net in cone_nets(old, d_old):
             if net != d_old and room(net):
-                terms.append((0, "old", net, old_value(net), depth(net)))
+                terms.append((0, "old", net, old_value(net), lateness("old", net, 0)))
         for net in cone_nets(new, d_new):
             if net != d_new and build_cost(net) <= 4:
-                terms.append((build_cost(net), "new", net, new_value(net), build_cost(net)))
+                terms.append((build_cost(net), "new", net, new_value(net), lateness("new", net, build_cost(net))))
 
         best = None
         for gate_name, pin, net, must_zero, must_one, others in candidates:
@@ -751,10 +770,23 @@ def main():
             if chosen is None:
                 continue
             cost = sum(term[0] for term in chosen) + len(chosen) + (1 if form == "and" else 0)
-            h_depth = max(term[5] for term in chosen) + max(len(chosen) - 1, 0).bit_length()
-            changed_depth = max(depth(net), h_depth) + 1
-            added = max(changed_depth - max(others, depth(net)), 0) if gate_name != instance else changed_depth - depth(net)
-            key = (max(added - max(others - depth(net), 0), 0) if gate_name != instance else added, cost, gate_name, pin)
+            and_depth = max(len(chosen) - 1, 0).bit_length()
+            if slacks:
+                # Slack left on the changed pin: the less of its net's slack and
+                # the terms', less about 0.3 ns a stage of the AND and 0.6 ns for
+                # the merge; anything under 1 ns counts against the pin
+                term_slack = min(slacks.get(term[2], 2.0) if term[1] == "old" else 2.0 - 0.3 * term[0]
+                                 for term in chosen)
+                left = min(slacks.get(net, 0.0), term_slack - 0.3 * and_depth) - 0.6
+                key = (round(max(1.0 - left, 0.0), 2), cost, gate_name, pin)
+            else:
+                h_depth = max(term[5] for term in chosen) + and_depth
+                changed_depth = max(depth(net), h_depth) + 1
+                if gate_name == instance:
+                    extra = changed_depth - depth(net)
+                else:
+                    extra = max(changed_depth - max(others, depth(net)), 0)
+                key = (extra, cost, gate_name, pin)
             if best is None or key < best[0]:
                 best = (key, gate_name, pin, net, form, chosen)
         if best is None:
@@ -783,7 +815,8 @@ def main():
                           anchor, "difference")
         report(f"  {instance}: pin {gate_name}/{pin} takes its net {form} an AND of {len(chosen)} terms, "
                + ", ".join(("not " if term[3] else "") + term[2] for term in chosen)
-               + f"; logic depth added ahead of the gate's other inputs: {key[0]}")
+               + (f"; estimated slack short of 1 ns on the pin: {key[0]:.2f} ns" if slacks else
+                  f"; logic depth added ahead of the gate's other inputs: {key[0]}"))
         return {"instance": gate_name, "pin": pin, "net": result, "register": instance}
 
     # Build each changed register's next state and each new register's

@@ -404,25 +404,9 @@ set file [open $design_dir/reports/changed_nets.txt w]
 puts $file [join [lsort [dict keys $changed_nets]] "\n"]
 close $file
 
-# Route the changed nets globally and save the database before detailed routing
+# Route the changed nets globally and save the database and the guides for
+# the timing checks and detailed routing
 global_route -end_incremental -congestion_report_file $design_dir/reports/congestion_eco.rpt
+write_guides $design_dir/rewired.guide
 write_db $design_dir/rewired.odb
-puts "global routing done after [expr {[clock seconds] - $start}] s"
-
-# Route them in detail; the router rips up neighbours where it must
-detailed_route -output_drc $design_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-if {![file exists $design_dir/reports/eco_drc.rpt]} {
-  error "detailed routing wrote no report"
-}
-if {[file size $design_dir/reports/eco_drc.rpt] > 0} {
-  error "detailed routing left violations, listed in $design_dir/reports/eco_drc.rpt"
-}
-
-# Check antennas. No diode can be added, so a violation stops the stage.
-set violations [check_antennas]
-puts "antenna check: $violations nets"
-if {$violations > 0} {
-  error "$violations nets break the antenna rules"
-}
-puts "change in metal took [expr {[clock seconds] - $start}] s"
-write_db $design_dir/eco.odb
+puts "rewiring and global routing took [expr {[clock seconds] - $start}] s"

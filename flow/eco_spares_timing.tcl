@@ -5,6 +5,7 @@ set corner $::env(CORNER)
 set corners [list $corner]
 source flow/views.tcl
 read_db $design_dir/rewired.odb
+read_guides $design_dir/rewired.guide
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 source flow/parasitics.tcl
@@ -14,9 +15,8 @@ set_thread_count $threads
 set setup_margin 0.30
 set hold_margin 0.05
 
-# Estimate every wire from the placement: the changed nets have only their
-# global routes yet
-estimate_parasitics -placement
+# Estimate every wire from its global route, since the changed nets have no other yet
+estimate_parasitics -global_routing
 
 # Read the changed nets
 set file [open $design_dir/reports/changed_nets.txt]

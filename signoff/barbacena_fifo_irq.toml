@@ -136,7 +136,7 @@ figure = "ir_drop_pct"
 max = 0.4202
 
 # Written by flow/eco_frozen.py from the patch; do not edit by hand
-# The change uses 36 spare cells, 3 of them flip-flops, and touches 95 nets.
+# The change uses 29 spare cells, 3 of them flip-flops, and touches 77 nets.
 [frozen]
 start = "$start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
@@ -165,10 +165,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Twice the 95 nets that the change touches: the nets on the used spares' pins before
+# Twice the 77 nets that the change touches: the nets on the used spares' pins before
 # and after, the old next states of the rewired registers, and the clock leaf, scan enable and
 # scan link of each new register, since detailed routing rips up neighbours too
 [[goal]]
 figure = "nets_rerouted"
-max = 190
+max = 154
 # End of the part written by flow/eco_frozen.py
