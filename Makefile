@@ -604,6 +604,16 @@ fifo-handoff: $(call eco_stamp,eco_src)
 	python3 flow/handoff.py --design $(FIFO_DIR) --out $(FIFO_DIR)/handoff --spares --extra change_list.txt changed_masks.txt \
 	  $(if $(COMMIT),--commit "$(COMMIT)")
 
+# Picture of the spare cells that 2.1 uses and the nets that it routes
+.PHONY: fifo-image
+fifo-image: $(call eco_stamp,eco_src)
+	$(rev_b_make) fifo_final
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["spares_used"]))' $(FIFO_DIR)/map.json \
+	  > $(FIFO_DIR)/spares_used.txt
+	python3 flow/layout_image.py $(FIFO_DIR)/final.def doc/images/fifo_irq_change.png $$(tclsh flow/lef_list.tcl) \
+	  --highlight $(FIFO_DIR)/spares_used.txt --label "spare cells used" \
+	  --nets $(FIFO_DIR)/reports/changed_nets.txt --net-label "nets that the change routes"
+
 # Steps 1 and 2 of the change for the landing checks: the patch against
 # revision B's placement with spares, its mapping onto the spare types alone,
 # a free spare for every cell, and the proof of the mapped patch

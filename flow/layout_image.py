@@ -23,6 +23,7 @@ CELL = 0x3f8080
 CLOCK_NET = 0xe8007a
 CLOCK_CELL = 0x9b0050
 HIGHLIGHT = 0xff1a00
+NET_HIGHLIGHT = 0x0047ff
 
 # Supply layers with their power and ground colours
 SUPPLY_LAYERS = {
@@ -80,6 +81,34 @@ foreach net [$block getNets] {
       }
     }
   }
+}
+
+# List the wires of the nets named in a file
+if {$::env(PICTURE_NETS) ne ""} {
+  set file [open $::env(PICTURE_NETS)]
+  set shape_path [odb::dbWirePath]
+  set shape_piece [odb::dbWirePathShape]
+  set shape_iterator [odb::dbWirePathItr]
+  foreach name [split [read $file] "\n"] {
+    set net [$block findNet $name]
+    if {$name eq "" || $net eq "NULL"} {
+      continue
+    }
+    puts "NET [$net getName]"
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    $shape_iterator begin [$net getWire]
+    while {[$shape_iterator getNextPath $shape_path]} {
+      while {[$shape_iterator getNextShape $shape_piece]} {
+        set shape [$shape_piece cget -shape]
+        if {![$shape isVia]} {
+          puts "NET_WIRE [rect $shape]"
+        }
+      }
+    }
+  }
+  close $file
 }
 
 # Start the clock tree at the outputs of the clock pad
@@ -162,18 +191,19 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def read_layout(design, lefs, clock):
+def read_layout(design, lefs, clock, nets=None):
     """Boxes of every object to draw, in database units, from an .odb or a DEF with its LEF views."""
     if not design.is_file():
         give_up(f"no design {design}")
     if design.suffix != ".odb" and not lefs:
         give_up(f"{design} needs its LEF views, technology first")
     print(f"reading {design} in OpenROAD")
-    settings = dict(os.environ, PICTURE_DESIGN=str(design), PICTURE_LEFS=" ".join(lefs), PICTURE_CLOCK=clock)
+    settings = dict(os.environ, PICTURE_DESIGN=str(design), PICTURE_LEFS=" ".join(lefs), PICTURE_CLOCK=clock,
+                    PICTURE_NETS=str(nets) if nets else "")
     result = subprocess.run(["openroad", "-no_init", "-exit", "-threads", "2"], input=QUERY, env=settings,
                             capture_output=True, text=True)
     layout = {"instances": {}, "supplies": [], "clock_nets": {"trunk": 0, "leaf": 0},
-              "clock_wires": {"trunk": [], "leaf": []}, "clock_cells": []}
+              "clock_wires": {"trunk": [], "leaf": []}, "clock_cells": [], "nets": 0, "net_wires": []}
     for line in result.stdout.splitlines():
         words = line.split()
         if not words:
@@ -194,6 +224,10 @@ def read_layout(design, lefs, clock):
             layout["clock_wires"][words[1]].append([int(value) for value in words[2:6]])
         elif words[0] == "CLOCK_CELL":
             layout["clock_cells"].append([int(value) for value in words[1:5]])
+        elif words[0] == "NET":
+            layout["nets"] += 1
+        elif words[0] == "NET_WIRE":
+            layout["net_wires"].append([int(value) for value in words[1:5]])
         elif words[0] == "NO_CLOCK":
             print(f"no clock port {words[1]}, so no clock tree is drawn")
     if result.returncode != 0 or "die" not in layout:
@@ -330,6 +364,8 @@ def main():
     parser.add_argument("--highlight", type=Path,
                         help="file of instance names, one a line, to draw on top of a muted chip")
     parser.add_argument("--label", default="ECO cells", help="legend entry for the highlighted cells")
+    parser.add_argument("--nets", type=Path, help="file of net names, one a line, whose wires to draw on top")
+    parser.add_argument("--net-label", default="nets", help="legend entry for the drawn nets")
     arguments = parser.parse_args()
     start = time.time()
 
@@ -342,7 +378,9 @@ def main():
         print(f"{len(wanted)} instances to highlight from {arguments.highlight}")
 
     # Read the layout
-    layout = read_layout(arguments.design, arguments.lefs, arguments.clock)
+    if arguments.nets and not arguments.nets.is_file():
+        give_up(f"no net list {arguments.nets}")
+    layout = read_layout(arguments.design, arguments.lefs, arguments.clock, arguments.nets)
     units = layout["units"]
     instances = layout["instances"]
     die = layout["die"]
@@ -387,14 +425,19 @@ def main():
             legend.append((f"{layer} {power.get(layer, '-')}, {ground.get(layer, '-')}", list(colours)))
     if highlighted:
         legend.append((f"{arguments.label} ({len(highlighted)})", [HIGHLIGHT]))
+    if arguments.nets:
+        if not layout["net_wires"]:
+            give_up(f"no net of {arguments.nets} has wires in the layout")
+        print(f"{layout['nets']} nets with {len(layout['net_wires'])} wire shapes to draw")
+        legend.append((f"{arguments.net_label} ({layout['nets']})", [NET_HIGHLIGHT]))
     legend_rows = -(-len(legend) // columns)
     canvas = Canvas(layout["die"], arguments.width, legend_rows * line_height + 2 * font * 5)
 
     # Mute the chip under highlighted cells
-    fade = 0.75 if highlighted else 0.0
+    fade = 0.75 if highlighted or arguments.nets else 0.0
 
     def shade(colour):
-        return colour if colour == HIGHLIGHT else muted(colour, fade)
+        return colour if colour in (HIGHLIGHT, NET_HIGHLIGHT) else muted(colour, fade)
 
     # Draw the die, the pad ring and the core
     canvas.draw([layout["die"]], shade(DIE))
@@ -418,7 +461,9 @@ def main():
     canvas.draw(wires["trunk"], shade(CLOCK_NET), minimum=1.0)
     canvas.draw(layout["clock_cells"], shade(CLOCK_CELL), minimum=2.5)
 
-    # Draw the highlighted cells large enough to see, each in a ring
+    # Draw the named nets, then the highlighted cells large enough to see, each in a ring
+    if layout["net_wires"]:
+        canvas.draw(layout["net_wires"], NET_HIGHLIGHT, minimum=1.5)
     if highlighted:
         scale = canvas.scale
         rings = [side for box in highlighted for side in ring_boxes(box, 7.0, 1.5, scale)]
