@@ -379,6 +379,36 @@ The decap capacitance is the gate-oxide capacitance of the decaps' transistors, 
 
 Every row gap of four sites or more holds at least one decap cell (``sg13g2_decap_8`` or ``sg13g2_decap_4``), and the sites that the decaps leave hold plain fillers. The clock nets from the ``clk`` pad to the inputs of the last buffer stage are routed with twice the default spacing of each layer, except within a few tracks of the pins that they reach.
 
+Release 2.1
+===========
+
+Release 2.1 adds an interrupt on ``STATUS.FIFO_OVERFLOW``, for terminals whose front-end oscillator runs fast enough to drop frames, and reads ``VERSION`` 0x03. It is a change in metal alone on revision B: its base layers are revision B's, so a wafer lot of revision B held before Metal1 can take it. The pads and their order, supplies, clocks, resets and port budgets are those of revision B. These are the changes that reach you:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision B (release 2.0)
+     - Release 2.1
+   * - ``VERSION`` (address 0x01)
+     - 0x02
+     - 0x03
+   * - ``IRQ_ENABLE`` (address 0x05) bit 3
+     - reads 0 and ignores writes
+     - enables ``irq`` on ``STATUS.FIFO_OVERFLOW``, reset 0
+   * - Scan chain 3
+     - 1,205 flip-flops
+     - 1,208 flip-flops, the three new ones each right after its sibling of bit 2; take the order from ``scan_chains.txt`` of the 2.1 hand-off
+   * - Masks
+     - all layers
+     - Metal1 to Metal5 and Via1 to Via4, with their fill; the base layers and TopVia1, TopMetal1, TopVia2 and TopMetal2 are revision B's
+
+``IRQ_ENABLE`` resets to 0x03 on both, so the new interrupt is off after reset, and software written for 2.0 runs unchanged on 2.1. To use it, read ``VERSION`` and, on 0x03, set ``IRQ_ENABLE`` bit 3. ``FIFO_OVERFLOW`` is read-only, so its interrupt ends with a datapath reset, which clears the flag, or when you clear bit 3. *Barbacena-RC interface* gives the cycles from a dropped frame to ``irq`` under *Interrupt*.
+
+The change uses 29 of revision B's 1,092 spare cells, in 9 groups near the register file: three scan flip-flops, which hold the three copies of bit 3, and 26 gates (nine NOR2, six NAND2, six inverters and five AOI21) that give the copies their next state and vote, and add bit 3 to ``irq``, ``TMR_MISMATCH`` and the read data. It adds, removes, moves and resizes no cell; a gate whose output the change no longer needs keeps its place. Each new flip-flop takes its clock from a leaf of the ungated ``clk`` tree near it with fewer than eight sinks, its reset from the tree of the reset of its sibling copy, and its scan enable from its sibling's. ``change_list.txt`` in the 2.1 hand-off lists each spare used with its new function and nets, and ``spare_cells.txt`` marks every spare cell used or free; 1,063 remain free (179 flip-flops, 176 NAND2, 173 NOR2, 176 inverters, 91 buffers, 91 MUX2, 91 XOR2 and 86 AOI21). ``changed_masks.txt`` names the masks that change, from a comparison of the two GDS streams layer by layer (``make gds-compare``), which found every base layer equal.
+
+Revision B gives up 16% of its decap capacitance (2,427 pF against the 2,891 pF of a full fill) to keep the sign-off command's IR solver from reading steps in the rails at the decaps' pin stubs, which decap does not change physically (see `Revision B`_). Release 2.1 keeps revision B's base layers and so carries this. The next base revision is to restore the full fill and hold the IR goal in a pending row, with the map without decaps standing in.
+
 Sign-off
 ========
 
@@ -391,8 +421,10 @@ The sign-off covers what `Sign-off`_ lists. It leaves out the effects below, so 
 
 - Crosstalk. The timing takes no delay change from switching neighbours, and no noise glitch on a quiet net was computed.
 - Electromigration. No current density was checked on signal, clock or supply wires.
-- Dynamic IR drop. Only the static drop was analysed (see `Supplies`_). Releases 1.0 and 1.1 have no decap cells, and their rows are filled with plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``). Revision B fills its rows with decap cells (see `Revision B`_), whose total is reported but whose effect on the supply noise was not analysed. For every release, provide the decoupling of the core supply in the package and on the board.
-- Clock routing. In releases 1.0 and 1.1 the clock nets are routed with the default width and spacing of each layer. In revision B the clock trunk has twice the default spacing and the leaf nets the default. No clock net is shielded, and no crosstalk or electromigration check was made on any of them.
+- Dynamic IR drop. Only the static drop was analysed (see `Supplies`_). Releases 1.0 and 1.1 have no decap cells, and their rows are filled with plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``). Revision B and release 2.1 fill their rows with decap cells (see `Revision B`_), whose total is reported but whose effect on the supply noise was not analysed. For every release, provide the decoupling of the core supply in the package and on the board.
+- Clock routing. In releases 1.0 and 1.1 the clock nets are routed with the default width and spacing of each layer. In revision B and release 2.1 the clock trunk has twice the default spacing and the leaf nets the default; the three clock pins that release 2.1 adds hang on leaf nets. No clock net is shielded, and no crosstalk or electromigration check was made on any of them.
+
+- Spare cells. Release 2.1 was timed, extracted and signed off with its rewired spares. The spare cells that it leaves free hold their inputs low and drive nothing, and were not simulated.
 
 The fast corner times the standard cells and pads at -40 C, with the kit's ``sg13g2_stdcell_fast_1p32V_m40C`` and ``sg13g2_io_fast_1p32V_3p6V_m40C`` Liberty. The kit has no -40 C view of the SRAM, so the SRAMs are timed at the fast corner with ``RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C``, their -55 C view. No SRAM path was analysed at -40 C. These figures come from that fast corner:
 
