@@ -611,8 +611,8 @@ fifo-image: $(call eco_stamp,eco_src)
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["spares_used"]))' $(FIFO_DIR)/map.json \
 	  > $(FIFO_DIR)/spares_used.txt
 	python3 flow/layout_image.py $(FIFO_DIR)/final.def doc/images/fifo_irq_change.png $$(tclsh flow/lef_list.tcl) \
-	  --highlight $(FIFO_DIR)/spares_used.txt --label "spare cells used" \
-	  --nets $(FIFO_DIR)/reports/changed_nets.txt --net-label "nets that the change routes"
+	  --highlight $(FIFO_DIR)/spares_used.txt --label "spares used" \
+	  --nets $(FIFO_DIR)/reports/changed_nets.txt --net-label "nets routed"
 
 # Steps 1 and 2 of the change for the landing checks: the patch against
 # revision B's placement with spares, its mapping onto the spare types alone,
