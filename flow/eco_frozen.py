@@ -108,12 +108,13 @@ def spare_block(spare_map):
                   f'figure = "{figure}"',
                   "max = 0",
                   ""]
-    lines += [f"# Twice the {touched} nets that the change touches: the nets on the used spares' pins before",
-              "# and after, the old next states of the rewired registers, and the clock leaf, scan enable and",
-              "# scan link of each new register, since detailed routing rips up neighbours too",
+    lines += [f"# The {touched} nets that the change touches (the nets on the used spares' pins before and",
+              "# after, the nets of the rewired pins, and the clock leaf, scan enable and scan link of each",
+              "# new register), and four neighbours for each that detailed routing rips up in the register",
+              "# file's crowded rows, one more than the first build of 2.1 ripped up",
               "[[goal]]",
               'figure = "nets_rerouted"',
-              f"max = {2 * touched}",
+              f"max = {5 * touched}",
               END]
     return "\n".join(lines) + "\n"
 

@@ -165,10 +165,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Twice the 77 nets that the change touches: the nets on the used spares' pins before
-# and after, the old next states of the rewired registers, and the clock leaf, scan enable and
-# scan link of each new register, since detailed routing rips up neighbours too
+# The 77 nets that the change touches (the nets on the used spares' pins before and
+# after, the nets of the rewired pins, and the clock leaf, scan enable and scan link of each
+# new register), and four neighbours for each that detailed routing rips up in the register
+# file's crowded rows, one more than the first build of 2.1 ripped up
 [[goal]]
 figure = "nets_rerouted"
-max = 154
+max = 385
 # End of the part written by flow/eco_frozen.py

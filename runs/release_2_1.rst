@@ -1,0 +1,32 @@
+Release 2.1: a change in metal alone
+====================================
+
+Release 2.1 adds ``IRQ_ENABLE`` bit 3, an interrupt on ``FIFO_OVERFLOW``, and ``VERSION`` 0x03 as a change in metal alone on revision B's final database, on its spare cells. The RTL and benches are the 1.1 copy with the patches in eco/fifo_irq on top. The stages are ``make fifo-build``: the patch against revision B's final netlist (``flow/eco_cones.py --difference``), its mapping onto the spare types with a proof (``flow/spare_map.py``), the rewiring and global routing (``flow/eco_spares.tcl``), the timing check before detailed routing (``flow/eco_spares_timing.tcl``), detailed routing (``flow/eco_spares_route.tcl``), extraction, and final, GDS and views as for 1.0.
+
+Where the difference goes
+-------------------------
+
+The first patch gave each of the four changed registers (``core_irq``, ``rd_data[0]``, ``rd_data[3]``, ``mismatch_flag``) its old next state ORed with a small difference at its D pin, 34 spare gates in all. The timing check before detailed routing stopped it, with placement parasitics on every net::
+
+  func slow setup: worst slack through the changed nets -0.798 ns at u_core.rd_data[3]$_DFFE_PN0P_/D (margin 0.30)
+
+The read path into ``rd_data[3]`` arrived at the old D pin at 8.59 ns, and the mapping put four spare stages behind it (NAND2, NOR2, AOI21, inverter, 1.46 ns with their wires). The difference was then moved to an input pin inside the old cone, of a gate that feeds only that register, where ``ORing`` or ``ANDing`` the old net with the difference gives the new next state on every pattern; the pin was chosen by logic depth. The same check then read +0.020 ns, at a pin whose net was itself on the late read path.
+
+The pin is now chosen by the setup slack of its net in revision B's last extraction (``flow/eco_slacks.tcl``): the pin with most slack left after the difference's stages. The check before detailed routing reads the global routes (``estimate_parasitics -global_routing``, the guides saved by the rewiring session) instead of placement estimates, which read revision B's unchanged nets about 1 ns slower than their extraction. The patch is 21 gates, mapped onto 26 spare gates and three spare flip-flops (29 spare cells in 9 groups), and the proof in ``flow/spare_map.py`` showed each of the ten register inputs that the change feeds equal to the new netlist's, with the outputs of registers, macros and ports as free inputs; it fails on a patch with one OR turned into an AND (``make fifo-map-check``). The check before detailed routing then read, in every mode::
+
+  func slow setup: worst slack through the changed nets 1.794 ns at u_core.rd_data[3]$_DFFE_PN0P_/D (margin 0.30)
+  func fast hold: worst slack through the changed nets 0.174 ns at core_irq$_DFF_PN0_/SCD (margin 0.05)
+
+Detailed routing of the 100 changed nets, with the neighbours that the router rips up, took 1,352 s at four threads and left no violation and no antenna. The extraction afterwards read setup +0.3904 ns and hold +0.0639 ns, against revision B's +0.3916 ns and +0.0640 ns.
+
+Revision B rebuilt
+------------------
+
+The change starts from revision B's final database as make rebuilds it. Two rebuilds of revision B on the mended flow of this release did not give the released database: optimize_mirroring in the placement stage breaks ties in an order that differs from run to run on the same input. Four runs of the placement stage on the scan database of the 2.0 release run mirrored 16,767 to 16,769 cells and gave four different placements, and in one rebuild a flop mirrored either way moved two tree buffers by 0.48 and 0.96 um, so its shift-hold database differed from the release's. In the two builds of 2.0 the difference was a flop that the tree stage mirrored back, which is why their final DEFs agreed. Revision B's placement stage now takes the mirroring of every core cell from flow/rev_b_mirrored.txt, written by flow/mirroring_record.tcl from the placed database of the 2.0 release run. Three runs of the stage then gave that database byte for byte, and a rebuild of revision B from placement on the flow of commit 72737d3 (eight threads) gave the 2.0 release run's placed, tree, shift-hold, global-route, routed, antenna and ECO databases byte for byte, and its final DEF (SHA-256 28358928331b4e851c2fb7e77bbceebe7dec5cbc8ef9d77ba3449417bbafd731) and final netlist.
+
+The same rebuild on commit 1735e55 from placement (eight threads), which carries the mended tree, global-route and row-fill scripts, gave 1.0's final DEF 694c5d1888fad915c20e84d8a7127f1a6a2069aa21650f84547d699f6cc4720f and 1.1's c91a18ecdfcfb2211c4e02589dd7d05195d4abb1a55b37a10be1ff242d4d7f11, those of the 2.0 release run. The commits after it change 1.0's placement script only inside the revision B setting.
+
+GDS streams
+-----------
+
+The revision B streams of two builds of 2.0 differed in their bytes with their dates zeroed because the fill step took its columns from its workers in the order that they finished: 220,679 fill elements stood in other places of the stream, and all 55 layers compared equal. The fill step now inserts its columns in die order and writes no dates, and two runs on one DEF gave the same bytes (runs/gds.rst is older than this). ``scripts/gds_compare.py`` compares two streams layer by layer and datatype by datatype and fails where a base layer differs (the kit's layers below Metal1, the contacts and their fill); it failed on a stream with one Activ shape moved by 10 nm.

@@ -2,15 +2,17 @@
 
 Barbacena-RC is a photon-timestamp ranging correlator for optical satellite terminals, built as one flat chip with its own pad ring in IHP SG13G2 at 133.33 MHz. Every 15 ns frame it takes up to two photon fine times from the detector's front end on the west pads, folds each photon into 256 phase bins under six Doppler rate hypotheses, accumulates one histogram per hypothesis and dwell in twelve 256x16 two-port SRAMs, and steers a second-order delay-and-rate loop from the best interpolated peak. Each photon also leaves on the east pads as its phase under the tracked hypothesis, at a fixed latency. An SPI slave carries configuration, dwell reports and memory BIST control. Loop, sequencer, configuration and fold phase registers are triplicated with voting.
 
-![Revision B with its spare cell groups](doc/images/rev_b_spares.png)
+![Release 2.1: the spare cells that it uses and the nets that it routes](doc/images/fifo_irq_change.png)
 
-The picture shows revision B's routed chip, drawn by flow/layout_image.py from the final DEF of its recorded run, which the release run of 2.0 rebuilt byte for byte: the pad ring with its bond pads, the twelve SRAMs in two columns of three tiles flush with the core edges, the standard cells of the spine and tile channels, the core ring and the straps on Metal5, TopMetal1 and TopMetal2, the clock tree from the north `clk` pad, and the 91 spare cell groups in red. doc/images/routed.png shows the routed chip of release 1.1, and doc/images/eco_cells.png the cells that the 1.1 ECO added.
+The picture shows the routed chip of release 2.1, drawn by flow/layout_image.py from its final DEF (`make fifo-image`): the pad ring with its bond pads, the twelve SRAMs in two columns of three tiles flush with the core edges, the standard cells of the spine and tile channels, the core ring and the straps on Metal5, TopMetal1 and TopMetal2, and the clock tree from the north `clk` pad, muted under the 29 spare cells that 2.1 uses (red) and the 100 nets that it routes (blue), near the register file at the north of the spine. doc/images/rev_b_spares.png shows revision B with its 91 spare cell groups, doc/images/routed.png the routed chip of release 1.1, and doc/images/eco_cells.png the cells that the 1.1 ECO added.
 
 ## Releases
 
 Release 1.0 is the chip as first laid out. Release 1.1 adds an interrupt on `STATUS.TMR_MISMATCH` (`IRQ_ENABLE` bit 2, reset 0) and reads `VERSION` 0x02. It is made as an ECO on the routed database of 1.0: the patches in eco/tmr_irq change a copy of the RTL and benches, and `make` builds 1.0 from the frozen sources first and then applies the ECO to its final database. Every 1.0 cell keeps its place, 212 gates and three flip-flops are added, and 176 gates are swept. *Barbacena-RC integration* gives what changes for you.
 
 Release 2.0 is revision B, a new full-layer base with the 1.1 function, built by the flow from the patched 1.1 copy with `REVISION=B`. It adds 91 groups of spare cells for later changes in metal alone, decap cells in every row gap that takes one, a routing rule with twice the default spacing on the clock trunk, and hold repair with a wider margin. Its outline, pads, SRAM tiles, grid and clock plan are those of 1.0. Release 2.0 is commit 305ae44, whose release run gave `SIGNOFF PASS` for revision B, 1.1 and 1.0 (below).
+
+Release 2.1 adds an interrupt on `STATUS.FIFO_OVERFLOW` (`IRQ_ENABLE` bit 3, reset 0) and reads `VERSION` 0x03. It is a change in metal alone on revision B's final database as make rebuilds it: the patches in eco/fifo_irq go on top of the 1.1 copy, the changed logic is mapped onto the cell types of a spare group and placed on 29 of revision B's spare cells, and only Metal1 to Metal5 and Via1 to Via4 change, so a wafer lot of revision B held before Metal1 can take it. No cell is added, removed, moved or resized. The sign-off configuration is signoff/barbacena_fifo_irq.toml.
 
 ## Targets and results
 
@@ -47,8 +49,8 @@ You need the installed tools of the machine image: `yosys` (with `read_slang`), 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the reference model's self-checks, `signoff run` on lock, design, bench, coverage and mutants of 1.0 and of the patched 1.1 copy (`make function`, `make eco-function`), the forced upsets on both RTLs (`make rtl-upset`, `make eco-rtl-upset`), the flow through detailed placement with its gates (every mode's constraints read and checked, macros legal, supplies connected), the floorplan and scan-chain check, and `signoff run --early` on the placed design; then revision B through spare insertion with the same gates and `signoff run --early` on it (`make rev-b-gates`, `make rev-b-early`) |
-| `make signoff` | Rebuilds every stage of 1.0, the 1.1 ECO and revision B (beside them) to GDS and the hand-off views, runs `signoff run` on signoff/barbacena.toml, signoff/barbacena_tmr_irq.toml and signoff/barbacena_rev_b.toml side by side in every mode (into `build/signoff/` under each name), then the project's own checks on the three final databases; fails at the end if any part failed. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with runs/signoff.csv, so a release is a run of its own after a recorded one |
+| `make ci` | The test command: the reference model's self-checks, `signoff run` on lock, design, bench, coverage and mutants of 1.0, of the patched 1.1 copy and of the 2.1 copy (`make function`, `make eco-function`, `make fifo-function`), the forced upsets on the three RTLs (`make rtl-upset`, `make eco-rtl-upset`, `make fifo-rtl-upset`), the flow through detailed placement with its gates (every mode's constraints read and checked, macros legal, supplies connected), the floorplan and scan-chain check, and `signoff run --early` on the placed design; then revision B through spare insertion with the same gates and `signoff run --early` on it (`make rev-b-gates`, `make rev-b-early`), and the 2.1 patch against revision B's placement mapped onto the spare types alone with a spare for every cell and its proof, which must fail on a patch with one wrong gate (`make fifo-map-check`) |
+| `make signoff` | Rebuilds every stage of 1.0 and the 1.1 ECO, and of revision B and the 2.1 change beside them, to GDS and the hand-off views, runs `signoff run` on signoff/barbacena.toml, signoff/barbacena_tmr_irq.toml, signoff/barbacena_rev_b.toml and signoff/barbacena_fifo_irq.toml side by side in every mode (into `build/signoff/` under each name), then the project's own checks on the four final databases and the layer comparison of revision B's and 2.1's GDS (`make gds-compare`); fails at the end if any part failed. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with runs/signoff.csv, so a release is a run of its own after a recorded one |
 | `make scripts` | The project's own checks alone: scan flush and scan capture of every chain, memory BIST with a planted fault and the upsets of every kind of triplicated register on the final netlist, the upsets on the RTL, the four-state reset check in Icarus, the east latency, clock insertion and skew at both corners, clock cells per 40 um square, TopMetal2 wide-line spacing, utilization, and the IR maps per rail (`make ir-maps`), before and after the hot-spot repair (`make ir-before`, `make ir-after`) |
 | `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make gds`, `make views` | The stages, each into `build/barbacena/` and redone only when its inputs change: synthesis, floorplan with pad ring and port pins, SRAMs, power grid with the hot-spot repair, global placement, scan stitching, detailed placement, clock tree, hold repair into the divided clock and in shift at each corner alone, global route, detailed route, antenna repair, the ECO on the extracted routed chip, final database and netlist, GDS with seal ring and fill, and LEF, Liberty, SPEF, netlists and SDC views |
 | `make eco_patch`, `make eco_route`, `make eco_final`, `make eco_gds`, `make eco_views` | The 1.1 ECO stages into `build/tmr_irq/`: the patched copy and its synthesis, the patch against the 1.0 final netlist (`flow/eco_cones.py`, which also checks that signoff/barbacena_tmr_irq.toml holds the exceptions and ceilings that `flow/eco_frozen.py` writes from it), the patch applied to the 1.0 final database with incremental routing and its extraction (`flow/eco_functional.tcl`), then final, GDS and views as for 1.0 |
@@ -56,6 +58,10 @@ You need the installed tools of the machine image: `yosys` (with `read_slang`), 
 | `make rev-b-build`, `make rev-b-STAGE` | Revision B into `build/barbacena_rev_b/`: the 1.0 stages with `REVISION=B` on the patched 1.1 copy, with the spare cell stage (`make rev-b-spares`) before the tree; `make rev-b-place`, `make rev-b-cts` and so on run one stage |
 | `make rev-b-scripts` | The project's own checks on revision B's final database, with 1.0's clock tree and IR figures as its bounds, and its decap report (`make rev-b-decap-report`), clock trunk rule check (`make rev-b-clock-rule`) and IR map without decaps (`make rev-b-ir-without-decaps`) |
 | `make rev-b-handoff`, `make rev-b-image` | Revision B's hand-off folder with its spare cell list, and doc/images/rev_b_spares.png from its final DEF |
+| `make fifo-build`, `make fifo-patch`, `make fifo-map`, `make fifo-route`, `make fifo-final` | The 2.1 stages into `build/fifo_irq/` on revision B's final database: the patch against its final netlist, one pin of each changed register's old cone taking a difference, chosen by revision B's extracted setup slack (`flow/eco_cones.py --difference`, `flow/eco_slacks.tcl`); its mapping onto the spare types with ABC, a free spare for each cell, the spares used by group, the estimated wires and the spares left, and a SAT proof of the mapped patch (`flow/spare_map.py`, which also checks that signoff/barbacena_fifo_irq.toml holds the frozen table that `flow/eco_frozen.py --map` writes); the rewiring with incremental global routing (`flow/eco_spares.tcl`, with its hookup report); setup and hold through the changed nets in every mode at both corners on the global routes (`flow/eco_spares_timing.tcl`); detailed routing (`flow/eco_spares_route.tcl`) and extraction; then final, GDS and views as for 1.0 |
+| `make fifo-scripts`, `make fifo-CHECK` | The project's own checks on the 2.1 copy and its final database, with clock tree bounds of 0.424 ns and 3.204 ns (the smaller of revision B's figures plus 20 ps and revision B's own bounds) and revision B's IR bounds; `make fifo-clock-tree`, `make fifo-scan-flush` and so on run one |
+| `make gds-compare`, `make gds-compare-bad` | The layer comparison of revision B's and 2.1's GDS, which writes build/fifo_irq/changed_masks.txt, and the same comparison seen failing on revision B's stream with one Activ shape moved |
+| `make fifo-handoff`, `make fifo-image` | 2.1's hand-off folder with its change list, spare cell list (each cell used or free) and changed masks, and doc/images/fifo_irq_change.png |
 | `make handoff`, `make eco_handoff` | Gather the views and the filled GDS into `build/barbacena/handoff/` or `build/tmr_irq/handoff/` with a manifest of sizes, SHA-256 checksums and the commit (`COMMIT=`) |
 | `make eco-images` | Draws doc/images/routed.png and doc/images/eco_cells.png from the 1.1 final DEF |
 | `make timing STAGE=...` | Timing of each mode at one corner a session, with placement parasitics |
@@ -71,14 +77,14 @@ The IR maps in doc/images (`ir_vdd_before.png`, `ir_vdd_after.png`, `ir_vss_befo
 |---|---|
 | doc/ | The specification (with floorplan, clocking and test), the interface (ports, registers, SPI, where requests meet) and the design review |
 | rtl/ | The chip top with its pad ring, the core and its units, one module per file |
-| eco/ | The 1.1 ECO's patches of the RTL and benches, and the design file of its patched copy |
+| eco/ | The patches of the RTL and benches of the 1.1 ECO (eco/tmr_irq) and of 2.1 on top of them (eco/fifo_irq), each with the design file of its patched copy |
 | tb/ | The self-checking top-level testbench, its reference model, the benches of the project's own netlist checks, and the SRAM simulation model with planted faults |
 | model/ | The bit-exact frame-level reference model in Python, its self-checks and the case generator |
 | tests/cases/ | Directed cases written by the model, and drawn bad inputs of the layout checks |
 | constraints/ | SDC for the modes func, mbist and shift |
 | flow/ | The Yosys and OpenROAD scripts, one per stage, the GDS scripts and the flow's own gates |
 | scripts/ | The project's own checks run by `make scripts` |
-| signoff/ | The sign-off configurations of 1.0, 1.1 and revision B, the locked limits and the list of open items |
+| signoff/ | The sign-off configurations of 1.0, 1.1, revision B and 2.1, the locked limits and the list of open items |
 | runs/ | The table of runs and a record of each run that decided something |
 
 ## Status
