@@ -407,6 +407,30 @@ Release 2.1 adds an interrupt on ``STATUS.FIFO_OVERFLOW``, for terminals whose f
 
 The change uses 29 of revision B's 1,092 spare cells, in 9 groups near the register file: three scan flip-flops, which hold the three copies of bit 3, and 26 gates (nine NOR2, six NAND2, six inverters and five AOI21) that give the copies their next state and vote, and add bit 3 to ``irq``, ``TMR_MISMATCH`` and the read data. It adds, removes, moves and resizes no cell; a gate whose output the change no longer needs keeps its place. Each new flip-flop takes its clock from a leaf of the ungated ``clk`` tree near it with fewer than eight sinks, its reset from the tree of the reset of its sibling copy, and its scan enable from its sibling's. ``change_list.txt`` in the 2.1 hand-off lists each spare used with its new function and nets, and ``spare_cells.txt`` marks every spare cell used or free; 1,063 remain free (179 flip-flops, 176 NAND2, 173 NOR2, 176 inverters, 91 buffers, 91 MUX2, 91 XOR2 and 86 AOI21). ``changed_masks.txt`` names the masks that change, from a comparison of the two GDS streams layer by layer (``make gds-compare``), which found every base layer equal.
 
+These figures come from the sign-off run of 2.1 on its build from revision B's final database (*Release 2.1: a change in metal alone* among the runs). The change kept revision B's margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision B
+     - Release 2.1
+   * - Worst setup slack, slow corner
+     - +0.392 ns (``lane1_fine[3]``)
+     - +0.390 ns (``lane1_fine[3]``)
+   * - Worst hold slack, fast corner
+     - +0.064 ns
+     - +0.064 ns
+   * - IR drop at the virus current, VDD / VSS
+     - 0.394% / 0.329%
+     - 0.394% / 0.330%
+   * - Clock insertion delay / skew, slow corner
+     - 3.192 ns / 0.404 ns
+     - 3.197 ns / 0.404 ns
+   * - Power on the virus workload
+     - 140.0 mW
+     - 140.0 mW
+
 Revision B gives up 16% of its decap capacitance (2,427 pF against the 2,891 pF of a full fill) to keep the sign-off command's IR solver from reading steps in the rails at the decaps' pin stubs, which decap does not change physically (see `Revision B`_). Release 2.1 keeps revision B's base layers and so carries this. The next base revision is to restore the full fill and hold the IR goal in a pending row, with the map without decaps standing in.
 
 Sign-off

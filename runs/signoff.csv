@@ -15,6 +15,22 @@ barbacena,setup_slack_ns,0.584691
 barbacena,synth_cells,30911
 barbacena,timed_endpoints,45632
 barbacena,wire_length_um,2.66326e+06
+barbacena_fifo_irq,bench_photons_lost,0
+barbacena_fifo_irq,bench_photons_per_cycle,1
+barbacena_fifo_irq,bench_report_cycles,168
+barbacena_fifo_irq,cell_area_um2,679627
+barbacena_fifo_irq,core_area_um2,2.32974e+06
+barbacena_fifo_irq,die_area_um2,5.21904e+06
+barbacena_fifo_irq,excepted_endpoints,588
+barbacena_fifo_irq,exceptions,18
+barbacena_fifo_irq,hold_slack_ns,0.063872
+barbacena_fifo_irq,max_delays_ns,7.5
+barbacena_fifo_irq,period_ns,7.5
+barbacena_fifo_irq,power_mw,140.006
+barbacena_fifo_irq,setup_slack_ns,0.390425
+barbacena_fifo_irq,synth_cells,30789
+barbacena_fifo_irq,timed_endpoints,45688
+barbacena_fifo_irq,wire_length_um,2.7421e+06
 barbacena_rev_b,bench_photons_lost,0
 barbacena_rev_b,bench_photons_per_cycle,1
 barbacena_rev_b,bench_report_cycles,168

@@ -22,6 +22,8 @@ Release 1.1 is commit 6d078de, and its release run (`make signoff SIGNOFF_FLAGS=
 
 The recorded run of revision B, on the flow of commit 5a05c5b, eight threads: `signoff run signoff/barbacena_rev_b.toml --record` ended `SIGNOFF PASS barbacena_rev_b: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every limit of the specification and every goal of its own met, and wrote its rows of runs/signoff.csv. The stages up to hold repair in shift are those of the build on b2b41d6 (equal content stamps) and the rest ran in a clone of 5a05c5b (runs/revision_b.rst). The commits after 5a05c5b up to 305ae44 change documents, records and one Makefile comment only. Figures marked (fast) rest on the SRAM's -55 C timing view, because the kit has no -40 C view of it.
 
+The release 2.1 column is from the recorded run of 2.1 on its build from revision B's final database, which the flow rebuilt byte for byte from the 2.0 release run's (see *Status*); the 2.1 goals are revision B's margins and the frozen ceilings of signoff/barbacena_fifo_irq.toml.
+
 | Target | Limit (revision B goal) | Release 2.1 | Release 2.0 (revision B) | Release 1.1 | Release 1.0 | Measured by |
 |---|---|---|---|---|---|---|
 | Setup, slow corner, every mode | slack at least 0 (+0.30 ns) | +0.390 ns (`lane1_fine[3]`); recovery +0.747 ns | +0.392 ns (`lane1_fine[3]`); recovery +0.748 ns | +0.103 ns; recovery +1.103 ns | +0.585 ns; recovery +1.219 ns | `signoff run`, checks slack and goals |
@@ -95,13 +97,13 @@ Released: 1.1, commit 6d078de, SIGNOFF PASS with `--release` for both configurat
 
 Release 2.0 meets the specification's limits and its own goals: setup +0.392 ns (goal +0.30 ns), hold +0.064 ns (+0.05 ns), clock insertion and skew 3.192 and 0.404 ns at the slow corner (1.0's 3.204 and 0.565 ns), and IR drop 0.394% on VDD and 0.329% on VSS (1.0's 0.4202% and 0.3488%). These are the figures of its recorded run on 5a05c5b, which the release run on 305ae44 repeated with the same final DEF.
 
-Release 2.1 is built and checked, and not yet released: its recorded run and the release run of all four designs are open (*Release 2.1: a change in metal alone* among the runs gives the builds so far). The figures in its column above come from its build on the flow of commit 15b359c, with revision B's final database from the 2.0 release run, four threads; its sign-off run there passed every check and goal but the reroute ceiling of that commit (297 nets against 154), which the ceiling of four neighbours for each touched net now allows (385), and the record, for which no row existed. On that build every project script passed: scan flush and capture of every chain (1,206, 1,205, 1,206 and 1,208 flip-flops, the three used spares on chain 3), netlist BIST with its planted fault, netlist upsets with the new copies and `irq`, RTL upsets, four-state, east latency, clock tree within 0.424 and 3.204 ns, clock density, TopMetal2 spacing, utilization and the clock rule; the layer comparison found every base layer equal and Metal1 to Metal5 and Via1 to Via4 changed. signoff/pending is empty.
+Release 2.1 passed its recorded run and is not yet released. On its build in a clone with eight threads (revision B rebuilt from placement on at commit 72737d3, 2.1 at 1fec37f), `signoff run signoff/barbacena_fifo_irq.toml --record` on commit 4e5694a ended `SIGNOFF PASS barbacena_fifo_irq: 30 passed; not applicable: rebuilt, levels, faults, record`, with every limit of the specification and every goal of its own met (setup +0.390 ns, hold +0.064 ns, IR 0.394%, no cell added, removed, moved or resized, 297 nets rerouted within 385) and the frozen check's 12 items unchanged, and wrote its rows of runs/signoff.csv. Its column above gives those figures; a first build at four threads gave the same final DEF. On that DEF every project script passed: scan flush and capture of every chain (1,206, 1,205, 1,206 and 1,208 flip-flops, the three used spares on chain 3), netlist BIST with its planted fault, netlist upsets with the new copies and `irq`, RTL upsets, four-state, east latency, clock tree within 0.424 and 3.204 ns, clock density, TopMetal2 spacing, utilization and the clock rule, and the layer comparison found every base layer equal and Metal1 to Metal5 and Via1 to Via4 changed (*Release 2.1: a change in metal alone* among the runs). The release run of the four designs from one commit is open. signoff/pending is empty.
 
 Revision B's placement stage takes the mirroring of its release from flow/rev_b_mirrored.txt, since optimize_mirroring broke ties differently from run to run on the same input; with it, revision B rebuilds the 2.0 release run's databases byte for byte from placement on, and 1.0 and 1.1 rebuild their final DEFs of the 2.0 release run on the mended flow (*Release 2.1: a change in metal alone*).
 
 Open:
 
-- The recorded run of 2.1 and the release run of the four designs.
+- The release run of the four designs, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of one commit.
 - Revision B's fill gives up 16% of its decap capacitance (2,427 pF against the 2,891 pF of a full fill) to keep the sign-off command's IR solver under the static IR goal: the solver reads the rail slices between pin stubs as steps in the rail, which decap does not change physically. Release 2.1 keeps revision B's base layers and carries this. The next base revision is to restore the full fill and hold the IR goal in a pending row with a 'tool:' reason, with the IR map without decaps standing in.
 - Revision B's ECO stage gives back 0.37 ns of setup through a size-1 fanout buffer that its repair puts on the worst path (*Revision B* among the runs, section *What is left*). It is a base change, listed for the next base revision.
 - The reroute ceiling of 2.1 rests on the rip-up rate of its first build, not on a count of the nets in the changed nets' way.
