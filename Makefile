@@ -599,7 +599,7 @@ fifo-scripts: $(call fifo_stamp,fifo_src)
 fifo-handoff: $(call eco_stamp,eco_src)
 	$(rev_b_make) fifo_gds fifo_views
 	python3 flow/change_list.py --map $(FIFO_DIR)/map.json --spares $(REV_B_DIR)/spare_cells.txt \
-	  --chains $(FIFO_DIR)/scan_chains.txt --out $(FIFO_DIR)
+	  --chains $(FIFO_DIR)/scan_chains.txt --hookup $(FIFO_DIR)/reports/hookup.txt --out $(FIFO_DIR)
 	$(MAKE) --no-print-directory gds-compare
 	python3 flow/handoff.py --design $(FIFO_DIR) --out $(FIFO_DIR)/handoff --spares --extra change_list.txt changed_masks.txt \
 	  $(if $(COMMIT),--commit "$(COMMIT)")

@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--map", required=True, help="the mapped patch of flow/spare_map.py")
     parser.add_argument("--spares", required=True, help="spare cell list of the start database")
     parser.add_argument("--chains", required=True, help="scan chain list after the change")
+    parser.add_argument("--hookup", required=True, help="hookup report of the rewiring: each new register's clock leaf, "
+                                                        "reset, scan enable and chain link")
     parser.add_argument("--out", required=True, help="folder for change_list.txt and spare_cells.txt")
     arguments = parser.parse_args()
     spare_map = json.loads(Path(arguments.map).read_text())
@@ -29,6 +31,16 @@ def main():
             sys.exit(1)
         spares[fields[0]] = fields[1:]
 
+    # Read each new register's clock leaf, scan enable and chain link
+    hookups = {}
+    for line in Path(arguments.hookup).read_text().splitlines():
+        words = line.split()
+        if "clock leaf" in line:
+            leaf = line.split("clock leaf ")[1].split(",")[0]
+            enable = line.split("scan enable ")[1].strip()
+            hookups.setdefault(words[0], {}).update({"CLK": leaf, "SCE": enable})
+        elif " follows " in line:
+            hookups.setdefault(words[0], {})["after"] = words[2]
     # Find each new register's chain and position
     places = {}
     for line in Path(arguments.chains).read_text().splitlines():
@@ -47,7 +59,12 @@ def main():
         register = flop["name"].replace("\\", "")
         pins = " ".join(f"{pin}={net}" for pin, net in sorted(flop["pins"].items()))
         used[spare] = f"register {register}, chain {chain} position {position}"
-        lines.append(f"{spare} {flop['master']} register:{register} {pins} CLK=clock-leaf SCE=scan-enable SCD=chain-{chain}")
+        hookup = hookups.get(spare)
+        if not hookup or "CLK" not in hookup or "after" not in hookup:
+            say(f"the hookup report names no clock leaf or chain link of {spare}")
+            sys.exit(1)
+        lines.append(f"{spare} {flop['master']} register:{register} {pins} CLK={hookup['CLK']} SCE={hookup['SCE']} "
+                     f"chain {chain} after {hookup['after']}")
     for cell in spare_map["cells"]:
         pins = " ".join(f"{pin}={net}" for pin, net in sorted(cell["pins"].items()))
         used[cell["spare"]] = "gate of the patch"
