@@ -39,6 +39,30 @@ with the locked limits compared and these goal items::
 
 The frozen check passed its 12 items with 0 changes each: ports, pins, pin order, outline, placement, base layers, the clock tree (the three clock pins that its exception names are the only change), and the layers TopVia1, TopMetal1, TopVia2 and TopMetal2. Equivalence with the resynthesized 2.1 copy, the benches on RTL and netlist, coverage (98.6% of lines, 97.1% of branches), mutants (the two survivors of 1.0), DRC with the full deck (2,015 s), LVS (1,000 s), antennas, routing and the IR check (VDD 0.394%, VSS 0.330%) passed. The run wrote the rows of ``barbacena_fifo_irq`` in runs/signoff.csv. ``make gds-compare`` on the same build found every base layer equal and wrote the nine masks that change: Metal1 to Metal5 and Via1 to Via4, with the metal fill of Metal2 to Metal5.
 
+``make fifo-scripts`` then ran every project check on the same build (commit 4e5694a), and each passed:
+
+============================  ================================================================
+Check                         Release 2.1
+============================  ================================================================
+Scan flush and capture        1,206, 1,205, 1,206 and 1,208 flip-flops, the used spares on chain 3
+Netlist BIST                  0000 clean, 0080 with the planted fault, in 10,271 cycles each
+Netlist upsets                12 upsets, ``TMR_MISMATCH`` set, ``FIFO_OVERFLOW`` interrupt checked
+RTL upsets                    upsets, reset skew, tmr_irq, fifo_irq (9 forced events)
+Four-state                    none of 21 outputs unknown after reset (3,194 samples)
+East latency                  9 cycles
+Clock tree, slow corner       3.197 ns, 0.404 ns (bounds 3.204, 0.424 ns)
+Clock cells per 40 um square  6
+TopMetal2 spacing             passed
+Starting utilization          0.51991
+IR maps, VDD / VSS            0.394% / 0.330% (bounds 0.4202%, 0.3488%)
+IR before the grid repair     passed
+Clock trunk rule              444 trunk nets, 2,351 places at their own pins
+Decaps                        54.48 and 18.98 pF in the 200 um windows
+IR without decaps             0.406% / 0.344%
+============================  ================================================================
+
+The hand-off folder of that build (change list, spare cell list with 29 used, 1,063 free and 364 tie cells, and the nine changed masks, 17 files) was gathered by running flow/change_list.py and flow/handoff.py by hand, since ``make fifo-handoff`` there began to rebuild the change from the mapping stage, whose stamp the pull to 4e5694a had made stale; that rebuild was stopped in its rewiring stage. The final database, DEF, netlist and GDS that the checks and the hand-off read were not rewritten, and the spare map and chain list that it rewrote are byte-identical to those of the first build.
+
 The first build's sign-off run (commit 15b359c's configuration) had passed every check but the reroute ceiling, 297 nets against twice the 77 nets that the change touches (154), and the record, which had no row yet. Detailed routing rerouted 197 neighbours of the 100 changed nets in the register file's rows. The ceiling is now the touched nets and four neighbours for each (385); it rests on that rip-up rate and not on a count of the nets in the changed nets' way.
 
 Revision B rebuilt
