@@ -475,7 +475,7 @@ def distance(point, anchor):
 
 # Prove that the patched chip gives every changed and new register the next
 # state of the new netlist, with the outputs of registers, macros and ports
-# of both netlists as shared free inputs
+# of both netlists as common free inputs
 def prove(args, library, old, new, cells, rewired, flops, work):
     leaves = {}
     lines = []
