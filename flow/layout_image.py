@@ -50,6 +50,26 @@ set block [ord::get_db_block]
 proc rect {shape} {
   return "[$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
 }
+
+# List the wire shapes of a net, vias aside, each after a label
+set path [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
+set iterator [odb::dbWirePathItr]
+proc list_wire {net label} {
+  global path piece iterator
+  if {[$net getWire] eq "NULL"} {
+    return
+  }
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {![$shape isVia]} {
+        puts "$label [rect $shape]"
+      }
+    }
+  }
+}
 puts "UNITS [$block getDbUnitsPerMicron]"
 puts "DIE [rect [$block getDieArea]]"
 puts "CORE [rect [$block getCoreArea]]"
@@ -86,27 +106,13 @@ foreach net [$block getNets] {
 # List the wires of the nets named in a file
 if {$::env(PICTURE_NETS) ne ""} {
   set file [open $::env(PICTURE_NETS)]
-  set shape_path [odb::dbWirePath]
-  set shape_piece [odb::dbWirePathShape]
-  set shape_iterator [odb::dbWirePathItr]
   foreach name [split [read $file] "\n"] {
     set net [$block findNet $name]
     if {$name eq "" || $net eq "NULL"} {
       continue
     }
     puts "NET [$net getName]"
-    if {[$net getWire] eq "NULL"} {
-      continue
-    }
-    $shape_iterator begin [$net getWire]
-    while {[$shape_iterator getNextPath $shape_path]} {
-      while {[$shape_iterator getNextShape $shape_piece]} {
-        set shape [$shape_piece cget -shape]
-        if {![$shape isVia]} {
-          puts "NET_WIRE [rect $shape]"
-        }
-      }
-    }
+    list_wire $net NET_WIRE
   }
   close $file
 }
@@ -138,9 +144,6 @@ foreach iterm [[$port getNet] getITerms] {
 
 # Follow the tree to the clock pins
 set seen [dict create]
-set path [odb::dbWirePath]
-set piece [odb::dbWirePathShape]
-set iterator [odb::dbWirePathItr]
 while {[llength $queue]} {
   set queue [lassign $queue net]
   if {$net eq "NULL" || [dict exists $seen $net]} {
@@ -166,17 +169,7 @@ while {[llength $queue]} {
 
   # List the net's routing, trunk when it drives tree cells
   puts "CLOCK_NET $level [$net getName]"
-  if {[$net getWire] ne "NULL"} {
-    $iterator begin [$net getWire]
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $piece]} {
-        set shape [$piece cget -shape]
-        if {![$shape isVia]} {
-          puts "CLOCK_WIRE $level [rect $shape]"
-        }
-      }
-    }
-  }
+  list_wire $net "CLOCK_WIRE $level"
 }
 """
 
