@@ -722,14 +722,17 @@ def main():
                 others = max([depth(source) for name, source in inputs.items() if name != pin], default=0)
                 candidates.append((gate_name, pin, net, must_zero, must_one, others))
 
+        # Estimated setup slack of a term. A net of the new cone is built
+        # from registers and nets of the routed chip, taken as early.
+        def term_slack(kind, net, cost):
+            return slacks.get(net, 2.0) if kind == "old" else 2.0 - 0.3 * cost
+
         # Lateness of a term: its logic depth, or with slacks how far its
-        # slack lies below 1.5 ns. A net of the new cone is built from
-        # registers and nets of the routed chip, taken as early.
+        # slack lies below 1.5 ns
         def lateness(kind, net, cost):
             if not slacks:
                 return depth(net) if kind == "old" else cost
-            slack = slacks.get(net, 2.0) if kind == "old" else 2.0 - 0.3 * cost
-            return 4.0 * max(1.5 - slack, 0.0)
+            return 4.0 * max(1.5 - term_slack(kind, net, cost), 0.0)
 
         terms = []
         for net in cone_nets(old, d_old):
@@ -775,9 +778,8 @@ def main():
                 # Slack left on the changed pin: the less of its net's slack and
                 # the terms', less about 0.3 ns a stage of the AND and 0.6 ns for
                 # the merge; anything under 1 ns counts against the pin
-                term_slack = min(slacks.get(term[2], 2.0) if term[1] == "old" else 2.0 - 0.3 * term[0]
-                                 for term in chosen)
-                left = min(slacks.get(net, 0.0), term_slack - 0.3 * and_depth) - 0.6
+                terms_slack = min(term_slack(term[1], term[2], term[0]) for term in chosen)
+                left = min(slacks.get(net, 0.0), terms_slack - 0.3 * and_depth) - 0.6
                 key = (round(max(1.0 - left, 0.0), 2), cost, gate_name, pin)
             else:
                 h_depth = max(term[5] for term in chosen) + and_depth
