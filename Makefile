@@ -700,30 +700,34 @@ gds-compare-bad:
 
 # Whole sign-off: release 1.0 and its 1.1 ECO, and revision B with the 2.1
 # change beside them, each to GDS and its views; then the sign-off command on
-# the four, side by side, the project's checks on each, and the layer
-# comparison of revision B's and 2.1's GDS. Every part runs; the target fails
-# at the end if any part failed. The ECO stages are defined above, so this
-# target comes last, where its prerequisites expand to their stamps.
+# the four, the project's checks on each, and the layer comparison of revision
+# B's and 2.1's GDS. Every part runs; the target fails at the end if any part
+# failed. The ECO stages are defined above, so this target comes last, where
+# its prerequisites expand to their stamps.
+# The sign-off runs go two at a time, 1.0 and 1.1 while revision B and 2.1
+# still build: four side by side ran out of memory on a 48 GB machine in their
+# DRC and LVS steps.
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
 signoff:
 	@status=0; mkdir -p build/signoff; \
 	( $(MAKE) --no-print-directory rev-b-build && $(MAKE) --no-print-directory fifo-build ) > build/signoff/rev_b_build.log 2>&1 & \
 	rev_b_run=$$!; \
 	$(MAKE) --no-print-directory gds views eco_gds eco_views || status=1; \
+	if [ $$status = 0 ]; then \
+	  signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/barbacena_tmr_irq.log 2>&1 & \
+	  eco_run=$$!; \
+	  signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	  wait $$eco_run || status=1; \
+	  cat build/signoff/barbacena_tmr_irq.log; \
+	fi; \
 	wait $$rev_b_run || status=1; \
 	cat build/signoff/rev_b_build.log; \
 	[ $$status = 0 ] || exit 1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/barbacena_tmr_irq.log 2>&1 & \
-	eco_run=$$!; \
-	signoff run $(REV_B_SIGNOFF_CONFIG) --out $(REV_B_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/barbacena_rev_b.log 2>&1 & \
-	rev_b_run=$$!; \
 	signoff run $(FIFO_SIGNOFF_CONFIG) --out $(FIFO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/barbacena_fifo_irq.log 2>&1 & \
 	fifo_run=$$!; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$eco_run || status=1; \
-	wait $$rev_b_run || status=1; \
+	signoff run $(REV_B_SIGNOFF_CONFIG) --out $(REV_B_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/barbacena_rev_b.log 2>&1 || status=1; \
 	wait $$fifo_run || status=1; \
-	cat build/signoff/barbacena_tmr_irq.log build/signoff/barbacena_rev_b.log build/signoff/barbacena_fifo_irq.log; \
+	cat build/signoff/barbacena_rev_b.log build/signoff/barbacena_fifo_irq.log; \
 	$(MAKE) --no-print-directory scripts > build/signoff/scripts.log 2>&1 & \
 	scripts_run=$$!; \
 	$(MAKE) --no-print-directory rev-b-scripts > build/signoff/rev_b_scripts.log 2>&1 & \

@@ -52,7 +52,7 @@ You need the installed tools of the machine image: `yosys` (with `read_slang`), 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the reference model's self-checks, `signoff run` on lock, design, bench, coverage and mutants of 1.0, of the patched 1.1 copy and of the 2.1 copy (`make function`, `make eco-function`, `make fifo-function`), the forced upsets on the three RTLs (`make rtl-upset`, `make eco-rtl-upset`, `make fifo-rtl-upset`), the flow through detailed placement with its gates (every mode's constraints read and checked, macros legal, supplies connected), the floorplan and scan-chain check, and `signoff run --early` on the placed design; then revision B through spare insertion with the same gates and `signoff run --early` on it (`make rev-b-gates`, `make rev-b-early`), and the 2.1 patch against revision B's placement mapped onto the spare types alone with a spare for every cell and its proof, which must fail on a patch with one wrong gate (`make fifo-map-check`) |
-| `make signoff` | Rebuilds every stage of 1.0 and the 1.1 ECO, and of revision B and the 2.1 change beside them, to GDS and the hand-off views, runs `signoff run` on signoff/barbacena.toml, signoff/barbacena_tmr_irq.toml, signoff/barbacena_rev_b.toml and signoff/barbacena_fifo_irq.toml side by side in every mode (into `build/signoff/` under each name), then the project's own checks on the four final databases and the layer comparison of revision B's and 2.1's GDS (`make gds-compare`); fails at the end if any part failed. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with runs/signoff.csv, so a release is a run of its own after a recorded one |
+| `make signoff` | Rebuilds every stage of 1.0 and the 1.1 ECO, and of revision B and the 2.1 change beside them, to GDS and the hand-off views, runs `signoff run` on signoff/barbacena.toml, signoff/barbacena_tmr_irq.toml, signoff/barbacena_rev_b.toml and signoff/barbacena_fifo_irq.toml in every mode, two at a time (into `build/signoff/` under each name), then the project's own checks on the four final databases and the layer comparison of revision B's and 2.1's GDS (`make gds-compare`); fails at the end if any part failed. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with runs/signoff.csv, so a release is a run of its own after a recorded one |
 | `make scripts` | The project's own checks alone: scan flush and scan capture of every chain, memory BIST with a planted fault and the upsets of every kind of triplicated register on the final netlist, the upsets on the RTL, the four-state reset check in Icarus, the east latency, clock insertion and skew at both corners, clock cells per 40 um square, TopMetal2 wide-line spacing, utilization, and the IR maps per rail (`make ir-maps`), before and after the hot-spot repair (`make ir-before`, `make ir-after`) |
 | `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make gds`, `make views` | The stages, each into `build/barbacena/` and redone only when its inputs change: synthesis, floorplan with pad ring and port pins, SRAMs, power grid with the hot-spot repair, global placement, scan stitching, detailed placement, clock tree, hold repair into the divided clock and in shift at each corner alone, global route, detailed route, antenna repair, the ECO on the extracted routed chip, final database and netlist, GDS with seal ring and fill, and LEF, Liberty, SPEF, netlists and SDC views |
 | `make eco_patch`, `make eco_route`, `make eco_final`, `make eco_gds`, `make eco_views` | The 1.1 ECO stages into `build/tmr_irq/`: the patched copy and its synthesis, the patch against the 1.0 final netlist (`flow/eco_cones.py`, which also checks that signoff/barbacena_tmr_irq.toml holds the exceptions and ceilings that `flow/eco_frozen.py` writes from it), the patch applied to the 1.0 final database with incremental routing and its extraction (`flow/eco_functional.tcl`), then final, GDS and views as for 1.0 |
