@@ -65,6 +65,8 @@ The hand-off folder of that build (change list, spare cell list with 29 used, 1,
 
 The first build's sign-off run (commit 15b359c's configuration) had passed every check but the reroute ceiling, 297 nets against twice the 77 nets that the change touches (154), and the record, which had no row yet. Detailed routing rerouted 197 neighbours of the 100 changed nets in the register file's rows. The ceiling is now the touched nets and four neighbours for each (385); it rests on that rip-up rate and not on a count of the nets in the changed nets' way.
 
+A probe outside the project then compared every net's wires in revision B's and 2.1's final databases of the recorded run. The wires of 284 nets differ: 86 of the 98 changed signal nets and 198 others (the sign-off command counts 297 by its own rule). The global routes of only 74 nets changed, all of them changed nets, so none of the 198 was moved by the global router. Only 30 of them have a wire or via inside a changed net's guide, and 54 lie within 50 um of one; half lie more than 320 um away and the farthest 1,070 um. The rip-up therefore spreads through the detailed router's repair iterations from net to net, and a count of the nets in the changed nets' way (1,696 other nets have a wire on the same layer inside their guides) would not predict it. The ceiling stays on the rip-up rate.
+
 Revision B rebuilt
 ------------------
 
