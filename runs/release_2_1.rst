@@ -78,3 +78,48 @@ GDS streams
 -----------
 
 The revision B streams of two builds of 2.0 differed in their bytes with their dates zeroed because the fill step took its columns from its workers in the order that they finished: 220,679 fill elements stood in other places of the stream, and all 55 layers compared equal. The fill step now inserts its columns in die order and writes no dates, and two runs on one DEF gave the same bytes (runs/gds.rst is older than this). ``scripts/gds_compare.py`` compares two streams layer by layer and datatype by datatype and fails where a base layer differs (the kit's layers below Metal1, the contacts and their fill); it failed on a stream with one Activ shape moved by 10 nm.
+
+Release runs
+------------
+
+The first release run, ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit ea6f74c beside the locked limits, with ``build/`` a link to an empty folder and eight threads, started at 17:00 UTC. It rebuilt 1.0, the 1.1 ECO, revision B and 2.1 by 18:43, with the 1.0, 1.1 and revision B final DEFs byte-identical to those of the 2.0 release run and the 2.1 final DEF to that of the recorded run. It then started the four sign-off runs side by side. At 18:55 the kernel ran out of memory and ended the Python process of the 2.1 run, while the four runs were in their DRC, LVS and routing checks::
+
+  Out of memory: Killed process 5498 (python3) total-vm:12266248kB, anon-rss:6770132kB
+
+The other three ended ``SIGNOFF PASS`` with every record item equal to runs/signoff.csv, every project script passed on the four final databases, and ``make gds-compare`` found the base layers identical, but the 2.1 run gave no verdict and ``make signoff`` failed. Each sign-off process holds about 6.5 GB, and the machine has 48 GB. Since commit 9b27a68 ``make signoff`` runs the sign-off command two at a time: 1.0 and 1.1 as soon as their views are written, while revision B and 2.1 still build, and then revision B and 2.1.
+
+Release run on commit 0e31187
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` then ran on a fresh clone of commit 0e31187 beside the locked limits, with ``build/`` a link to an empty folder, eight threads, and nothing done by hand. It started at 19:26 UTC. The sign-off runs of 1.0 and 1.1 ran from 20:43 to 21:05, revision B's final database was written at 21:07 and 2.1's GDS at 21:25, and the sign-off runs of revision B and 2.1 ran from 21:26 to 21:48. Used memory, sampled every 15 s, peaked at 33 GB. The verdicts::
+
+  SIGNOFF PASS barbacena: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS barbacena_tmr_irq: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS barbacena_rev_b: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS barbacena_fifo_irq: 31 passed; not applicable: rebuilt, levels, faults
+
+In each run the record check found all 18 items within their bounds of runs/signoff.csv; for 2.1 the figures equal those of its recorded run (setup slack 0.39043 ns, hold slack 0.063872 ns, wire length 2.7421e+06 um, power 140.01 mW). The DRC check of all four runs left out the kit's extra rules, with the note ``the kit's extra rules were not run: this is a release of over 10,000 cells`` (933 s for 1.0, 974 s for 1.1, 1,051 s for revision B, 1,056 s for 2.1); the recorded runs ran the full deck on the same databases and passed. LVS passed in 1,294, 1,326, 1,330 and 1,322 s. 2.1's frozen check passed its 12 items with 0 changes, and its goal items read::
+
+  setup_slack_ns: 0.39043 (at least 0.3)
+  hold_slack_ns: 0.063872 (at least 0.05)
+  ir_drop_pct: 0.39408 (at most 0.4202)
+  cells_added: 0 (at most 0)
+  cells_removed: 0 (at most 0)
+  cells_moved: 0 (at most 0)
+  cells_resized: 0 (at most 0)
+  nets_rerouted: 297 (at most 385)
+
+The SHA-256 of the final DEFs of this run::
+
+  1.0         694c5d1888fad915c20e84d8a7127f1a6a2069aa21650f84547d699f6cc4720f  build/barbacena/final.def
+  1.1         c91a18ecdfcfb2211c4e02589dd7d05195d4abb1a55b37a10be1ff242d4d7f11  build/tmr_irq/final.def
+  revision B  28358928331b4e851c2fb7e77bbceebe7dec5cbc8ef9d77ba3449417bbafd731  build/barbacena_rev_b/final.def
+  2.1         000bfdb9b0317ab36832c2c947d2dc55beae9f938110705ddb2f7c312b8b5a3d  build/fifo_irq/final.def
+
+The first three are those of the 2.0 release run on commit 305ae44, and the fourth is that of 2.1's recorded run and first build.
+
+Every project script then passed on the four final databases, the four sets side by side, with the figures of the recorded runs. On 2.1 these were the scan flush and capture of chains of 1,206, 1,205, 1,206 and 1,208 flip-flops, the netlist BIST (0000 clean, 0080 with the planted fault, 10,271 cycles), the netlist upsets with the ``FIFO_OVERFLOW`` interrupt checked, the RTL upsets (fifo_irq with 9 forced events), the four-state check, the east latency (9 cycles), the clock tree (3.197 ns and 0.404 ns within 3.204 and 0.424 ns), clock density (6), TopMetal2 spacing, utilization (0.51991), the IR maps (0.394% and 0.330%), the decap report (2,426.5 pF), the clock rule (444 trunk nets) and the IR map without decaps. ``make gds-compare`` then found every base layer of revision B and 2.1 identical and the same nine masks changed::
+
+  [ 115.4 s] PASS base layers identical, 9 masks change
+
+The run ended with exit status 0 at 22:26 UTC, 3 h 00 min after it started, its log holds no error from ``make``, and the working tree was clean afterwards. ``make fifo-handoff COMMIT=0e31187`` on that build rebuilt nothing and gathered the 17 hand-off files of 2.1 with their manifest.

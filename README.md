@@ -12,9 +12,11 @@ Release 1.0 is the chip as first laid out. Release 1.1 adds an interrupt on `STA
 
 Release 2.0 is revision B, a new full-layer base with the 1.1 function, built by the flow from the patched 1.1 copy with `REVISION=B`. It adds 91 groups of spare cells for later changes in metal alone, decap cells in every row gap that takes one, a routing rule with twice the default spacing on the clock trunk, and hold repair with a wider margin. Its outline, pads, SRAM tiles, grid and clock plan are those of 1.0. Release 2.0 is commit 305ae44, whose release run gave `SIGNOFF PASS` for revision B, 1.1 and 1.0 (below).
 
-Release 2.1 adds an interrupt on `STATUS.FIFO_OVERFLOW` (`IRQ_ENABLE` bit 3, reset 0) and reads `VERSION` 0x03. It is a change in metal alone on revision B's final database as make rebuilds it: the patches in eco/fifo_irq go on top of the 1.1 copy, the changed logic is mapped onto the cell types of a spare group and placed on 29 of revision B's spare cells, and only Metal1 to Metal5 and Via1 to Via4 change, so a wafer lot of revision B held before Metal1 can take it. No cell is added, removed, moved or resized. The sign-off configuration is signoff/barbacena_fifo_irq.toml.
+Release 2.1 adds an interrupt on `STATUS.FIFO_OVERFLOW` (`IRQ_ENABLE` bit 3, reset 0) and reads `VERSION` 0x03. It is a change in metal alone on revision B's final database as make rebuilds it: the patches in eco/fifo_irq go on top of the 1.1 copy, the changed logic is mapped onto the cell types of a spare group and placed on 29 of revision B's spare cells, and only Metal1 to Metal5 and Via1 to Via4 change, so a wafer lot of revision B held before Metal1 can take it. No cell is added, removed, moved or resized. The sign-off configuration is signoff/barbacena_fifo_irq.toml. Release 2.1 is commit 0e31187, whose release run gave `SIGNOFF PASS` for 2.1, revision B, 1.1 and 1.0 (below).
 
 ## Targets and results
+
+The release run of 2.1 on commit 0e31187 (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone, empty build folder, eight threads, nothing done by hand) rebuilt 1.0, the 1.1 ECO, revision B and the 2.1 change in 3 h 00 min and ended `SIGNOFF PASS barbacena: 30 passed`, `SIGNOFF PASS barbacena_tmr_irq: 31 passed`, `SIGNOFF PASS barbacena_rev_b: 30 passed` and `SIGNOFF PASS barbacena_fifo_irq: 31 passed`, each with all 18 record items within their bounds of runs/signoff.csv. 2.1's frozen check found no change in its 12 items. Every project script passed on the four final databases, and the layer comparison found every base layer of revision B and 2.1 equal. Its final DEFs of 1.0, 1.1 and revision B are byte-identical to those of the 2.0 release run, and 2.1's (SHA-256 000bfdb9b0317ab36832c2c947d2dc55beae9f938110705ddb2f7c312b8b5a3d) to that of 2.1's recorded run (*Release 2.1: a change in metal alone* among the runs).
 
 The release run of 2.0 on commit 305ae44 (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone, empty build folder, eight threads, nothing done by hand, 3 h 42 min) rebuilt 1.0, the 1.1 ECO and revision B and ended `SIGNOFF PASS barbacena_rev_b: 30 passed`, `SIGNOFF PASS barbacena_tmr_irq: 31 passed` and `SIGNOFF PASS barbacena: 30 passed`, each with all 18 record items equal to runs/signoff.csv, and every project script passed on the three final databases (*Release 2.0: revision B* among the runs). Its 1.0 and 1.1 final DEFs are byte-identical to those of the 1.1 release run (SHA-256 694c5d1888fad915c20e84d8a7127f1a6a2069aa21650f84547d699f6cc4720f and c91a18ecdfcfb2211c4e02589dd7d05195d4abb1a55b37a10be1ff242d4d7f11), and its revision B final DEF (28358928331b4e851c2fb7e77bbceebe7dec5cbc8ef9d77ba3449417bbafd731) and netlist to those of revision B's recorded run on the flow of 5a05c5b. The release 2.0 column below is therefore both runs' figures.
 
@@ -22,7 +24,7 @@ Release 1.1 is commit 6d078de, and its release run (`make signoff SIGNOFF_FLAGS=
 
 The recorded run of revision B, on the flow of commit 5a05c5b, eight threads: `signoff run signoff/barbacena_rev_b.toml --record` ended `SIGNOFF PASS barbacena_rev_b: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every limit of the specification and every goal of its own met, and wrote its rows of runs/signoff.csv. The stages up to hold repair in shift are those of the build on b2b41d6 (equal content stamps) and the rest ran in a clone of 5a05c5b (runs/revision_b.rst). The commits after 5a05c5b up to 305ae44 change documents, records and one Makefile comment only. Figures marked (fast) rest on the SRAM's -55 C timing view, because the kit has no -40 C view of it.
 
-The release 2.1 column is from the recorded run of 2.1 on its build from revision B's final database, which the flow rebuilt byte for byte from the 2.0 release run's (see *Status*); the 2.1 goals are revision B's margins and the frozen ceilings of signoff/barbacena_fifo_irq.toml.
+The release 2.1 column is from the release run of 2.1 on commit 0e31187, whose sign-off figures equal those of 2.1's recorded run; the 2.1 goals are revision B's margins and the frozen ceilings of signoff/barbacena_fifo_irq.toml.
 
 | Target | Limit (revision B goal) | Release 2.1 | Release 2.0 (revision B) | Release 1.1 | Release 1.0 | Measured by |
 |---|---|---|---|---|---|---|
@@ -93,21 +95,20 @@ The IR maps in doc/images (`ir_vdd_before.png`, `ir_vdd_after.png`, `ir_vss_befo
 
 The RTL of 1.0 changed last in commit 5c2093b and is frozen. Release 1.0 is commit 3de6c47, signed off with `--release` (runs/clean_checkout.rst). Releases 1.1 and 2.1 change only the copies that the patches in eco/tmr_irq and eco/fifo_irq make.
 
-Released: 1.1, commit 6d078de, SIGNOFF PASS with `--release` for both configurations (runs/release_1_1.rst); 2.0 (revision B), commit 305ae44, SIGNOFF PASS with `--release` for `barbacena_rev_b`, `barbacena_tmr_irq` and `barbacena` in one `make signoff` from a fresh clone, with every project script passing on the three final databases (*Release 2.0: revision B* among the runs).
+Released: 1.1, commit 6d078de, SIGNOFF PASS with `--release` for both configurations (runs/release_1_1.rst); 2.0 (revision B), commit 305ae44, SIGNOFF PASS with `--release` for `barbacena_rev_b`, `barbacena_tmr_irq` and `barbacena` in one `make signoff` from a fresh clone, with every project script passing on the three final databases (*Release 2.0: revision B* among the runs); 2.1, commit 0e31187, SIGNOFF PASS with `--release` for `barbacena_fifo_irq`, `barbacena_rev_b`, `barbacena_tmr_irq` and `barbacena` in one `make signoff` from a fresh clone, with every project script passing on the four final databases (*Release 2.1: a change in metal alone* among the runs).
 
 Release 2.0 meets the specification's limits and its own goals: setup +0.392 ns (goal +0.30 ns), hold +0.064 ns (+0.05 ns), clock insertion and skew 3.192 and 0.404 ns at the slow corner (1.0's 3.204 and 0.565 ns), and IR drop 0.394% on VDD and 0.329% on VSS (1.0's 0.4202% and 0.3488%). These are the figures of its recorded run on 5a05c5b, which the release run on 305ae44 repeated with the same final DEF.
 
-Release 2.1 passed its recorded run and is not yet released. On its build in a clone with eight threads (revision B rebuilt from placement on at commit 72737d3, 2.1 at 1fec37f), `signoff run signoff/barbacena_fifo_irq.toml --record` on commit 4e5694a ended `SIGNOFF PASS barbacena_fifo_irq: 30 passed; not applicable: rebuilt, levels, faults, record`, with every limit of the specification and every goal of its own met (setup +0.390 ns, hold +0.064 ns, IR 0.394%, no cell added, removed, moved or resized, 297 nets rerouted within 385) and the frozen check's 12 items unchanged, and wrote its rows of runs/signoff.csv. Its column above gives those figures; a first build at four threads gave the same final DEF. On that DEF every project script passed: scan flush and capture of every chain (1,206, 1,205, 1,206 and 1,208 flip-flops, the three used spares on chain 3), netlist BIST with its planted fault, netlist upsets with the new copies and `irq`, RTL upsets, four-state, east latency, clock tree within 0.424 and 3.204 ns, clock density, TopMetal2 spacing, utilization and the clock rule, and the layer comparison found every base layer equal and Metal1 to Metal5 and Via1 to Via4 changed (*Release 2.1: a change in metal alone* among the runs). The release run of the four designs from one commit is open. signoff/pending is empty.
+Release 2.1 meets every limit of the specification and every goal of its own: setup +0.390 ns, hold +0.064 ns, IR drop 0.394% on VDD and 0.330% on VSS, no cell added, removed, moved or resized, and 297 nets rerouted within its ceiling of 385. Its recorded run (commit 4e5694a, `signoff run signoff/barbacena_fifo_irq.toml --record` on a build with eight threads) wrote its rows of runs/signoff.csv, and the release run on 0e31187 rebuilt the same final DEF and repeated every figure. In the release run every project script passed on 2.1's final database: scan flush and capture of every chain (1,206, 1,205, 1,206 and 1,208 flip-flops, the three used spares on chain 3), netlist BIST with its planted fault, netlist upsets with the new copies and `irq`, RTL upsets, four-state, east latency, clock tree within 0.424 and 3.204 ns, clock density, TopMetal2 spacing, utilization, IR maps, the clock rule and the decap report, and the layer comparison found every base layer equal and Metal1 to Metal5 and Via1 to Via4 changed. The first release run, on commit ea6f74c, ran the four sign-off runs side by side and the kernel ended 2.1's for want of memory; `make signoff` now runs them two at a time. signoff/pending is empty.
 
 Revision B's placement stage takes the mirroring of its release from flow/rev_b_mirrored.txt, since optimize_mirroring broke ties differently from run to run on the same input; with it, revision B rebuilds the 2.0 release run's databases byte for byte from placement on, and 1.0 and 1.1 rebuild their final DEFs of the 2.0 release run on the mended flow (*Release 2.1: a change in metal alone*).
 
 Open:
 
-- The release run of the four designs, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of one commit.
 - Revision B's fill gives up 16% of its decap capacitance (2,427 pF against the 2,891 pF of a full fill) to keep the sign-off command's IR solver under the static IR goal: the solver reads the rail slices between pin stubs as steps in the rail, which decap does not change physically. Release 2.1 keeps revision B's base layers and carries this. The next base revision is to restore the full fill and hold the IR goal in a pending row with a 'tool:' reason, with the IR map without decaps standing in.
 - Revision B's ECO stage gives back 0.37 ns of setup through a size-1 fanout buffer that its repair puts on the worst path (*Revision B* among the runs, section *What is left*). It is a base change, listed for the next base revision.
-- The reroute ceiling of 2.1 rests on the rip-up rate of its first build, not on a count of the nets in the changed nets' way.
+- The reroute ceiling of 2.1 rests on the rip-up rate of its first build. A count of the nets in the changed nets' way would not predict it: of the 198 neighbours that detailed routing rerouted, only 54 lie within 50 um of a changed net's route guide, and none had its global route changed.
 
 The sign-off command's IR solver cuts each Metal1 rail into slices at every edge of the pin stubs above and below it, and reads a slice a few nm wide between a stub going down and one going up as up to 47 ohm across the rail; the decaps added tens of thousands of such slices, and the map's spikes were clock buffers whose current crossed one. Five placements of the clock cells at the via stacks moved the spikes without removing them. The fill plans the decaps of each gap so that no decap stub edge lies within 0.1 um of another on the same rail (commits ff2ed45, 5a05c5b), which took the VDD drop from 0.439% to 0.394% at the cost of 16% of the decap capacitance. The solver still reads the slices between the cells' own stubs, as in 1.0, so its maps overstate the drop along the rails (runs/revision_b.rst).
 
-Closed for 2.1: the patches and benches of the new copy with its directed test, upsets and read-back; the patch against revision B's final netlist, its mapping onto the spare types with a proof, and the rewiring, timing check, routing and extraction stages; the scan checks and floorplan gate that set apart only spares whose clock pin is still tied, each seen failing on a used spare on no chain; the clock density check shown to count the clock gate; the deterministic fill and the layer comparison of GDS streams, seen failing on a moved Activ shape; the reading findings of 2.0 mended (the tree stage's clock-cell count, flow/row_fill.tcl, one register predicate, the IR copy scripts); the specification, interface, integration notes and design review for 2.1.
+Closed for 2.1: the patches and benches of the new copy with its directed test, upsets and read-back; the patch against revision B's final netlist, its mapping onto the spare types with a proof, and the rewiring, timing check, routing and extraction stages; the scan checks and floorplan gate that set apart only spares whose clock pin is still tied, each seen failing on a used spare on no chain; the clock density check shown to count the clock gate; the deterministic fill and the layer comparison of GDS streams, seen failing on a moved Activ shape; the reading findings of 2.0 mended (the tree stage's clock-cell count, flow/row_fill.tcl, one register predicate, the IR copy scripts); the specification, interface, integration notes and design review for 2.1; the release run of the four designs from one commit.
