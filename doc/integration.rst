@@ -6,7 +6,7 @@ Barbacena-RC is one flat chip with its own pad ring in IHP SG13G2. The die is 1,
 
 .. note::
 
-   This note covers releases 1.0 and 1.1, and release 2.0, which is revision B (see `Revision B`_). Release 1.0 is commit 3de6c47, and 1.1 is the same layout with one ECO (see `Release 1.1`_). Every figure in this note was measured on 1.0 and comes from the recorded sign-off run on commit c872f0b (``make signoff SIGNOFF_FLAGS=--record``, recorded in *Runs* and *Whole sign-off from a clean checkout*), unless a figure names another source. That run ended ``SIGNOFF PASS``, and the release run on 3de6c47, from a clean checkout with the same flow, ended ``SIGNOFF PASS`` with the same figures. Release 1.1 is commit 6d078de, and its figures in `Release 1.1`_ come from the recorded run on commit 73405e2, which its release run matched. Release 2.0 is commit 305ae44, and its figures in `Revision B`_ come from the recorded run of revision B on the flow of commit 5a05c5b, which its release run matched with the same final layout.
+   This note covers releases 1.0 and 1.1, release 2.0, which is revision B (see `Revision B`_), and release 2.1 (see `Release 2.1`_). Release 1.0 is commit 3de6c47, and 1.1 is the same layout with one ECO (see `Release 1.1`_). Every figure in this note was measured on 1.0 and comes from the recorded sign-off run on commit c872f0b (``make signoff SIGNOFF_FLAGS=--record``, recorded in *Runs* and *Whole sign-off from a clean checkout*), unless a figure names another source. That run ended ``SIGNOFF PASS``, and the release run on 3de6c47, from a clean checkout with the same flow, ended ``SIGNOFF PASS`` with the same figures. Release 1.1 is commit 6d078de, and its figures in `Release 1.1`_ come from the recorded run on commit 73405e2, which its release run matched. Release 2.0 is commit 305ae44, and its figures in `Revision B`_ come from the recorded run of revision B on the flow of commit 5a05c5b, which its release run matched with the same final layout. Release 2.1 is commit 0e31187, and its figures in `Release 2.1`_ come from its recorded run on commit 4e5694a, which its release run on 0e31187 matched with the same final layout.
 
 Pads
 ====
@@ -407,7 +407,7 @@ Release 2.1 adds an interrupt on ``STATUS.FIFO_OVERFLOW``, for terminals whose f
 
 The change uses 29 of revision B's 1,092 spare cells, in 9 groups near the register file: three scan flip-flops, which hold the three copies of bit 3, and 26 gates (nine NOR2, six NAND2, six inverters and five AOI21) that give the copies their next state and vote, and add bit 3 to ``irq``, ``TMR_MISMATCH`` and the read data. It adds, removes, moves and resizes no cell; a gate whose output the change no longer needs keeps its place. Each new flip-flop takes its clock from a leaf of the ungated ``clk`` tree near it with fewer than eight sinks, its reset from the tree of the reset of its sibling copy, and its scan enable from its sibling's. ``change_list.txt`` in the 2.1 hand-off lists each spare used with its new function and nets, and ``spare_cells.txt`` marks every spare cell used or free; 1,063 remain free (179 flip-flops, 176 NAND2, 173 NOR2, 176 inverters, 91 buffers, 91 MUX2, 91 XOR2 and 86 AOI21). ``changed_masks.txt`` names the masks that change, from a comparison of the two GDS streams layer by layer (``make gds-compare``), which found every base layer equal.
 
-These figures come from the sign-off run of 2.1 on its build from revision B's final database (*Release 2.1: a change in metal alone* among the runs). The change kept revision B's margins:
+These figures come from the recorded run of 2.1 on its build from revision B's final database, which the release run on commit 0e31187 repeated with the same final layout (*Release 2.1: a change in metal alone* among the runs). The change kept revision B's margins:
 
 .. list-table::
    :header-rows: 1
