@@ -109,6 +109,7 @@ Open:
 - Revision B's ECO stage gives back 0.37 ns of setup through a size-1 fanout buffer that its repair puts on the worst path (*Revision B* among the runs, section *What is left*). It is a base change, listed for the next base revision.
 - The reroute ceiling of 2.1 rests on the rip-up rate of its first build. A count of the nets in the changed nets' way would not predict it: of the 198 neighbours that detailed routing rerouted, only 54 lie within 50 um of a changed net's route guide, and none had its global route changed.
 - The interface gives the `clk` edges from a dropped frame to `STATUS.FIFO_OVERFLOW` and to `irq` from a reading of the RTL. The directed test of 2.1 checks that `irq` rises during the burst that fills the FIFO, not on which edge.
+- Two scripts of 2.1 are not tidied: flow/eco_spares_route.tcl repeats the detailed-routing and check steps of flow/eco_functional.tcl, and flow/change_list.py reads each new flip-flop's clock leaf, scan enable and chain link back from the text of the hookup report. Sharing or changing them changes stage inputs of released designs, so they wait for a change that rebuilds those anyway.
 
 The sign-off command's IR solver cuts each Metal1 rail into slices at every edge of the pin stubs above and below it, and reads a slice a few nm wide between a stub going down and one going up as up to 47 ohm across the rail; the decaps added tens of thousands of such slices, and the map's spikes were clock buffers whose current crossed one. Five placements of the clock cells at the via stacks moved the spikes without removing them. The fill plans the decaps of each gap so that no decap stub edge lies within 0.1 um of another on the same rail (commits ff2ed45, 5a05c5b), which took the VDD drop from 0.439% to 0.394% at the cost of 16% of the decap capacitance. The solver still reads the slices between the cells' own stubs, as in 1.0, so its maps overstate the drop along the rails (runs/revision_b.rst).
 
