@@ -86,7 +86,7 @@ The first release run, ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone
 
   Out of memory: Killed process 5498 (python3) total-vm:12266248kB, anon-rss:6770132kB
 
-The other three ended ``SIGNOFF PASS`` with every record item equal to runs/signoff.csv, every project script passed on the four final databases, and ``make gds-compare`` found the base layers identical, but the 2.1 run gave no verdict and ``make signoff`` failed. Each sign-off process holds about 6.5 GB, and the machine has 48 GB. Since commit 9b27a68 ``make signoff`` runs the sign-off command two at a time: 1.0 and 1.1 as soon as their views are written, while revision B and 2.1 still build, and then revision B and 2.1.
+The other three ended ``SIGNOFF PASS`` with every record item equal to runs/signoff.csv, every project script passed on the four final databases, and ``make gds-compare`` found the base layers identical, but the 2.1 run gave no verdict and ``make signoff`` failed. The kernel's table at that moment gave the four sign-off processes 4.9 to 6.5 GB resident each, beside their DRC, LVS and routing tools, and the machine has 48 GB. Since commit 9b27a68 ``make signoff`` runs the sign-off command two at a time: 1.0 and 1.1 as soon as their views are written, while revision B and 2.1 still build, and then revision B and 2.1.
 
 Release run on commit 0e31187
 -----------------------------

@@ -76,7 +76,7 @@ Release run, 2.0        305ae44  GDS         +0.392 ns  0          +0.064 ns  0 
 1.0 and 1.1 rebuilt     1735e55  final       +0.585 ns  0          +0.030 ns  0            not run  not read         Release 2.1: a change in metal alone
 Rev. B rebuilt          72737d3  final       +0.392 ns  0          +0.064 ns  0            not run  679,627          Release 2.1: a change in metal alone
 2.1, recorded run       4e5694a  GDS         +0.390 ns  0          +0.064 ns  not read     0        679,627          Release 2.1: a change in metal alone
-2.1, release, memory    ea6f74c  GDS         +0.390 ns  0          +0.064 ns  not read     not run  679,627          Release 2.1: a change in metal alone
+2.1, release, memory    ea6f74c  GDS         +0.390 ns  0          +0.064 ns  not read     not read 679,627          Release 2.1: a change in metal alone
 Release run, 2.1        0e31187  GDS         +0.390 ns  0          +0.064 ns  not read     0        679,627          Release 2.1: a change in metal alone
 ======================  =======  ==========  =========  =========  =========  ===========  =======  ===============  ============================================
 
