@@ -5,7 +5,9 @@ DESIGN_DIR ?= build/barbacena
 HYPOTHESES ?= 6
 THREADS ?= 8
 
-# Revision A is release 1.0; B is revision B, built from the 1.1 sources
+# Revision A is release 1.0; B is revision B, built from the 1.1 sources; C is
+# release 3.0, the 150 MHz grade on revision B's base, built from the 2.1
+# sources with the speed patches
 REVISION ?= A
 BASE_RTL := $(sort $(wildcard rtl/*.sv))
 RTL_FILES := $(BASE_RTL)
@@ -24,13 +26,15 @@ macros_hash := $(call hash,flow/macros.tcl,$(floorplan_hash))
 pdn_hash := $(call hash,flow/pdn.tcl,$(macros_hash))
 global_hash := $(call hash,flow/place_global.tcl flow/parasitics.tcl constraints/func.sdc,$(pdn_hash))
 scan_hash := $(call hash,flow/scan.tcl,$(global_hash))
-placed_hash := $(call hash,flow/place_detail.tcl flow/buffer_chains.tcl,$(scan_hash))
+# Release 3.0 mirrors cells with its own script in three stages
+mirroring_script := $(if $(filter C,$(REVISION)),flow/mirroring.tcl)
+placed_hash := $(call hash,flow/place_detail.tcl flow/buffer_chains.tcl $(mirroring_script),$(scan_hash))
 spares_hash := $(call hash,flow/spares.tcl,$(placed_hash))
-# Revision B builds the tree on the placement with spare cells
-cts_input := $(if $(filter B,$(REVISION)),spares,placed)
-cts_hash := $(call hash,flow/cts.tcl flow/buffer_chains.tcl flow/clock_cells.tcl constraints/func.sdc,$($(cts_input)_hash))
+# Revisions B and C build the tree on the placement with spare cells
+cts_input := $(if $(filter B C,$(REVISION)),spares,placed)
+cts_hash := $(call hash,flow/cts.tcl flow/buffer_chains.tcl flow/clock_cells.tcl constraints/func.sdc $(mirroring_script),$($(cts_input)_hash))
 east_hold_hash := $(call hash,flow/east_hold.tcl constraints/func.sdc,$(cts_hash))
-shift_hold_hash := $(call hash,flow/shift_hold.tcl constraints/shift.sdc,$(east_hold_hash))
+shift_hold_hash := $(call hash,flow/shift_hold.tcl constraints/shift.sdc $(mirroring_script),$(east_hold_hash))
 groute_hash := $(call hash,flow/route_global.tcl flow/buffer_chains.tcl flow/clock_cells.tcl flow/row_fill.tcl constraints/func.sdc,$(shift_hold_hash))
 route_hash := $(call hash,flow/route_detail.tcl,$(groute_hash))
 antenna_hash := $(call hash,flow/route_antenna.tcl flow/row_fill.tcl,$(route_hash))
@@ -170,10 +174,33 @@ image: $(call stamp,placed)
 	python3 flow/layout_image.py $(DESIGN_DIR)/placed.def $(DESIGN_DIR)/placed.png \
 	  $$(tclsh flow/lef_list.tcl)
 
-# Landing checks: reference model, bench with mutants, the RTL upsets, the flow through
-# detailed placement with its gates, and the early sign-off of the placed constraints
+# Landing checks: reference model, bench with mutants, the RTL upsets and the
+# port comparison in one lane; the flow through detailed placement with its
+# gates and the early sign-off of the placed constraints in two more, side by
+# side. The source copies are made first, since the lanes share them.
 SIGNOFF_CONFIG := signoff/barbacena.toml
-ci: model-test function eco-function fifo-function rtl-upset eco-rtl-upset fifo-rtl-upset gates early rev-b-gates rev-b-early fifo-map-check
+ci_checks := model-test function eco-function fifo-function speed-function rtl-upset eco-rtl-upset fifo-rtl-upset \
+  speed-bench port-compare port-compare-bad
+ci_layout := gates early rev-b-gates rev-b-early fifo-map-check
+ci_speed_layout := speed-gates speed-early
+.PHONY: ci ci-checks ci-layout ci-speed-layout
+ci:
+	$(MAKE) --no-print-directory eco_src fifo_src speed_src
+	@status=0; mkdir -p build; \
+	$(MAKE) --no-print-directory ci-layout > build/ci_layout.log 2>&1 & \
+	layout_run=$$!; \
+	$(MAKE) --no-print-directory ci-speed-layout > build/ci_speed_layout.log 2>&1 & \
+	speed_layout_run=$$!; \
+	$(MAKE) --no-print-directory ci-checks || status=1; \
+	wait $$layout_run || status=1; \
+	cat build/ci_layout.log; \
+	wait $$speed_layout_run || status=1; \
+	cat build/ci_speed_layout.log; \
+	exit $$status
+
+ci-checks: $(ci_checks)
+ci-layout: $(ci_layout)
+ci-speed-layout: $(ci_speed_layout)
 
 model-test:
 	python3 -m unittest -v model.test_model
@@ -218,8 +245,8 @@ work_flag = $(if $(CHECK_WORK),--work $(CHECK_WORK)/$(1))
 
 project_checks := scan-flush scan-capture netlist-bist netlist-upset rtl-upset four-state east-latency clock-tree clock-density \
   topmetal2-spacing utilization ir-maps ir-before ir-after
-# Revision B's decap fill and clock trunk rule
-project_checks += $(if $(filter B,$(REVISION)),decap-report clock-rule ir-without-decaps)
+# The decap fill and clock trunk rule of revisions B and C
+project_checks += $(if $(filter B C,$(REVISION)),decap-report clock-rule ir-without-decaps)
 .PHONY: project-checks $(project_checks)
 project-checks:
 	@status=0; \
@@ -698,46 +725,157 @@ gds-compare-bad:
 	  echo "gds-compare-bad: the comparison failed on the moved Activ shape, as it must"; \
 	else echo "gds-compare-bad: error, the comparison did not fail on the moved Activ shape (exit status $$status)"; exit 1; fi
 
-# Whole sign-off: release 1.0 and its 1.1 ECO, and revision B with the 2.1
-# change beside them, each to GDS and its views; then the sign-off command on
-# the four, the project's checks on each, and the layer comparison of revision
-# B's and 2.1's GDS. Every part runs; the target fails at the end if any part
-# failed. The ECO stages are defined above, so this target comes last, where
-# its prerequisites expand to their stamps.
-# The sign-off runs go two at a time, 1.0 and 1.1 while revision B and 2.1
-# still build: four side by side ran out of memory on a 48 GB machine in their
-# DRC and LVS steps.
+# Release 3.0: the 150 MHz grade on a new base. Its source is the 2.1 copy
+# with the patches in eco/speed_150 on top, and it runs the 1.0 stages in its
+# own folder through $(MAKE) with REVISION=C, which sets the 6.666 ns period.
+SPEED_DIR := build/barbacena_150
+SPEED_WORK := build/speed_150
+SPEED_SRC := $(SPEED_WORK)/src
+SPEED_PATCHES := $(sort $(wildcard eco/speed_150/*.patch))
+SPEED_RTL := $(addprefix $(SPEED_SRC)/,$(BASE_RTL))
+SPEED_SIGNOFF_CONFIG := signoff/barbacena_150.toml
+SPEED_SIGNOFF_OUT := build/signoff/barbacena_150
+SPEED_133_SIGNOFF_CONFIG := signoff/barbacena_150_at_133.toml
+SPEED_133_SIGNOFF_OUT := build/signoff/barbacena_150_at_133
+SPEED_DESIGN := eco/speed_150/design.json
+speed_src_hash := $(call hash,$(ECO_PATCHES) $(FIFO_PATCHES) $(SPEED_PATCHES) $(BASE_RTL) $(BENCH_FILES),)
+speed_stamp = $(SPEED_WORK)/stamps/$(1).$($(1)_hash)
+speed_make := $(MAKE) --no-print-directory DESIGN_DIR=$(SPEED_DIR) REVISION=C RTL_FILES="$(SPEED_RTL)"
+
+.PHONY: speed_src
+speed_src: $(call speed_stamp,speed_src)
+
+# Copy the RTL and benches, and apply the 1.1, 2.1 and 3.0 patches in turn
+$(call speed_stamp,speed_src):
+	@mkdir -p $(SPEED_WORK)/stamps $(SPEED_WORK)/logs
+	@rm -f $(SPEED_WORK)/stamps/speed_src.*
+	@echo "== speed_src"
+	(rm -rf $(SPEED_SRC) && mkdir -p $(SPEED_SRC) && cp -r rtl tb $(SPEED_SRC)/ && \
+	  for patch in $(ECO_PATCHES) $(FIFO_PATCHES) $(SPEED_PATCHES); do echo "applying $$patch"; \
+	  patch -d $(SPEED_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done) > $(SPEED_WORK)/logs/speed_src.log 2>&1 || \
+	  (cat $(SPEED_WORK)/logs/speed_src.log; exit 1)
+	@touch $@
+
+# The project's own checks on 3.0. The locked netlist benches run at 7.5 ns
+# with unit delays; the clock tree is held to the specification's bounds.
+speed_check_vars := CHECK_SOURCE=$(SPEED_SRC) CHECK_DESIGN=$(SPEED_DESIGN) CHECK_WORK=speed_150 \
+  UPSET_FLAGS="--interrupt --fifo-flops tests/cases/speed_150/irq_enable_bit3.txt" RTL_UPSET_TESTS="--test upsets --test reset_skew --test tmr_irq --test fifo_irq" \
+  SIGNOFF_CONFIG=$(SPEED_SIGNOFF_CONFIG) SIGNOFF_OUT=$(SPEED_SIGNOFF_OUT) IR_IMAGES=$(SPEED_DIR)/ir IR_PREFIX=speed_150_ \
+  IR_BOUNDS="--limits signoff/barbacena_150.limits.toml" GATE_STAGE=spares EARLY_OUT=build/signoff_early_150
+
+# Any 1.0 stage or check of 3.0: make speed-placed, speed-final, speed-gates
+.PHONY: speed-build speed-scripts speed-handoff speed-image speed-function
+speed-%: $(call speed_stamp,speed_src)
+	$(speed_make) $(speed_check_vars) $*
+
+speed-build: $(call speed_stamp,speed_src)
+	$(speed_make) gds views
+
+speed-scripts: $(call speed_stamp,speed_src)
+	$(speed_make) $(speed_check_vars) project-checks
+
+# Bench, coverage and mutants of the 3.0 copy at 6.666 ns
+speed-function: $(call speed_stamp,speed_src)
+	signoff run $(SPEED_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function_150
+
+# Hand-off folder of 3.0, with its spare cell list
+speed-handoff: $(call speed_stamp,speed_src)
+	$(speed_make) gds views
+	python3 flow/handoff.py --design $(SPEED_DIR) --out $(SPEED_DIR)/handoff --spares $(if $(COMMIT),--commit "$(COMMIT)")
+
+# Picture of the 3.0 routed chip
+speed-image: $(call speed_stamp,speed_src)
+	$(speed_make) final
+	python3 flow/layout_image.py $(SPEED_DIR)/final.def doc/images/barbacena_150.png $$(tclsh flow/lef_list.tcl)
+
+# Output ports of the 2.1 and 3.0 copies at every clk edge of every bench run
+# of the 3.0 design file, at the same period and seed
+PORT_BAD_SRC := $(SPEED_WORK)/one_stage/src
+.PHONY: port-compare port-compare-bad
+port-compare: $(call fifo_stamp,fifo_src) $(call speed_stamp,speed_src)
+	python3 scripts/port_compare.py --design $(SPEED_DESIGN) --reference $(FIFO_SRC) --candidate $(SPEED_SRC)
+
+# The 3.0 copy with one more register stage before the east ports; the
+# comparison must fail on it with a difference
+port-compare-bad: $(call fifo_stamp,fifo_src) $(call speed_stamp,speed_src)
+	rm -rf $(PORT_BAD_SRC) && mkdir -p $(PORT_BAD_SRC) && cp -r $(SPEED_SRC)/rtl $(SPEED_SRC)/tb $(PORT_BAD_SRC)/
+	patch -d $(PORT_BAD_SRC) -p1 --no-backup-if-mismatch < tests/cases/speed_150/one_stage.patch
+	$(call expect_failure,python3 scripts/port_compare.py --design $(SPEED_DESIGN) --reference $(FIFO_SRC) \
+	  --candidate $(PORT_BAD_SRC) --work port_compare_bad,$(SPEED_WORK)/logs/port_compare_bad.log,first difference at edge)
+
+# The bench of the 3.0 copy at 6.666 ns with now_ps() written out, in place of
+# the sign-off command's bench runs, which Verilator's $realtime fault stops
+# (signoff/pending). The BIST-in-traffic run is a listed miss: the bench's own
+# SPI timing loses a race with the chip's report below 7.4 ns.
+.PHONY: speed-bench realtime-case
+speed-bench: $(call speed_stamp,speed_src)
+	python3 scripts/bench_check.py --design $(SPEED_DESIGN) --source $(SPEED_SRC) --listed-miss test=bist
+
+# Verilator's $realtime fault on its own: the product reads 3000 at 3.333 ns
+realtime-case:
+	rm -rf $(SPEED_WORK)/realtime_case && mkdir -p $(SPEED_WORK)/realtime_case
+	verilator --binary --timing -Wno-fatal --Mdir $(SPEED_WORK)/realtime_case -o case \
+	  tests/cases/speed_150/realtime_product.sv > $(SPEED_WORK)/realtime_case/build.log 2>&1
+	$(SPEED_WORK)/realtime_case/case | grep "^product"
+
+# Whole sign-off: release 1.0 and its 1.1 ECO, revision B with the 2.1 change,
+# and release 3.0, three chains side by side, each to GDS and its views; then
+# the sign-off command on the six configurations, the project's checks on each
+# final database, the layer comparison of revision B's and 2.1's GDS and the
+# port comparison of 2.1 and 3.0. Every part runs; the target fails at the end
+# if any part failed. The ECO stages are defined above, so this target comes
+# last, where its prerequisites expand to their stamps.
+# The sign-off runs go two at a time, each pair once its chain is built and
+# the pair before it has ended: four side by side ran out of memory on a 48 GB
+# machine in their DRC and LVS steps, and one pair with a build beside it
+# peaked at 33 GB. The project's checks of a chain run in the background after
+# its pair.
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
 signoff:
 	@status=0; mkdir -p build/signoff; \
 	( $(MAKE) --no-print-directory rev-b-build && $(MAKE) --no-print-directory fifo-build ) > build/signoff/rev_b_build.log 2>&1 & \
 	rev_b_run=$$!; \
-	$(MAKE) --no-print-directory gds views eco_gds eco_views || status=1; \
-	if [ $$status = 0 ]; then \
+	$(MAKE) --no-print-directory speed-build > build/signoff/speed_build.log 2>&1 & \
+	speed_run=$$!; \
+	scripts_run=; rev_b_scripts_run=; \
+	if $(MAKE) --no-print-directory gds views eco_gds eco_views; then \
 	  signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/barbacena_tmr_irq.log 2>&1 & \
 	  eco_run=$$!; \
 	  signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	  wait $$eco_run || status=1; \
 	  cat build/signoff/barbacena_tmr_irq.log; \
+	  ( result=0; $(MAKE) --no-print-directory scripts || result=1; \
+	    $(MAKE) --no-print-directory eco-scripts || result=1; exit $$result ) > build/signoff/scripts.log 2>&1 & \
+	  scripts_run=$$!; \
+	else \
+	  status=1; \
 	fi; \
-	wait $$rev_b_run || status=1; \
-	cat build/signoff/rev_b_build.log; \
-	[ $$status = 0 ] || exit 1; \
-	signoff run $(FIFO_SIGNOFF_CONFIG) --out $(FIFO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/barbacena_fifo_irq.log 2>&1 & \
-	fifo_run=$$!; \
-	signoff run $(REV_B_SIGNOFF_CONFIG) --out $(REV_B_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/barbacena_rev_b.log 2>&1 || status=1; \
-	wait $$fifo_run || status=1; \
-	cat build/signoff/barbacena_rev_b.log build/signoff/barbacena_fifo_irq.log; \
-	$(MAKE) --no-print-directory scripts > build/signoff/scripts.log 2>&1 & \
-	scripts_run=$$!; \
-	$(MAKE) --no-print-directory rev-b-scripts > build/signoff/rev_b_scripts.log 2>&1 & \
-	rev_b_scripts_run=$$!; \
-	$(MAKE) --no-print-directory fifo-scripts > build/signoff/fifo_scripts.log 2>&1 & \
-	fifo_scripts_run=$$!; \
-	$(MAKE) --no-print-directory eco-scripts || status=1; \
-	wait $$scripts_run || status=1; \
-	wait $$rev_b_scripts_run || status=1; \
-	wait $$fifo_scripts_run || status=1; \
-	cat build/signoff/scripts.log build/signoff/rev_b_scripts.log build/signoff/fifo_scripts.log; \
-	$(MAKE) --no-print-directory gds-compare || status=1; \
+	if wait $$rev_b_run; then \
+	  cat build/signoff/rev_b_build.log; \
+	  signoff run $(FIFO_SIGNOFF_CONFIG) --out $(FIFO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/barbacena_fifo_irq.log 2>&1 & \
+	  fifo_run=$$!; \
+	  signoff run $(REV_B_SIGNOFF_CONFIG) --out $(REV_B_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/barbacena_rev_b.log 2>&1 || status=1; \
+	  wait $$fifo_run || status=1; \
+	  cat build/signoff/barbacena_rev_b.log build/signoff/barbacena_fifo_irq.log; \
+	  ( result=0; $(MAKE) --no-print-directory rev-b-scripts || result=1; \
+	    $(MAKE) --no-print-directory fifo-scripts || result=1; \
+	    $(MAKE) --no-print-directory gds-compare || result=1; exit $$result ) > build/signoff/rev_b_scripts.log 2>&1 & \
+	  rev_b_scripts_run=$$!; \
+	else \
+	  status=1; cat build/signoff/rev_b_build.log; \
+	fi; \
+	if wait $$speed_run; then \
+	  cat build/signoff/speed_build.log; \
+	  signoff run $(SPEED_133_SIGNOFF_CONFIG) --out $(SPEED_133_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/barbacena_150_at_133.log 2>&1 & \
+	  speed_133_run=$$!; \
+	  signoff run $(SPEED_SIGNOFF_CONFIG) --out $(SPEED_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/barbacena_150.log 2>&1 || status=1; \
+	  wait $$speed_133_run || status=1; \
+	  cat build/signoff/barbacena_150.log build/signoff/barbacena_150_at_133.log; \
+	  $(MAKE) --no-print-directory speed-scripts || status=1; \
+	  $(MAKE) --no-print-directory port-compare || status=1; \
+	else \
+	  status=1; cat build/signoff/speed_build.log; \
+	fi; \
+	if [ -n "$$scripts_run" ]; then wait $$scripts_run || status=1; cat build/signoff/scripts.log; fi; \
+	if [ -n "$$rev_b_scripts_run" ]; then wait $$rev_b_scripts_run || status=1; cat build/signoff/rev_b_scripts.log; fi; \
 	exit $$status

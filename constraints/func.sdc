@@ -41,8 +41,13 @@ if {[llength $scan_entry_cells]} {
   set_disable_timing -from CLK -to SCD $scan_entry_cells
 }
 
-# Core clock from the north pad
-create_clock -name clk -period 7.5 [get_ports clk]
+# Core clock from the north pad: 7.5 ns, or 6.666 ns in the 150 MHz grade,
+# whose flow and sign-off give the period in CORE_PERIOD
+set core_period 7.5
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 
 # East port clock, the core clock divided by two behind the test clock mux.
 # The divided clock is created on the mux output, not on the divider flop,
@@ -58,7 +63,7 @@ create_generated_clock -name east_div -source [get_ports clk] -divide_by 2 $east
 create_generated_clock -name east_clk -source $east_mux_out -master_clock east_div -divide_by 1 [get_ports east_clk]
 
 # Asynchronous input clocks
-create_clock -name west_clk -period 15.0 [get_ports west_clk]
+create_clock -name west_clk -period [expr {2 * $core_period}] [get_ports west_clk]
 create_clock -name spi_sck -period 100.0 [get_ports spi_sck]
 
 # Uncertainty
@@ -97,7 +102,7 @@ set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
 # Interrupt pad. The host synchronizes irq, so it gets two core periods:
 # a negative output delay of one period moves the required time to the second edge.
-set_output_delay -clock clk -max -7.5 [get_ports irq]
+set_output_delay -clock clk -max -$core_period [get_ports irq]
 set_output_delay -clock clk -min 0.0 [get_ports irq]
 
 # Forwarded clock pad. No data path ends here, since the port carries the clock
@@ -109,7 +114,7 @@ set_output_delay -clock east_div -min 0.0 [get_ports east_clk]
 # synchronized in each domain, so the assertion path only needs a bound of one
 # core period and no hold check.
 set_input_delay 0.0 [get_ports rst_n]
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Crossings between the asynchronous clocks go through two-flop synchronizers,
@@ -118,17 +123,17 @@ set_false_path -hold -from [get_ports rst_n]
 # period of each other, and has no hold check.
 
 # West capture to core: write pointer, FIFO words and capture status
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks west_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks west_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks west_clk] -to [get_clocks clk]
 
 # Core to west capture: read pointer, ready and clear levels
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks west_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks west_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks west_clk]
 
 # SPI to core: request toggles with held address and data
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk]
 
 # Core to SPI: acknowledge toggle with held read data
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sck]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]

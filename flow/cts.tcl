@@ -4,9 +4,9 @@ source flow/views.tcl
 source flow/buffer_chains.tcl
 source flow/clock_cells.tcl
 
-# Build on the placement with spare cells in revision B
+# Build on the placement with spare cells in revisions B and C
 set input placed
-if {$revision eq "B"} {
+if {$revision in {B C}} {
   set input spares
 }
 read_db $design_dir/$input.odb
@@ -485,7 +485,7 @@ spread_and_legalize $block $square "far buffers, "
 # Fix the clock cells where the spreading left them in revision B. Its spares
 # take free sites, and on its first build later legalization pushed a seventh
 # clock cell into one 40 um square.
-if {$revision eq "B"} {
+if {$revision in {B C}} {
   set fixed 0
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
@@ -537,7 +537,7 @@ set_false_path -hold -to [get_clocks east_div]
 # repair put delay cells on the SRAM enable paths that took setup to -0.16 ns
 # at global routing, so there it keeps the setup margin of this stage.
 set setup_guard {}
-if {$revision eq "B"} {
+if {$revision in {B C}} {
   set setup_guard {-setup_margin 0.8}
 }
 repair_timing -hold -hold_margin $hold_margin {*}$setup_guard
@@ -564,7 +564,12 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $hold_margin {*}$setup_guard
 detailed_placement
-optimize_mirroring
+if {$revision eq "C"} {
+  source flow/mirroring.tcl
+  mirror_cells
+} else {
+  optimize_mirroring
+}
 check_placement -verbose
 
 # Tie the supply pins of the tree and repair cells to the grid

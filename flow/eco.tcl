@@ -80,7 +80,14 @@ foreach net [$block getNets] {
 # some pins (GRT-0703).
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_worst_slack -max -digits 3
-repair_timing -setup -sequence "sizeup,swap" -repair_tns 100
+set setup_margin {}
+if {$revision eq "C"} {
+  # Release 3.0 repairs every path below its 0.10 ns goal, with 0.05 ns for
+  # the spread between this extraction and sign-off's. Repair that works to
+  # zero left revision B's worst path behind a size-1 fanout buffer.
+  set setup_margin {-setup_margin 0.15}
+}
+repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 {*}$setup_margin
 
 # Repair hold at the fast corner without giving back setup, only where sizing
 # broke it
@@ -90,6 +97,11 @@ if {$revision eq "B"} {
   # where it is short of 0.06 ns, without taking setup below its 0.30 ns goal
   if {[sta::worst_slack -min] < 0.06} {
     repair_timing -hold -hold_margin 0.06 -setup_margin 0.3
+  }
+} elseif {$revision eq "C"} {
+  # Release 3.0 keeps the same hold, without taking setup below its 0.10 ns goal
+  if {[sta::worst_slack -min] < 0.06} {
+    repair_timing -hold -hold_margin 0.06 -setup_margin 0.1
   }
 } elseif {[sta::worst_slack -min] < 0.0} {
   repair_timing -hold

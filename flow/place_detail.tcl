@@ -58,7 +58,14 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_buffering
 detailed_placement
-optimize_mirroring
+
+# Mirror for wirelength, by name in revision C so that runs repeat
+if {$revision eq "C"} {
+  source flow/mirroring.tcl
+  mirror_cells
+} else {
+  optimize_mirroring
+}
 
 # Revision B takes the mirroring of its release. optimize_mirroring breaks
 # ties in an order that differs from run to run on the same input (16,767

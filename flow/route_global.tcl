@@ -32,7 +32,7 @@ remove_buffer_chains
 # and SRAM clock pins, keep the default rule. The rule is set here rather than
 # by the tree builder, since repair after the tree stopped on the builder's
 # rules (ODB-0445).
-if {$revision eq "B"} {
+if {$revision in {B C}} {
   set tech [ord::get_db_tech]
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -127,6 +127,11 @@ repair_timing -setup -setup_margin 0.4 -repair_tns 100
 set setup_guard {}
 if {$revision eq "B"} {
   set setup_guard {-setup_margin 0.7}
+}
+
+# Release 3.0 keeps 0.5 ns: its 0.10 ns goal and the same 0.4 ns
+if {$revision eq "C"} {
+  set setup_guard {-setup_margin 0.5}
 }
 repair_timing -hold -hold_margin [expr {$hold_margin + 0.03}] {*}$setup_guard
 detailed_placement

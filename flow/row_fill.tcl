@@ -103,8 +103,12 @@ proc near_edge_count {edge_index edge_limit edges} {
 
 # Plan the decaps of one gap of the given sites from x. Each stub edge near
 # another costs as much as ten empty sites, and a gap that takes a decap gets
-# at least one. Returns master, orientation, x and stub edges of each decap.
+# at least one. Release 3.0 takes the full fill, where near edges cost nothing
+# and only empty sites count. Returns master, orientation, x and stub edges of
+# each decap.
 proc plan_gap {edge_index edge_limit items x sites site_width} {
+  global revision
+  set edge_cost [expr {$revision eq "C" ? 0 : 10}]
   set smallest [lindex [lsort -integer [lmap item $items {lindex $item 1}]] 0]
   set cost(0,0) 0
   for {set position 0} {$position < $sites} {incr position} {
@@ -141,7 +145,7 @@ proc plan_gap {edge_index edge_limit items x sites site_width} {
       foreach choice $choices {
         lassign $choice master size orient shifted near
         set next [expr {$position + $size}]
-        set total [expr {$base + 10 * $near}]
+        set total [expr {$base + $edge_cost * $near}]
         if {![info exists cost($next,1)] || $total < $cost($next,1)} {
           set cost($next,1) $total
           set from($next,1) [list $position $placed [list $master $orient $start $shifted]]
@@ -168,7 +172,7 @@ proc plan_gap {edge_index edge_limit items x sites site_width} {
 # takes the decaps out with the fillers, since both are of class CORE SPACER.
 proc fill_rows {} {
   global fill_cells revision decap_neighbours
-  if {$revision ne "B"} {
+  if {$revision ni {B C}} {
     filler_placement $fill_cells
     return
   }

@@ -99,7 +99,8 @@ set scan_in_ports {west_fine0[0] west_fine0[1] west_fine0[2] west_fine0[3]}
 set scan_out_ports {east_phase0[0] east_phase0[1] east_phase0[2] east_phase0[3]}
 
 # Revision: A is release 1.0, B adds spare cells, decap fill, the clock trunk
-# rule and wider repair margins
+# rule and wider repair margins, and C is release 3.0, revision B's base at
+# 150 MHz with the full decap fill
 set revision A
 
 # Overrides from the environment, for trials
@@ -111,6 +112,12 @@ foreach name {core_utilization sram_halo tile_channel max_routing_layer place_de
 
 # Revision B. Hold repair at 0.05 ns left +0.03 ns at sign-off on 1.0, so the
 # margin is doubled for a goal of +0.05 ns.
-if {$revision eq "B"} {
+if {$revision in {B C}} {
   set hold_margin 0.10
+}
+
+# Release 3.0 runs the core clock at 6.666 ns; the constraints read the period
+# from the environment
+if {$revision eq "C"} {
+  set ::env(CORE_PERIOD) 6.666
 }

@@ -96,7 +96,12 @@ puts "$heads chain heads; $delayed data pins given a delay cell in all"
 
 # Legalize
 detailed_placement
-optimize_mirroring
+if {$revision eq "C"} {
+  source flow/mirroring.tcl
+  mirror_cells
+} else {
+  optimize_mirroring
+}
 check_placement -verbose
 global_connect
 

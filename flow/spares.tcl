@@ -4,9 +4,9 @@ source flow/views.tcl
 read_db $design_dir/placed.odb
 set_thread_count $threads
 
-# Spares belong to revision B alone
-if {$revision ne "B"} {
-  puts "spare cells belong to revision B, not $revision"
+# Spares belong to revision B and the base of release 3.0
+if {$revision ni {B C}} {
+  puts "spare cells belong to revisions B and C, not $revision"
   exit 1
 }
 
