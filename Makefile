@@ -821,10 +821,11 @@ realtime-case:
 # Whole sign-off: release 1.0 and its 1.1 ECO, revision B with the 2.1 change,
 # and release 3.0, three chains side by side, each to GDS and its views; then
 # the sign-off command on the six configurations, the project's checks on each
-# final database, the layer comparison of revision B's and 2.1's GDS and the
-# port comparison of 2.1 and 3.0. Every part runs; the target fails at the end
-# if any part failed. The ECO stages are defined above, so this target comes
-# last, where its prerequisites expand to their stamps.
+# final database, the layer comparison of revision B's and 2.1's GDS, and the
+# bench of the 3.0 copy at 6.666 ns with the port comparison of 2.1 and 3.0.
+# Every part runs; the target fails at the end if any part failed. The ECO
+# stages are defined above, so this target comes last, where its
+# prerequisites expand to their stamps.
 # The sign-off runs go two at a time, each pair once its chain is built and
 # the pair before it has ended: four side by side ran out of memory on a 48 GB
 # machine in their DRC and LVS steps, and one pair with a build beside it
@@ -872,6 +873,7 @@ signoff:
 	  wait $$speed_133_run || status=1; \
 	  cat build/signoff/barbacena_150.log build/signoff/barbacena_150_at_133.log; \
 	  $(MAKE) --no-print-directory speed-scripts || status=1; \
+	  $(MAKE) --no-print-directory speed-bench || status=1; \
 	  $(MAKE) --no-print-directory port-compare || status=1; \
 	else \
 	  status=1; cat build/signoff/speed_build.log; \

@@ -122,15 +122,21 @@ reason = "read data is held in the core until the SPI side has taken it on the s
 name = ["u_pad_east_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "the specification's 10 pF board load on every output is above the pad's own capacitance limit, inside its delay tables"
 
-# Margins of revision B, kept by the change in metal
+# Setup keeps revision B's 0.30 ns at the slow corner, so that a later change
+# in metal alone on the spares that remain still has room
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.30
 
+# Hold keeps revision B's 0.05 ns at every corner and in every mode, because
+# the rewired nets are timed by the flow's estimates before sign-off extracts
+# them
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.05
 
+# Static drop stays within release 1.0's worse rail (VDD, 0.4202%), as
+# revision B's: the change adds no cell, so it must not add drop either
 [[goal]]
 figure = "ir_drop_pct"
 max = 0.4202
