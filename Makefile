@@ -180,7 +180,7 @@ image: $(call stamp,placed)
 # side. The source copies are made first, since the lanes share them.
 SIGNOFF_CONFIG := signoff/barbacena.toml
 ci_checks := model-test function eco-function fifo-function speed-function rtl-upset eco-rtl-upset fifo-rtl-upset \
-  speed-bench port-compare port-compare-bad
+  speed-bench speed-ir-scaled-bad port-compare port-compare-bad
 ci_layout := gates early rev-b-gates rev-b-early fifo-map-check
 ci_speed_layout := speed-gates speed-early
 .PHONY: ci ci-checks ci-layout ci-speed-layout
@@ -757,10 +757,13 @@ $(call speed_stamp,speed_src):
 	@touch $@
 
 # The project's own checks on 3.0. The locked netlist benches run at 7.5 ns
-# with unit delays; the clock tree is held to the specification's bounds.
+# with unit delays; the clock tree is held to the specification's bounds. The
+# IR maps come from the sign-off run at 133.33 MHz, because the power check
+# at 150 MHz stops on Verilator's $realtime fault (signoff/pending); make
+# speed-ir-scaled carries its drop to 150 MHz power.
 speed_check_vars := CHECK_SOURCE=$(SPEED_SRC) CHECK_DESIGN=$(SPEED_DESIGN) CHECK_WORK=speed_150 \
   UPSET_FLAGS="--interrupt --fifo-flops tests/cases/speed_150/irq_enable_bit3.txt" RTL_UPSET_TESTS="--test upsets --test reset_skew --test tmr_irq --test fifo_irq" \
-  SIGNOFF_CONFIG=$(SPEED_SIGNOFF_CONFIG) SIGNOFF_OUT=$(SPEED_SIGNOFF_OUT) IR_IMAGES=$(SPEED_DIR)/ir IR_PREFIX=speed_150_ \
+  SIGNOFF_CONFIG=$(SPEED_133_SIGNOFF_CONFIG) SIGNOFF_OUT=$(SPEED_133_SIGNOFF_OUT) IR_IMAGES=$(SPEED_DIR)/ir IR_PREFIX=speed_150_ \
   IR_BOUNDS="--limits signoff/barbacena_150.limits.toml" GATE_STAGE=spares EARLY_OUT=build/signoff_early_150
 
 # Any 1.0 stage or check of 3.0: make speed-placed, speed-final, speed-gates
@@ -810,6 +813,18 @@ port-compare-bad: $(call fifo_stamp,fifo_src) $(call speed_stamp,speed_src)
 .PHONY: speed-bench realtime-case
 speed-bench: $(call speed_stamp,speed_src)
 	python3 scripts/bench_check.py --design $(SPEED_DESIGN) --source $(SPEED_SRC) --listed-miss test=bist
+
+# Static drop at 150 MHz power, scaled from the sign-off run at 133.33 MHz on
+# the same database, in place of the 150 MHz power and IR checks; and the same
+# scaling seen failing on a report whose drop is near the limit
+.PHONY: speed-ir-scaled speed-ir-scaled-bad
+speed-ir-scaled:
+	python3 scripts/ir_scaled.py --report $(SPEED_133_SIGNOFF_OUT)/report.json --from-ns 7.5 --to-ns 6.666 \
+	  --limits signoff/barbacena_150.limits.toml
+
+speed-ir-scaled-bad:
+	$(call expect_failure,python3 scripts/ir_scaled.py --report tests/cases/speed_150/ir_report_high.json --from-ns 7.5 \
+	  --to-ns 6.666 --limits signoff/barbacena_150.limits.toml,build/ir_scaled_bad.log,ir scaled: FAIL)
 
 # Verilator's $realtime fault on its own: the product reads 3000 at 3.333 ns
 realtime-case:
@@ -874,6 +889,7 @@ signoff:
 	  cat build/signoff/barbacena_150.log build/signoff/barbacena_150_at_133.log; \
 	  $(MAKE) --no-print-directory speed-scripts || status=1; \
 	  $(MAKE) --no-print-directory speed-bench || status=1; \
+	  $(MAKE) --no-print-directory speed-ir-scaled || status=1; \
 	  $(MAKE) --no-print-directory port-compare || status=1; \
 	else \
 	  status=1; cat build/signoff/speed_build.log; \

@@ -75,6 +75,44 @@ foreach net [$block getNets] {
   dict set old_nets [$net getName] 1
 }
 
+# Put back the east hold delay cells that the tree stage's last setup repair
+# took out in release 3.0. At 6.666 ns, with both corners loaded, the east
+# outputs read 1.6 ns short of setup there, and the repair unbuffered 32 of
+# the 36 delay cells; sign-off then read the east output hold 0.32 ns short
+# at the fast corner. Each data pad gets two delay cells again.
+if {$revision eq "C"} {
+  set restored 0
+  foreach pad [get_cells {u_pad_east_phase0_? u_pad_east_phase1_? u_pad_east_valid_?}] {
+    set name [get_full_name $pad]
+
+    # Count the delay cells among the buffers that drive the pad
+    set delays 0
+    set pin [[sta::sta_to_db_inst $pad] findITerm c2p]
+    while {1} {
+      set driver [[$pin getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+        break
+      }
+      if {[string match sg13g2_dlygate* $master]} {
+        incr delays
+      }
+      set pin [[$driver getInst] findITerm A]
+    }
+
+    # Add the missing ones at the pad
+    for {set stage $delays} {$stage < 2} {incr stage} {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $name/c2p] \
+        -buffer_name ${name}_eco_delay$stage -net_name ${name}_eco_delay${stage}_net
+      incr restored
+    }
+  }
+  puts "east hold delay cells put back: $restored"
+}
+
 # Size gates first. Slew repair may buffer long nets; setup repair only sizes
 # and swaps pins, since its buffering follows the restored routes, which miss
 # some pins (GRT-0703).

@@ -7,7 +7,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 
 from netlist_sim import CheckError, main_guard, project_path, require_tools, say, work_dir
-from port_compare import MAX_PARALLEL, bench_seed, build, simulate
+from port_compare import MAX_PARALLEL, bench_runs, bench_seed, build, simulate
 
 
 def run_name(plusargs):
@@ -16,7 +16,7 @@ def run_name(plusargs):
 
 def check(arguments):
     design = json.loads(arguments.design.read_text())
-    runs = design["bench"]["plusargs"]
+    runs = bench_runs(design)
     names = [run_name(plusargs) for plusargs in runs]
     unknown = [miss for miss in arguments.listed_miss if miss not in names]
     if unknown:

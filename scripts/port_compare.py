@@ -31,6 +31,12 @@ NOW_PS = "longint'($realtime * 1000.0)"
 NOW_PS_REWRITTEN = "longint'((0.0 + $realtime) * 1000.0)"
 
 
+def bench_runs(design):
+    """Return the bench's plusarg sets with the first clock's period added last, as the sign-off command runs them."""
+    period = design["clocks"][0]["period_ns"]
+    return [f"{plusargs} +period_ns={period}" for plusargs in design["bench"]["plusargs"]]
+
+
 def bench_seed(plusargs):
     """Return the seed that the bench derives from its test name when none is given."""
     found = re.search(r"\+test=(\S+)", plusargs)
@@ -212,7 +218,7 @@ def compare(reference_path, candidate_path, names):
 
 def check(arguments):
     design = json.loads(arguments.design.read_text())
-    runs = design["bench"]["plusargs"]
+    runs = bench_runs(design)
     if not runs:
         raise CheckError(f"{arguments.design} lists no bench runs")
     copies = {"reference": arguments.reference, "candidate": arguments.candidate}

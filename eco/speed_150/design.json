@@ -58,18 +58,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +period_ns=6.666",
-      "+test=cases +period_ns=6.666",
-      "+test=bins +period_ns=6.666",
-      "+test=chip_reset +period_ns=6.666",
-      "+test=datapath_reset +then=fifo_irq +period_ns=6.666",
-      "+test=spi +then=tmr_irq +period_ns=6.666",
-      "+test=resets_together +period_ns=6.666",
-      "+test=bist +period_ns=6.666",
-      "+test=bist_fault +sram_fault=*u_sram0* +sram_fault_word=77 +sram_fault_bit=5 +sram_fault_value=1 +sram_fault_port=a +bist_fault_mask=555 +sram_coupling=*u_bank_gen[5]*u_sram1* +sram_coupling_aggressor=66 +sram_coupling_victim=198 +sram_coupling_bit=12 +bist_coupling_bit=11 +period_ns=6.666",
-      "+test=reports +period_ns=6.666",
-      "+test=random +period_ns=6.666",
-      "+test=review +period_ns=6.666"
+      "+test=workload",
+      "+test=cases",
+      "+test=bins",
+      "+test=chip_reset",
+      "+test=datapath_reset +then=fifo_irq",
+      "+test=spi +then=tmr_irq",
+      "+test=resets_together",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=*u_sram0* +sram_fault_word=77 +sram_fault_bit=5 +sram_fault_value=1 +sram_fault_port=a +bist_fault_mask=555 +sram_coupling=*u_bank_gen[5]*u_sram1* +sram_coupling_aggressor=66 +sram_coupling_victim=198 +sram_coupling_bit=12 +bist_coupling_bit=11",
+      "+test=reports",
+      "+test=random",
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",
