@@ -762,7 +762,8 @@ $(call speed_stamp,speed_src):
 # at 150 MHz stops on Verilator's $realtime fault (signoff/pending); make
 # speed-ir-scaled carries its drop to 150 MHz power.
 speed_check_vars := CHECK_SOURCE=$(SPEED_SRC) CHECK_DESIGN=$(SPEED_DESIGN) CHECK_WORK=speed_150 \
-  UPSET_FLAGS="--interrupt --fifo-flops tests/cases/speed_150/irq_enable_bit3.txt" RTL_UPSET_TESTS="--test upsets --test reset_skew --test tmr_irq --test fifo_irq" \
+  UPSET_FLAGS="--interrupt --fifo-flops tests/cases/speed_150/irq_enable_bit3.txt" \
+  RTL_UPSET_TESTS="--test upsets --test reset_skew --test tmr_irq --test fifo_irq --now-written" \
   SIGNOFF_CONFIG=$(SPEED_133_SIGNOFF_CONFIG) SIGNOFF_OUT=$(SPEED_133_SIGNOFF_OUT) IR_IMAGES=$(SPEED_DIR)/ir IR_PREFIX=speed_150_ \
   IR_BOUNDS="--limits signoff/barbacena_150.limits.toml" GATE_STAGE=spares EARLY_OUT=build/signoff_early_150
 

@@ -8,6 +8,7 @@ from concurrent.futures import ThreadPoolExecutor
 
 from netlist_sim import (STDCELL_MODELS, bench_models, design_sources, io_models_from_liberty, main_guard,
                          require_files, require_tools, run, say, source_arguments, work_dir)
+from port_compare import NOW_PS_REWRITTEN, rewrite_bench
 
 # Tests of the top-level testbench that need the forces of tb/upset_tb.sv, each
 # with the progress line it prints once for every upset or early release
@@ -20,8 +21,11 @@ TESTS = {
 DEFAULT_TESTS = ["upsets", "reset_skew"]
 
 
-def build(design, source, work, jobs, timeout):
+def build(design, source, work, jobs, timeout, now_written):
     rtl, bench = design_sources(design, source)
+    if now_written:
+        bench = rewrite_bench(bench, work)
+        say(f"bench built with now_ps() as {NOW_PS_REWRITTEN}")
     bench.append(source / "tb/upset_tb.sv")
     sram_model, _ = bench_models(source)
     require_files(*rtl, *bench, sram_model, STDCELL_MODELS)
@@ -62,7 +66,7 @@ def check(arguments):
     design = json.loads(arguments.design.read_text())
     period_ns = design["clocks"][0]["period_ns"]
     work = work_dir(arguments.work)
-    binary = build(design, arguments.source, work, arguments.jobs, arguments.timeout)
+    binary = build(design, arguments.source, work, arguments.jobs, arguments.timeout, arguments.now_written)
 
     # Run the tests side by side
     tests = arguments.test or DEFAULT_TESTS
@@ -80,6 +84,9 @@ def main():
     source_arguments(parser, design=True)
     parser.add_argument("--test", action="append", choices=sorted(TESTS),
                         help="test of the bench to run, repeated for several; by default " + " and ".join(DEFAULT_TESTS))
+    parser.add_argument("--now-written", action="store_true",
+                        help="build the bench with its now_ps() written out, as scripts/bench_check.py does, for a "
+                             "period at which Verilator's $realtime product drops the bench's fractions")
     parser.add_argument("--work", default="rtl_upset")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
