@@ -178,5 +178,39 @@ Release 2.1 is a change in metal alone on revision B's released database: an int
      - ``make fifo-clock-tree`` with those bounds.
    * - 35. Routing "the changed nets alone" contradicts the reroute ceiling: the 1.1 ECO rerouted 986 nets for 705 changed ones, and revision B's hold is only 14 ps over its goal.
      - minor
-     - The changed nets and the neighbours that the router rips up are rerouted, within ``nets_rerouted`` (twice the nets that the change touches), and hold is checked again after routing.
+     - The changed nets and the neighbours that the router rips up are rerouted, within ``nets_rerouted`` (the nets that the change touches and four neighbours for each, 385), and hold is checked again after routing.
      - Frozen and goal items of the 2.1 sign-off run.
+
+Release 3.0
+===========
+
+Release 3.0 is a 150 MHz grade of release 2.1's function on a new full-layer base, judged by the locked testbench. Its plan was read by a reviewer who had the requirements, the plan, the locked limits and the project, worked the cases below from the RTL, the benches, the flow and check scripts, the run records, the kit's Liberty and the sign-off command's help, and ran nothing. Each case changed the plan before the work began. The runs named below are recorded in *Release 3.0: a 150 MHz speed grade* among the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 36. The floorplan sets the core width from 52% of the synthesized area, and the utilization check holds it there, so cell area added by timing-driven synthesis or speed patches widens the die by one 4 um step for about 3,900 um2. The 5.25 mm2 goal stops the die at 2000 um, so a fixed 1992 um outline and a growing netlist cannot both hold.
+     - serious
+     - The core width follows 52% of 3.0's own synthesized cells and SRAMs, up to a 2000 um die. The speed patches and synthesis settings together have a budget of about 7,800 um2 of cells over the 2.1 copy, and past it area is recovered before the outline grows.
+     - ``make speed-utilization`` and the die area goal of the 3.0 sign-off run; the 3.0 copy's synthesized area against the 2.1 copy's in *Release 3.0: a 150 MHz speed grade*, section Trial (the same netlist, 30,819 cells).
+   * - 37. Nothing checked that 3.0 behaves as 2.1 cycle for cycle. The locked bench accepts any constant west-to-east latency from 4 to 30 cycles and any report within 320 cycles, the east latency check counts from the FIFO's ``pop``, and the report cycle count moves with the west phase (160 to 169 over runs), so a patch that adds a stage before the pop or in the report path passes every locked check, and equivalence compares 3.0 only with its own synthesis.
+     - serious
+     - Every run of the locked bench on the 2.1 copy and on the 3.0 copy, at the same period and seed, must give the same value on every output port at every ``clk`` edge. A patch that keeps every register also gets an equivalence proof against the 2.1 copy.
+     - ``make port-compare`` over every run of the locked bench at 6.666 ns, and ``make port-compare-bad``, in which the comparison fails on a patch that adds one stage.
+   * - 38. The fold advances 240 fine steps a frame (``S = 240 R`` in ``rtl/fold.sv``), which is 15 ns at 62.5 ps. A 13.33 ns frame is 213.3 such steps, so with a 62.5 ps front end every phase and every rate that software writes is off by 11%, and the bench's model, which has the same arithmetic, would not see it.
+     - serious
+     - The 150 MHz front end divides its frame into 240 fine steps of 55.56 ps. Rates, phases and the loop's settings are per fine step in both grades, and the interface gives the step of each grade.
+     - *Speed grades* and *Port timing* in the interface, *Clocks* and the fold in the specification; the locked bench's runs on the 3.0 copy at 6.666 ns (``make speed-bench``), in which the directed cases pass unchanged. The sign-off command's own bench runs at 6.666 ns stop on a simulator fault, and the BIST run fails on the bench's timing below 7.46 ns; both stand in signoff/pending.
+   * - 39. An early SRAM clock eases hold into the SRAM but costs setup into it (the enables from ``t0_bin``, -0.75 against -0.58 ns in 1.0's clock tree trials) and counts in the 0.6 ns skew (revision B 0.404 ns). The read-register budget also left out the 5% late derate on the SRAM's 5.14 ns clock to output, which leaves about 1.0 ns, not 1.3 ns.
+     - minor
+     - The read registers close by placement at the SRAM pins within a budget of about 1.0 ns, and the SRAM clock is not advanced.
+     - The slack of the SRAM read registers, read as a class of its own in *Release 3.0: a 150 MHz speed grade*, section Trial; ``make speed-clock-tree``.
+   * - 40. The locked project benches run at 7.5 ns (``PERIOD_NS`` of the east latency bench, the ``#3.75`` and ``#7.5`` of the netlist benches), and the east latency bench probes the FIFO's ``pop``, ``rd_empty``, ``rd_data`` and ``rd_binary``, so a speed fix on the FIFO's read side that renames or retimes them breaks a locked check.
+     - minor
+     - The records of those netlist runs say that they run at 7.5 ns with unit delays. Speed patches keep the four FIFO signals with their names and cycle meaning.
+     - ``make speed-scripts`` on 3.0's final database, whose netlist scripts' records give 7.5 ns and unit delays.

@@ -6,7 +6,7 @@ Barbacena-RC is one flat chip with its own pad ring in IHP SG13G2. The die is 1,
 
 .. note::
 
-   This note covers releases 1.0 and 1.1, release 2.0, which is revision B (see `Revision B`_), and release 2.1 (see `Release 2.1`_). Release 1.0 is commit 3de6c47, and 1.1 is the same layout with one ECO (see `Release 1.1`_). Every figure in this note was measured on 1.0 and comes from the recorded sign-off run on commit c872f0b (``make signoff SIGNOFF_FLAGS=--record``, recorded in *Runs* and *Whole sign-off from a clean checkout*), unless a figure names another source. That run ended ``SIGNOFF PASS``, and the release run on 3de6c47, from a clean checkout with the same flow, ended ``SIGNOFF PASS`` with the same figures. Release 1.1 is commit 6d078de, and its figures in `Release 1.1`_ come from the recorded run on commit 73405e2, which its release run matched. Release 2.0 is commit 305ae44, and its figures in `Revision B`_ come from the recorded run of revision B on the flow of commit 5a05c5b, which its release run matched with the same final layout. Release 2.1 is commit 0e31187, and its figures in `Release 2.1`_ come from its recorded run on commit 4e5694a, which its release run on 0e31187 matched with the same final layout.
+   This note covers releases 1.0 and 1.1, release 2.0, which is revision B (see `Revision B`_), release 2.1 (see `Release 2.1`_) and release 3.0, the 150 MHz grade (see `Release 3.0`_). Release 1.0 is commit 3de6c47, and 1.1 is the same layout with one ECO (see `Release 1.1`_). Every figure in this note was measured on 1.0 and comes from the recorded sign-off run on commit c872f0b (``make signoff SIGNOFF_FLAGS=--record``, recorded in *Runs* and *Whole sign-off from a clean checkout*), unless a figure names another source. That run ended ``SIGNOFF PASS``, and the release run on 3de6c47, from a clean checkout with the same flow, ended ``SIGNOFF PASS`` with the same figures. Release 1.1 is commit 6d078de, and its figures in `Release 1.1`_ come from the recorded run on commit 73405e2, which its release run matched. Release 2.0 is commit 305ae44, and its figures in `Revision B`_ come from the recorded run of revision B on the flow of commit 5a05c5b, which its release run matched with the same final layout. Release 2.1 is commit 0e31187, and its figures in `Release 2.1`_ come from its recorded run on commit 4e5694a, which its release run on 0e31187 matched with the same final layout. Release 3.0 has no release commit yet, and its figures in `Release 3.0`_ come from its recorded run on commit 51bc5fb (*Release 3.0: a 150 MHz speed grade* among the runs).
 
 Pads
 ====
@@ -433,6 +433,101 @@ These figures come from the recorded run of 2.1 on its build from revision B's f
 
 Revision B gives up 16% of its decap capacitance (2,427 pF against the 2,891 pF of a full fill) to keep the sign-off command's IR solver from reading steps in the rails at the decaps' pin stubs, which decap does not change physically (see `Revision B`_). Release 2.1 keeps revision B's base layers and so carries this. The next base revision is to restore the full fill and hold the IR goal in a pending row, with the map without decaps standing in.
 
+Release 3.0
+===========
+
+Release 3.0 is Barbacena-RC-150, the 150 MHz grade, for terminals whose front end runs 13.33 ns frames. It does what release 2.1 does, cycle for cycle at its ports, with the same registers and interrupts, and reads ``VERSION`` 0x03 as 2.1 does. It is a new full-layer base, so every mask is new. The pads and their order, the supplies, the bond pads and the package are those of the 133.33 MHz part. The die is 1,992 by 2,620 um, since the speed work has added no cell area, and it can grow to no more than 2,000 um wide.
+
+The same final database is signed off at 150 MHz (``signoff/barbacena_150.toml``) and at 133.33 MHz against the limits of the 133.33 MHz part (``signoff/barbacena_150_at_133.toml``), so a 3.0 part runs in either grade. At 133.33 MHz it takes a front end with 62.5 ps fine steps and the clocks and budgets given earlier in this note. At 150 MHz it takes a front end with 55.56 ps fine steps and the clocks and budgets below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency at 150 MHz
+     - Pad
+     - Drives
+   * - ``clk``
+     - 150 MHz (timed at 6.666 ns), 25 MHz in scan shift
+     - north 6
+     - the whole core, and every flip-flop in scan mode
+   * - ``west_clk``
+     - 75 MHz (13.332 ns)
+     - west 12
+     - west capture registers and the FIFO write side
+   * - ``spi_sck``
+     - 10 MHz at most
+     - north 8
+     - SPI shift register, bit counter and requests
+   * - ``east_clk``
+     - 75 MHz (13.332 ns), output
+     - east 12
+     - east port registers and the pad; ``clk`` divided by two
+
+``clk`` must be exactly twice the rate of ``west_clk`` and come from the same oscillator, as at 133.33 MHz. The timing uses a 6.666 ns period, slightly shorter than the 6.667 ns of an exact 150 MHz clock, with 225 ps of setup and 50 ps of hold uncertainty, 5% on-chip variation and a 0.5 ns edge at every input, as at 133.33 MHz.
+
+The port budgets are the same number of nanoseconds as at 133.33 MHz, because the front end's launch window and the demodulator's setup time do not shrink with the clock. The time left to the chip does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - Budget at 150 MHz
+   * - ``west_frame``, ``west_valid``, ``west_fine0``, ``west_fine1``
+     - rising ``west_clk``
+     - valid from 6.0 ns after an edge until 1.0 ns after the next, which leaves 7.33 ns of the 13.332 ns frame (9.0 ns of 15 ns at 133.33 MHz)
+   * - ``east_valid``, ``east_phase0``, ``east_phase1``
+     - rising ``east_clk``
+     - change after the launching edge and are valid 7.0 ns before the next, into 10 pF, so 6.332 ns after the launching edge (8.0 ns at 133.33 MHz)
+   * - ``spi_mosi``, ``spi_cs_n``, ``spi_miso``
+     - rising ``spi_sck``
+     - 45 ns each way, as at 133.33 MHz
+   * - ``irq``
+     - rising ``clk``
+     - valid within two ``clk`` periods (13.332 ns), synchronized at the host
+   * - scan pads in shift
+     - rising ``clk`` at 40 ns
+     - 10 ns each way, as at 133.33 MHz
+
+The fine times, phases, rates and loop settings are counted in fine steps in both grades, so the registers hold the same values for the same photons. Software that converts a rate or a phase to time must use the fine step of the grade, 55.56 ps at 150 MHz. ``VERSION`` does not tell 2.1 from 3.0 or one grade from the other, so software takes the grade from the board. A front end with 62.5 ps steps at 13.33 ns frames would put every phase and rate off by 11%, and nothing on the chip can detect it.
+
+At the virus workload at 150 MHz (bench run ``test=workload`` at 6.666 ns), in functional mode at the typical corner, the chip draws about 158 mW. That figure is the 140.4 mW that the sign-off run at 133.33 MHz measured on the same database, with the switched power scaled by the clock rate, because the sign-off command's power check does not run at 150 MHz (see `Not analysed`_). The static IR drop limit is 1.6% per rail at that current, as `Supplies`_ gives for 133.33 MHz.
+
+Release 3.0 carries revision B's 91 spare groups, all unused, listed in ``spare_cells.txt`` of the 3.0 hand-off (``make speed-handoff``), and the clock trunk rule of revision B. Every row gap that fits a decap holds one, with none given up to the IR solver as in revision B. Take the scan chain lengths and order from ``scan_chains.txt`` of the 3.0 hand-off.
+
+These figures come from the recorded run of 3.0 on commit 51bc5fb:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 at 133.33 MHz
+     - Release 3.0 at 150 MHz
+   * - Worst setup slack, slow corner
+     - +0.390 ns (``lane1_fine[3]``)
+     - +0.362 ns (SRAM read into ``b_read[16]``)
+   * - Worst hold slack, fast corner
+     - +0.064 ns
+     - +0.075 ns
+   * - IR drop at the virus current, VDD / VSS
+     - 0.394% / 0.330%
+     - 0.594% / 0.329% at 133.33 MHz power; about 0.67% on VDD at 150 MHz, scaled
+   * - Clock insertion delay / skew, slow corner
+     - 3.197 ns / 0.404 ns
+     - 3.453 ns / 0.709 ns, over the 0.6 ns limit and open
+   * - Output hold / setup of the east pads
+     - +0.122 ns / +4.510 ns
+     - +0.167 ns / +2.983 ns
+   * - Power on the virus workload
+     - 140.0 mW
+     - about 158 mW, scaled from 140.4 mW at 133.33 MHz
+   * - Decap capacitance
+     - 2,427 pF, revision B's
+     - 2,870 pF in 77,839 decaps, the full fill
+
+The IR figures of 3.0 are the sign-off solver's, which reads the rail slices between neighbouring decap stubs as resistance across the rail (see `Revision B`_), so with the full fill they overstate the drop along the rails.
+
 Sign-off
 ========
 
@@ -445,10 +540,12 @@ The sign-off covers what `Sign-off`_ lists. It leaves out the effects below, so 
 
 - Crosstalk. The timing takes no delay change from switching neighbours, and no noise glitch on a quiet net was computed.
 - Electromigration. No current density was checked on signal, clock or supply wires.
-- Dynamic IR drop. Only the static drop was analysed (see `Supplies`_). Releases 1.0 and 1.1 have no decap cells, and their rows are filled with plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``). Revision B and release 2.1 fill their rows with decap cells (see `Revision B`_), whose total is reported but whose effect on the supply noise was not analysed. For every release, provide the decoupling of the core supply in the package and on the board.
-- Clock routing. In releases 1.0 and 1.1 the clock nets are routed with the default width and spacing of each layer. In revision B and release 2.1 the clock trunk has twice the default spacing and the leaf nets the default; the three clock pins that release 2.1 adds hang on leaf nets. No clock net is shielded, and no crosstalk or electromigration check was made on any of them.
-
-- Spare cells. Release 2.1 was timed, extracted and signed off with its rewired spares. The spare cells that it leaves free hold their inputs low and drive nothing, and were not simulated.
+- Dynamic IR drop. Only the static drop was analysed (see `Supplies`_). Releases 1.0 and 1.1 have no decap cells, and their rows are filled with plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``). Revision B, release 2.1 and release 3.0 fill their rows with decap cells (see `Revision B`_ and `Release 3.0`_), whose total is reported but whose effect on the supply noise was not analysed. For every release, provide the decoupling of the core supply in the package and on the board.
+- Clock routing. In releases 1.0 and 1.1 the clock nets are routed with the default width and spacing of each layer. In revision B and releases 2.1 and 3.0 the clock trunk has twice the default spacing and the leaf nets the default; the three clock pins that release 2.1 adds hang on leaf nets. No clock net is shielded, and no crosstalk or electromigration check was made on any of them.
+- Spare cells. Release 2.1 was timed, extracted and signed off with its rewired spares. The spare cells that it leaves free, and those of revision B and release 3.0, hold their inputs low and drive nothing, and were not simulated.
+- Gate-level timing in simulation. The project's netlist benches (memory BIST, upsets, the four-state check and the east latency) run the final netlist of every release at 7.5 ns with unit delays, release 3.0's included. They check the function of the netlist, not its timing, and the timing of 3.0 at 6.666 ns rests on static timing alone. The sign-off command's own testbench runs at 6.666 ns stop on a fault of its simulator, so the testbench runs at 6.666 ns on the RTL with one time expression of the bench written out (``make speed-bench``), and on the netlists only at 7.5 ns, through the 133.33 MHz sign-off of the same database.
+- Power and IR drop at 150 MHz. The sign-off command measures power and static IR drop of 3.0 at 133.33 MHz only, for the same reason. The 150 MHz figures in `Release 3.0`_ are those, with the switched power scaled by the clock rate (``make speed-ir-scaled``).
+- Output ports of 3.0 against 2.1. The comparison of every output port at every ``clk`` edge runs the RTL of the 2.1 and 3.0 copies, not their netlists.
 
 The fast corner times the standard cells and pads at -40 C, with the kit's ``sg13g2_stdcell_fast_1p32V_m40C`` and ``sg13g2_io_fast_1p32V_3p6V_m40C`` Liberty. The kit has no -40 C view of the SRAM, so the SRAMs are timed at the fast corner with ``RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C``, their -55 C view. No SRAM path was analysed at -40 C. These figures come from that fast corner:
 
@@ -471,4 +568,4 @@ The fast corner times the standard cells and pads at -40 C, with the kit's ``sg1
      - ``barbacena_fast.lib``
      - `Hand-off views`_
 
-The worst hold slack is taken over every path, those into the SRAM pins included. The pads' output paths pass through no SRAM, but they were timed only in this fast corner. The clock tree figures in `Clocks`_ are at the slow corner, where the SRAMs are timed at 125 C like the cells, and do not rest on the -55 C view.
+The fast-corner figures of revision B and releases 2.1 and 3.0 rest on the same view. The worst hold slack is taken over every path, those into the SRAM pins included. The pads' output paths pass through no SRAM, but they were timed only in this fast corner. The clock tree figures in `Clocks`_ are at the slow corner, where the SRAMs are timed at 125 C like the cells, and do not rest on the -55 C view.

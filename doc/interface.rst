@@ -2,7 +2,7 @@
 Barbacena-RC interface
 ==========================
 
-This document gives what you see at the pins and in the registers of Barbacena-RC, and the outcome wherever two requests meet on one address or resource. The behaviour behind it is in *Barbacena-RC specification*. It describes release 2.1. Releases 1.0, 1.1 and 2.0 differ from it only in two registers and the interrupt, as `Earlier releases`_ gives.
+This document gives what you see at the pins and in the registers of Barbacena-RC, and the outcome wherever two requests meet on one address or resource. The behaviour behind it is in *Barbacena-RC specification*. It describes release 2.1 and release 3.0, Barbacena-RC-150, which has the function of 2.1 at 150 MHz. The two grades differ only in their clock periods, the length of the fine step and the port timing that follows from them, as `Speed grades`_ and `Port timing`_ give. Releases 1.0, 1.1 and 2.0 differ from 2.1 only in two registers and the interrupt, as `Earlier releases`_ gives.
 
 Ports
 =====
@@ -21,7 +21,7 @@ Ports
      - in
      - north
      - 
-     - core clock, 7.5 ns
+     - core clock, twice the frame rate (see `Speed grades`_)
    * - ``rst_n``
      - 1
      - in
@@ -33,7 +33,7 @@ Ports
      - in
      - west
      - 
-     - forwarded front-end clock, 15 ns
+     - forwarded front-end clock, one period a frame
    * - ``west_frame``
      - 1
      - in
@@ -51,7 +51,7 @@ Ports
      - in
      - west
      - ``west_clk``
-     - fine time of lane 0 and lane 1 in 62.5 ps steps; ``west_fine0[3:0]`` are the scan inputs in scan mode
+     - fine time of lane 0 and lane 1 in fine steps of 1/240 frame; ``west_fine0[3:0]`` are the scan inputs in scan mode
    * - ``east_clk``
      - 1
      - out
@@ -113,32 +113,77 @@ Ports
      - static
      - scan shift enable: 0 in operation
 
+Speed grades
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 133.33 MHz grade
+     - 150 MHz grade, Barbacena-RC-150
+   * - Releases timed in the grade
+     - 1.0, 1.1, 2.0, 2.1 and 3.0
+     - 3.0
+   * - ``clk`` in functional and BIST modes
+     - 7.5 ns (133.33 MHz)
+     - 6.666 ns (150 MHz, rounded down)
+   * - ``clk`` in scan shift
+     - 40 ns
+     - 40 ns
+   * - ``west_clk``, one frame
+     - 15 ns
+     - 13.332 ns
+   * - ``east_clk``, ``clk`` / 2
+     - 15 ns
+     - 13.332 ns
+   * - ``spi_sck``
+     - 100 ns or slower
+     - 100 ns or slower
+   * - Fine step, 1/240 of a frame
+     - 62.5 ps
+     - 55.56 ps
+   * - ``VERSION``
+     - 0x03 on 2.1 and 3.0
+     - 0x03
+
+Fine times are counted in fine steps, and phases, rates and the loop's settings are per fine step in both grades, so a register value means the same number of steps in either grade. To convert a rate or phase to time, software multiplies by the fine step of the grade that the board runs. ``VERSION`` reads 0x03 on 2.1 and 3.0 alike, so it does not tell the grades apart. Release 3.0 is timed in both grades, so a 3.0 part also runs in the 133.33 MHz grade with that grade's budgets.
+
 Port timing
 -----------
+
+The budgets are given at the pins. They are the same number of nanoseconds in both grades, because the front end's launch window and the demodulator's setup time do not change with the clock, so the time left to the chip shrinks with the period.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Reference
-     - Budget
+     - Budget at 133.33 MHz
+     - Budget at 150 MHz
    * - ``west_frame``, ``west_valid``, ``west_fine*``
      - rising ``west_clk`` at the pins
-     - valid from 6.0 ns after an edge until 1.0 ns after the next
+     - valid from 6.0 ns after an edge until 1.0 ns after the next, which leaves 9.0 ns of the 15 ns frame
+     - valid from 6.0 ns after an edge until 1.0 ns after the next, which leaves 7.33 ns of the 13.332 ns frame
    * - ``east_valid``, ``east_phase*``
      - rising ``east_clk`` at the pins
-     - change after the edge that launches them and are valid 7.0 ns before the next, into 10 pF
+     - change after the edge that launches them and are valid 7.0 ns before the next, into 10 pF (8.0 ns after the launching edge)
+     - change after the edge that launches them and are valid 7.0 ns before the next, into 10 pF (6.332 ns after the launching edge)
    * - ``spi_mosi``, ``spi_cs_n``
      - rising ``spi_sck``
+     - set up 45 ns before the sampling edge, held 0 ns after
      - set up 45 ns before the sampling edge, held 0 ns after
    * - ``spi_miso``
      - rising ``spi_sck``
      - valid 45 ns before the next rising edge
+     - valid 45 ns before the next rising edge
    * - ``irq``
      - rising ``clk`` at the pin
-     - valid within two ``clk`` periods; synchronize it at the host
+     - valid within two ``clk`` periods (15 ns); synchronize it at the host
+     - valid within two ``clk`` periods (13.332 ns); synchronize it at the host
    * - scan pads in shift
      - rising ``clk`` at 40 ns
+     - 10 ns each way
      - 10 ns each way
 
 ``clk`` must be exactly twice the frame rate of ``west_clk``, from the same oscillator, at any phase.

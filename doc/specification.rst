@@ -2,9 +2,9 @@
 Barbacena-RC specification
 ==========================
 
-Barbacena-RC is a photon-timestamp ranging correlator for optical satellite terminals. It sits between the detector's time-to-digital front end and the terminal's demodulator. Every 15 ns frame the front end forwards up to two photon timestamps on the west pads. The chip folds each photon modulo the downlink's pulse-pattern period into 256 phase bins under ``HYPOTHESES`` Doppler rate hypotheses, keeps one histogram per hypothesis and dwell, finds the best peak, and steers a second-order delay-and-rate loop with it. Each photon also leaves on the east pads as its phase under the tracked hypothesis. An SPI slave carries configuration, dwell reports and memory BIST control.
+Barbacena-RC is a photon-timestamp ranging correlator for optical satellite terminals. It sits between the detector's time-to-digital front end and the terminal's demodulator. Every frame the front end forwards up to two photon timestamps on the west pads. The chip folds each photon modulo the downlink's pulse-pattern period into 256 phase bins under ``HYPOTHESES`` Doppler rate hypotheses, keeps one histogram per hypothesis and dwell, finds the best peak, and steers a second-order delay-and-rate loop with it. Each photon also leaves on the east pads as its phase under the tracked hypothesis. An SPI slave carries configuration, dwell reports and memory BIST control.
 
-The chip is one flat design with its own pad ring in IHP SG13G2. The core runs at 133.33 MHz. ``HYPOTHESES`` is a parameter of ``barbacena_core`` from 4 to 6. The chip is built with 6, the count whose synthesized size comes nearest the planned 31,000 cells, so it has twelve SRAMs. Ports, registers and the outcome of colliding requests are given in *Barbacena-RC interface*. This document gives the behaviour behind them. It describes release 2.1, and `Releases`_ gives how each release was made from the one before.
+The chip is one flat design with its own pad ring in IHP SG13G2. The core runs at 133.33 MHz, with 15 ns frames. Release 3.0, Barbacena-RC-150, is a 150 MHz grade for front ends whose frames last 13.33 ns. It has the function of release 2.1, cycle for cycle at its ports, and differs from it in its clock periods and in the length of the fine step, which `Clocks`_ gives for each grade. ``HYPOTHESES`` is a parameter of ``barbacena_core`` from 4 to 6. The chip is built with 6, the count whose synthesized size comes nearest the planned 31,000 cells, so it has twelve SRAMs. Ports, registers and the outcome of colliding requests are given in *Barbacena-RC interface*. This document gives the behaviour behind them. It describes releases 2.1 and 3.0, and `Releases`_ gives how each release was made from the one before.
 
 Clocks
 ======
@@ -13,25 +13,32 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Period
+     - Period at 133.33 MHz
+     - Period at 150 MHz (release 3.0)
      - Source
      - Drives
    * - ``clk``
      - 7.5 ns (40 ns in scan shift)
+     - 6.666 ns, 150 MHz rounded down (40 ns in scan shift)
      - north pad, twice the frame rate, from the front end's oscillator
      - the whole core
    * - ``west_clk``
      - 15 ns
+     - 13.332 ns
      - west pad, forwarded by the front end
      - west capture registers and the FIFO write side
    * - ``spi_sck``
+     - 100 ns or slower, only during a transfer
      - 100 ns or slower, only during a transfer
      - north pad
      - SPI shift register, bit counter and request registers
    * - ``east_clk``
      - 15 ns
+     - 13.332 ns
      - divider flip-flop on ``clk``
      - east port registers and the ``east_clk`` pad
+
+The front end of either grade divides its frame into 240 fine steps, so a fine step is 62.5 ps at 133.33 MHz and 55.56 ps at 150 MHz. Fine times count fine steps, and rates, phases and the loop's settings are per fine step, so the chip works the same way in both grades and software scales the step by the grade (*Barbacena-RC interface*, *Speed grades*). Release 3.0 is timed in both grades, so one die serves either.
 
 ``clk`` and ``west_clk`` come from the same oscillator, so ``clk`` runs at exactly twice the frame rate, but their phase is unknown. ``spi_sck`` is unrelated to both. The three source clocks are therefore treated as asynchronous. Every signal that crosses between them goes through a ``sync_2ff`` synchronizer, through the Gray-coded input FIFO, or through a request toggle whose data is held stable until the toggle has been synchronized.
 
@@ -60,7 +67,7 @@ Resets
      - the SPI bit counter only
      - 50 ns of ``spi_cs_n`` high
 
-``rst_n`` asserts every reset at once without a clock and is released through synchronizers. The ``clk`` domain has three synchronizers, one for each copy of the triplicated registers. Each region of the domain registers their outputs once more in a release stage of three flip-flops beside it, which ``rst_n`` clears asynchronously. The regions are every hypothesis bank, the sequencer with the FIFO read side, the fold, the loop, peak selection, the register file, the east output and the BIST controller. Each copy of a triplicated register is reset by its own stage flip-flop, and the rest of the region by the majority of the three. An upset in one synchronizer or stage flip-flop therefore resets only one copy, which the voters restore on the next clock. Every other ``clk`` flip-flop is reset through exactly one stage, so the whole domain leaves reset on one edge, the third rising ``clk`` edge after ``rst_n`` rises (two synchronizer edges and one stage edge), one edge later than through the synchronizers alone. The ``west_clk`` domain has one synchronizer. SPI registers are reset by ``rst_n`` directly, because ``spi_sck`` does not run between transfers and a synchronized release would eat the first bits of the first transfer. The host must leave 1 us after ``rst_n`` rises before the first SPI transfer, so the releases have finished. Frames are dropped until ``READY`` rises, about 300 cycles (2.3 us) after ``rst_n``.
+``rst_n`` asserts every reset at once without a clock and is released through synchronizers. The ``clk`` domain has three synchronizers, one for each copy of the triplicated registers. Each region of the domain registers their outputs once more in a release stage of three flip-flops beside it, which ``rst_n`` clears asynchronously. The regions are every hypothesis bank, the sequencer with the FIFO read side, the fold, the loop, peak selection, the register file, the east output and the BIST controller. Each copy of a triplicated register is reset by its own stage flip-flop, and the rest of the region by the majority of the three. An upset in one synchronizer or stage flip-flop therefore resets only one copy, which the voters restore on the next clock. Every other ``clk`` flip-flop is reset through exactly one stage, so the whole domain leaves reset on one edge, the third rising ``clk`` edge after ``rst_n`` rises (two synchronizer edges and one stage edge), one edge later than through the synchronizers alone. The ``west_clk`` domain has one synchronizer. SPI registers are reset by ``rst_n`` directly, because ``spi_sck`` does not run between transfers and a synchronized release would eat the first bits of the first transfer. The host must leave 1 us after ``rst_n`` rises before the first SPI transfer, so the releases have finished. Frames are dropped until ``READY`` rises, about 300 cycles (2.3 us, or 2.0 us at 150 MHz) after ``rst_n``.
 
 The datapath reset clears the datapath and keeps the configuration registers, the report buffer, the status bits other than ``READY`` and ``FIFO_OVERFLOW``, the SPI slave and the ``east_clk`` divider. It is a synchronous clear held for 16 ``clk`` cycles. On the west side the clear asserts the west reset together with ``rst_n``, so the write pointer, ``FIFO_OVERFLOW`` and the west side's copies of ``READY`` and the read pointer clear at once, with or without ``west_clk`` edges. The west reset is released through the west synchronizer on the second ``west_clk`` edge after the clear ends. While the clear lasts, the ``clk`` domain holds its synchronized copy of the write pointer at zero, so it never samples the pointer while it jumps to zero in more than one bit. ``west_clk`` may therefore stop across a datapath reset or a BIST start, and the FIFO is empty when it resumes.
 
@@ -90,7 +97,7 @@ The sequencer's frame count, dwell count, bank tag, dwell length and state are t
 Fold
 ----
 
-Each hypothesis ``h`` keeps a 32-bit frame phase ``F[h]``, a 32-bit rate ``R[h]`` and a 32-bit frame step ``S[h]``. All phases and rates are unsigned fractions of the pattern period: a phase of 2^32 is one period, and a rate is the phase advance per 62.5 ps step. For the photon of fine time ``f`` in frame ``n`` of the dwell,
+Each hypothesis ``h`` keeps a 32-bit frame phase ``F[h]``, a 32-bit rate ``R[h]`` and a 32-bit frame step ``S[h]``. All phases and rates are unsigned fractions of the pattern period: a phase of 2^32 is one period, and a rate is the phase advance per fine step (62.5 ps at 133.33 MHz, 55.56 ps at 150 MHz). For the photon of fine time ``f`` in frame ``n`` of the dwell,
 
 .. code-block:: text
 
@@ -222,7 +229,7 @@ The register file holds the configuration registers, the status bits, the report
 Memory BIST
 ===========
 
-Writing ``BIST_START`` asserts the datapath reset and then runs March C- on every SRAM through its BIST ports, all SRAMs at once: ascending or descending order as March C- gives (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0), with the solid background (0x0000 and 0xFFFF) and the checkerboard background (0x5555 at even and 0xAAAA at odd addresses, and their complements), in the order port A solid, port A checkerboard, port B solid, port B checkerboard, with the first and last elements ascending. That is 4 passes of 2,560 operations. Each bank takes the expected data and the check flags from the controller into a register beside it, and compares each SRAM's read data, registered at its pins, with the expected word two cycles after the read. The compare result is registered in the bank before it is held in the SRAM's failure bit, so no single-cycle path of the compare crosses the die. Any difference sets that SRAM's bit in ``BIST_RESULT``. The controller takes the failure bits five cycles after the last read is presented at the SRAM pins, one cycle later than a compare without the bank register, and the run lasts one cycle longer for it. The memory enables are low for one cycle before and after the BIST enables change, and each SRAM's BIST enable comes from a register beside it. At the end ``BIST_DONE`` is set (``irq`` rises when enabled), the initial clear runs and ``READY`` returns. A run takes about 10,300 cycles, 77 us.
+Writing ``BIST_START`` asserts the datapath reset and then runs March C- on every SRAM through its BIST ports, all SRAMs at once: ascending or descending order as March C- gives (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0), with the solid background (0x0000 and 0xFFFF) and the checkerboard background (0x5555 at even and 0xAAAA at odd addresses, and their complements), in the order port A solid, port A checkerboard, port B solid, port B checkerboard, with the first and last elements ascending. That is 4 passes of 2,560 operations. Each bank takes the expected data and the check flags from the controller into a register beside it, and compares each SRAM's read data, registered at its pins, with the expected word two cycles after the read. The compare result is registered in the bank before it is held in the SRAM's failure bit, so no single-cycle path of the compare crosses the die. Any difference sets that SRAM's bit in ``BIST_RESULT``. The controller takes the failure bits five cycles after the last read is presented at the SRAM pins, one cycle later than a compare without the bank register, and the run lasts one cycle longer for it. The memory enables are low for one cycle before and after the BIST enables change, and each SRAM's BIST enable comes from a register beside it. At the end ``BIST_DONE`` is set (``irq`` rises when enabled), the initial clear runs and ``READY`` returns. A run takes about 10,300 cycles, 77 us (69 us at 150 MHz).
 
 Test modes
 ==========
@@ -283,7 +290,7 @@ Sizes and margins
      - Derivation
    * - Slots per frame
      - 2
-     - 15 ns frame at 7.5 ns per slot, one photon a cycle into every hypothesis
+     - 15 ns frame at 7.5 ns per slot (13.332 ns at 6.666 ns at 150 MHz), one photon a cycle into every hypothesis
    * - FIFO depth
      - 8 words
      - pointer synchronizers (3 cycles of ``clk``) and one pop per two cycles need 3 words, doubled for the read pointer's crossing back
@@ -305,6 +312,12 @@ Sizes and margins
    * - SRAM read path
      - 5.14 ns clock to output at the slow corner, 7.5 ns period
      - read data is registered at the SRAM pins before any logic
+   * - SRAM read path at 150 MHz
+     - about 1.0 ns of the 6.666 ns period
+     - the clock to output is about 5.40 ns with the 5% late derate, and 225 ps of uncertainty leaves about 1.0 ns for the wire, the register's setup and the clock difference between the SRAM and its read register. The read registers are placed at the SRAM pins, and the SRAM clock is not advanced, because an early SRAM clock costs setup into the SRAM's inputs and counts in the 0.6 ns skew
+   * - Cell area added for speed in release 3.0
+     - about 7,800 um2 over the 2.1 copy
+     - the core width follows 52% of 3.0's own synthesized cells and SRAMs, and each 4 um of width takes about 3,900 um2 of cells. Two steps give a die 2000 um wide (5.24 mm2), the widest within the 5.25 mm2 goal. Past the budget, area is recovered before the outline grows
    * - SPI read answer
      - at most 53 of 600 ns
      - from the command byte's last ``spi_sck`` edge (edge 8) the request crosses within 7.5 ns, passes two synchronizer edges with one more for a late sample, the address register and the answer register (45 ns), and the acknowledge crosses back within 7.5 ns. It must reach the SPI synchronizer by edge 14 for the load at edge 16, the end of the dummy byte
@@ -324,6 +337,17 @@ The clock trunk is routed with twice the default spacing of each layer (0.36 um 
 
 Hold is repaired with a margin of 0.10 ns, and 0.13 ns at global routing, against 0.05 and 0.08 ns in release 1.0.
 
+Release 3.0
+===========
+
+Release 3.0 is a new full-layer base, built by the flow with ``REVISION=C`` from the 2.1 sources (the RTL with the patches in ``eco/tmr_irq`` and ``eco/fifo_irq``) and the speed patches in ``eco/speed_150``. It keeps revision B's pads, SRAM tiles, power grid, clock plan, 91 spare groups and clock trunk rule. Its core width follows 52% of its own synthesized cells and SRAMs, so the die is revision B's 1992 by 2620 um unless the speed patches add cell area (see `Sizes and margins`_). The constraints take the core period from ``CORE_PERIOD``, which is 7.5 ns unless set and 6.666 ns in this build. ``west_clk`` is twice the core period, and every bound of one core period follows it: the clock crossings, the ``rst_n`` bound and the two periods of ``irq``.
+
+Synthesis maps for the least delay at the slow corner whatever the period, so the 6.666 ns period reaches the flow at placement, where timing repair works to it. A speed patch in ``eco/speed_150`` goes with the timing report that calls for it. It keeps every triplicated register triplicated and unmerged, and changes no output port's value on any ``clk`` edge. It keeps the FIFO's ``pop``, ``rd_empty``, ``rd_data`` and ``rd_binary`` with their names and cycle meaning, because the east latency check reads them. A patch that keeps every register also gets an equivalence proof against the 2.1 copy. The set holds no patch, because placement at 6.666 ns came within 0.02 ns of the period without one (*Release 3.0: a 150 MHz speed grade* among the runs), so the 3.0 copy is the 2.1 copy and synthesizes to its netlist.
+
+The base differs from revision B in four ways. Every gap in the standard-cell rows that fits a decap takes one, as in revision B's full fill (2,891 pF in its third build), and the fill's planning no longer charges for decap stub edges near each other. That charge is how revision B's release fill gave up 16% of its capacitance for a figure of the IR solver. The IR limit of 1.6% per rail applies at the virus current of the 150 MHz virus run. The placement stage repeats from its own inputs, where revision B's read its mirroring from a file of an earlier run. The ECO stage repairs setup up to a margin of 0.15 ns, the 0.10 ns goal with 0.05 ns for the spread between its extraction and sign-off, because repair to zero left a size-1 fanout buffer on revision B's worst path and gave back 0.37 ns. Its hold repair keeps setup above the goal.
+
+Release 3.0 is closed to goals of its own beside the specification's limits: setup slack at least +0.10 ns at the slow corner in every mode, and hold slack at least +0.05 ns at every corner and in every mode. The same final database is also signed off at 133.33 MHz against the limits of the 133.33 MHz part, with the constraints at their 7.5 ns default and the bench at 7.5 ns.
+
 Releases
 ========
 
@@ -331,4 +355,6 @@ Release 1.0 is the released layout, commit 3de6c47. Release 1.1 adds the interru
 
 The ECO adds three flip-flops, the copies of ``IRQ_ENABLE`` bit 2. It changes three pieces of logic: the input of ``irq``, the input of ``TMR_MISMATCH``, which now also takes the disagreement of the new copies, and the read data of ``IRQ_ENABLE`` and ``VERSION``. The new and changed cells are placed in free sites beside the register file's logic at the north end of the spine. The three flip-flops are clocked from the nearest leaf buffer of the ``clk`` tree and stitched into a scan chain. Every 1.0 cell stays in place, and the floorplan, pads and power grid are those of 1.0.
 
-Release 2.0 is revision B (see `Revision B`_), a new full-layer base with the function of release 1.1. Release 2.1 adds the interrupt on ``FIFO_OVERFLOW``. Its RTL is the 1.1 RTL with a second patch to the register file (in ``eco/fifo_irq``), which adds the three copies of ``IRQ_ENABLE`` bit 3 and changes the input of ``irq``, the input of ``TMR_MISMATCH``, which now also takes the disagreement of the new copies, and the read data of ``IRQ_ENABLE`` and ``VERSION``. Release 2.1 is made in metal alone on revision B's spare cells, so its ports and timing are those of revision B. *Barbacena-RC interface* gives what software sees of each release.
+Release 2.0 is revision B (see `Revision B`_), a new full-layer base with the function of release 1.1. Release 2.1 adds the interrupt on ``FIFO_OVERFLOW``. Its RTL is the 1.1 RTL with a second patch to the register file (in ``eco/fifo_irq``), which adds the three copies of ``IRQ_ENABLE`` bit 3 and changes the input of ``irq``, the input of ``TMR_MISMATCH``, which now also takes the disagreement of the new copies, and the read data of ``IRQ_ENABLE`` and ``VERSION``. Release 2.1 is made in metal alone on revision B's spare cells, so its ports and timing are those of revision B.
+
+Release 3.0 is the function of release 2.1 at 150 MHz on a new full-layer base (see `Release 3.0`_). It reads ``VERSION`` 0x03 as 2.1 does, and its pinout, pad ring and package are those of the 133.33 MHz part. *Barbacena-RC interface* gives what software sees of each release and the port timing of each grade.

@@ -1,0 +1,124 @@
+Release 3.0: a 150 MHz speed grade
+==================================
+
+Release 3.0 is release 2.1's function with ``clk`` at 6.666 ns, on a new full-layer base. Its source is the 2.1 copy (the 1.1 copy with eco/fifo_irq) with the patches of eco/speed_150 on top, and the flow builds it with ``REVISION=C`` into build/barbacena_150 (``make speed-build``): revision B's stages, spare groups, trunk rule and hold margin, with the core period taken from ``CORE_PERIOD``, the full decap fill, cell mirroring by name, and setup repair to a margin in the ECO stage.
+
+Trial
+-----
+
+Synthesis of the 3.0 copy gave the 2.1 copy's netlist byte for byte: 30,819 cells, 2,092,167 um2 as Yosys counts it. The ABC script maps for least delay at the slow corner and takes no period, so the period reaches the flow at placement, where the repairs work to 6.666 ns. None of the cell area budget over the 2.1 copy was used, and the core stays revision B's, 1245.6 by 1871.1 um in a 1992 by 2620 um die.
+
+The trial placed the copy on revision B's floorplan with scan flops, clock gates, 5% OCV and 225 ps of setup uncertainty in, eight threads, and read the slow corner with placement parasitics. As the starting point, revision B's placed database from the 2.1 release run was timed with the 6.666 ns constraints. Worst setup slack of each class of endpoint, in ns:
+
+==================================  =====================  ================  =================
+Class                               Revision B, 6.666 ns   3.0, placement    3.0, clock tree
+==================================  =====================  ================  =================
+SRAM read registers (``*_read``)    +0.525                 +0.513            +0.437
+``rd_gray`` to ``lane*_fine``       -0.674                 +0.239            +0.857
+SRAM enables from ``t0_bin``        +0.049                 +0.143            +0.074
+``rd_data``                         -0.783                 +0.005            +0.613
+Track loop                          -0.798                 -0.022            +0.548
+Peak tracker (``peak_*``)           -0.823                 +0.021            +0.299
+Increment loop (``t3_count``)       -0.720                 +0.017            +0.046
+Fold                                -0.587                 +0.002            +0.107
+Worst endpoint                      -0.82                  -0.02             +0.05
+==================================  =====================  ================  =================
+
+Every class came within 5% of the period (-0.33 ns) through the placement stage's own repair at the new period, which sized 427 gates and added 38 buffers (0.1% of the area); placed TNS was -0.07 ns. The SRAM read registers stand at the SRAM pins as in revision B, and the SRAM clock pins share the register tree (``-no_insertion_delay``), with no early SRAM clock. So eco/speed_150 holds no patch, and the 3.0 copy is the 2.1 copy.
+
+The locked bench at 6.666 ns
+----------------------------
+
+The sign-off command runs the bench on Verilator 5.046, which takes ``$realtime`` as whole time units inside the product ``$realtime * 1000.0``: the generated code casts the time to an integer before the multiplication, and ``make realtime-case`` prints 3000 for 3.333 ns (3333 through a ``realtime`` variable). The bench's ``now_ps()`` is that product, so at 6.666 ns every run reads ``east_clk`` periods of 13 and 14 ns and fails::
+
+  143.319 ns ERROR east_clk period 14.000 ns
+  47704.895 ns ERROR east output launched at 47698.000 ns is 0.096 ns after a west edge: the east latency changed
+
+At 7.5 ns the east period is a whole number of nanoseconds, so the fault does not show. The bench, coverage, mutants, netlist runs and bench goals of signoff/barbacena_150.toml stand in signoff/pending with 'tool:' reasons, and ``make speed-bench`` stands in: it builds a copy of the bench with that one expression written ``(0.0 + $realtime) * 1000.0`` and runs the twelve runs of eco/speed_150/design.json. Eleven pass, with the workload's figures at photons per cycle 1.0, none lost and 168 report cycles.
+
+The twelfth, the BIST run, fails at 6.666 ns because of the bench::
+
+  213640.261 ns ERROR report of dwell 1 differs (expected/read): best 4/2 peak_bin 111/155 peak_count 6/7 total[0] 694/677 ...
+  ERROR report of dwell 0 was lost: the dwell ended after REPORT was cleared, but dwell 1 was taken
+  ERROR first report after BIST is not dwell 0 with FIRST
+
+Before BIST the bench clears ``REPORT`` and restarts marked traffic. The dwell that then runs offers its report about 669 cycles later, and the bench's BIST_START write, timed on the 100 ns SPI clock, takes effect about 199 cycles plus 3.48 us after the restart. At 6.666 ns the report is taken 52 cycles before BIST starts (cycle 14288 against 14340 from time 0, default seed). A datapath reset and a BIST run keep the report buffer and ``REPORT`` (*Barbacena-RC specification*, Resets and Memory BIST; *Barbacena-RC interface*, Where requests meet), so when dwell 0 after BIST ends, its report, which carries ``FIRST``, is dropped and counted in ``OVERRUN``, and the bench then reads the older report. The bench's model takes the buffer as free from the BIST start on and calls the older report a lost dwell 0. The first frame taken after BIST (index 12432, on the second ``west_clk`` edge after ``READY``), every dwell end and the 5,775 east photons checked agree with the model. With three seeds at each period, the run fails from 6.6 to 7.44 ns and passes from 7.46 ns up; at 7.5 ns it passes because the BIST write lands about 6 cycles before the report. In a copy of the bench, starting BIST 500 ns later made it fail at 7.5 ns, and clearing ``REPORT`` during the BIST made it pass from 6.6 to 7.5 ns. The chip does what the specification states, and the run cannot pass at 6.666 ns without a change to the locked bench, so it stays in signoff/pending as the listed miss of ``make speed-bench``.
+
+One point the documents leave open, which does not cause the failure: a datapath reset discards the report of a dwell that has ended but not yet been offered. The RTL does so, and at 7.5 ns that report is neither taken nor counted.
+
+Ports against 2.1
+-----------------
+
+``make port-compare`` runs every run of the locked bench, built as above, on the 2.1 copy and on the 3.0 copy at 6.666 ns with the seed that the bench takes from each test's name, samples ``east_clk``, ``east_valid``, ``east_phase0``, ``east_phase1``, ``spi_miso`` and ``irq`` (every output of the chip, read from its RTL) before each rising ``clk`` edge, and requires both traces and both benches' printed output to be equal::
+
+  port comparison: PASS 12 runs, 1370010 clk edges, every output port equal at every edge; the bench itself fails run 8 on both copies alike
+
+``make port-compare-bad`` applies tests/cases/speed_150/one_stage.patch (one more register stage ahead of the east port registers) to a third copy, whose twelve runs all pass the bench at 7.5 ns, and passes only when the comparison fails; it found 11 of the 12 runs differing, the first at edge 5944 (``east_phase0`` 8d against 00). Since eco/speed_150 holds no patch, there is no register-keeping patch for an equivalence proof against 2.1.
+
+A placement that repeats
+------------------------
+
+Revision B read its mirroring from a record of an earlier run (flow/rev_b_mirrored.txt) because ``optimize_mirroring`` gave 16,767 to 16,770 mirrored cells on the same input. OpenROAD's ``OptimizeMirroring`` keeps the nets' boxes in an ``unordered_map`` keyed by ``dbNet*``, so it visits nets of equal length (17,493 of 36,793 on revision B's placement) in an order that follows their addresses, and its single greedy pass keeps flips that change nothing. Five runs of the placement stage on one copy of revision B's scan database gave four different databases; the two runs that also wrote the database just before the mirroring wrote it equal. In repeated sessions on the database before the mirroring, a preloaded allocator that shifted each block by a seeded amount moved the result between 16,767 and 16,769 cells; the last 881 nets, which repair creates, lie at different offsets from run to run.
+
+Revision C mirrors with flow/mirroring.tcl in the placement, tree and shift-hold stages: cells by name, a flip kept only when it makes the cell's nets strictly shorter, supply nets and nets of over 100 pins left out as the tool does. It flipped 15,181 cells of revision B's placement in 2.5 to 4.2 s, with 316 um more wire than the tool's 2,095,600 um. At four threads, two fresh placement runs on the 3.0 scan database gave byte-identical databases and DEFs (``placed.odb`` 137a43a9..., DEF 6aace076...), with 15,236 cells flipped and placed slack 0.00 ns, and three on revision B's, one of them with the shifted allocator, gave one database too.
+
+First whole build
+-----------------
+
+The first whole build ran ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of c0be852 at eight threads, with the three chains side by side. Its 1.0, 1.1, revision B and 2.1 final DEFs are byte-identical to those of the 2.1 release run (SHA-256 694c5d18..., c91a18ec..., 28358928... and 000bfdb9...), and 1.0 and 1.1 passed their sign-off again (``SIGNOFF PASS barbacena: 29 passed``, ``SIGNOFF PASS barbacena_tmr_irq: 30 passed``). Its 3.0 placed database is byte-identical to those of the two placement runs at four threads (137a43a9...), the third build to give it. The 3.0 chain took 2 h 35 min beside the other two, with global routing 37 min, detailed routing 34 min, antenna repair 31 min and the ECO stage 36 min.
+
+=========================  ==================  ===================  ==================
+Stage of 3.0               Setup WNS           Hold WNS             Cell area (um2)
+=========================  ==================  ===================  ==================
+Placement                  -0.02 ns            not timed            574,154
+Clock tree                 -0.00 ns            +0.09 ns             667,214
+Global route               +0.35 ns            +0.10 ns             683,796
+Routed, extracted (ECO)    +0.3625 ns          +0.0754 ns           not read
+=========================  ==================  ===================  ==================
+
+Detailed routing ended with no violation. The fill placed 77,897 decaps in the ECO stage (41,847 ``sg13g2_decap_8`` and 36,191 ``sg13g2_decap_4`` in the trial's global-route database). A sign-off run of the final database without the bench, DRC and LVS found two faults, both since mended in the flow and the configuration::
+
+  fail output_hold/func/fast_1p32V_m40C: -0.32417 ns (at least 0), core_east_phase1[2]$_DFF_PN0_/Q to east_phase1[2]; 18 of 20 endpoints miss, by 4.641 ns in all
+  error run: the workload test=workload,period_ns=6.666 fails on the final netlist: BENCH FAIL, after: 143.319 ns ERROR east_clk period 14.000 ns
+
+The tree stage puts two ``sg13g2_dlygate4sd3_1`` cells ahead of each east data pad for the port's hold, and its last setup repair, with both corners loaded, read the east outputs 1.6 ns short of setup (``east_phase1[7]``, 19 endpoints) and took out 32 of the 36 delay cells and sized the other four into plain buffers. At 7.5 ns those ports had more slack and the cells stayed. The ECO stage of revision C now counts the delay cells ahead of each east data pad and puts back the missing ones before its repairs, so the fix is a scripted stage on the routed database and leaves the earlier stages as they are.
+
+The power check runs the workload on the final netlist at the SDC's period within 1%, 6.600 to 6.733 ns, and no period in that range gives ``east_clk`` a whole number of nanoseconds, so every run there fails on Verilator's ``$realtime`` fault. Power and IR of signoff/barbacena_150.toml therefore stand in signoff/pending with 'tool:' reasons. ``make speed-ir-scaled`` stands in: it takes the power and drop that signoff/barbacena_150_at_133.toml measures on the same database at 7.5 ns, scales the switched power by the clock rate (x1.1251) and the drop with it, and holds the result to the 1.6% limit; it fails on tests/cases/speed_150/ir_report_high.json (1.5% at 7.5 ns, 1.69% scaled).
+
+Recorded run
+------------
+
+The database that was signed off is the first whole build up to antenna repair, with its stage stamps, and the ECO, final, GDS and views stages of commit 51bc5fb rebuilt on it at eight threads in the project checkout; the stamps of the earlier stages are equal for both commits, so ``make speed-build`` on 51bc5fb builds the same database. The ECO stage put back 36 delay cells, two ahead of each east data pad, rerouted 166 nets and read setup +0.3625 ns and hold +0.0747 ns in its extraction. The final DEF's SHA-256 is 73b03e40c173aa60e25f26bf5f751f4ca3469a1463171d18f9cffff2d496eb0d. ``signoff run --record`` of both configurations, side by side, ended::
+
+  SIGNOFF OPEN barbacena_150 (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, power, ir, goals
+  SIGNOFF PASS barbacena_150_at_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and wrote their rows of runs/signoff.csv. At 150 MHz, with the locked limits compared:
+
+==========================================  ==========================================================
+Item                                        3.0 at 6.666 ns
+==========================================  ==========================================================
+Setup, slow corner                          +0.362 ns, SRAM read into ``b_read[16]`` (goal +0.10 ns)
+Hold, fast corner                           +0.075 ns (goal +0.05 ns)
+Recovery / removal                          +0.918 ns / +0.263 ns
+East pads, output setup / hold              +2.983 ns (slow) / +0.167 ns (fast)
+Port skew                                   0.317 ns (``west_clk``), 0.890 ns in shift
+Clock pin slew, typical corner              52 ps
+DRC (full deck) / LVS                       0 markers, 2,261 s / passed, 1,462 s
+==========================================  ==========================================================
+
+At 133.33 MHz the same database passed every check: setup +1.196 ns, hold +0.075 ns, power 140.4 mW, static drop 0.594% (7.13 mV) on VDD and 0.329% on VSS, coverage 98.6% of lines and 97.1% of branches, and the mutants at 96.7% and 95.0%. The worst setup path at 150 MHz is the class that the plan expected, the SRAM read registers, with 0.36 ns left of their 1.0 ns budget.
+
+The project's checks on the final database, with the IR maps from the 133.33 MHz run: the scan flush and capture of the four chains (1,207, 1,206, 1,206 and 1,206 flip-flops), the netlist BIST with its planted fault, the netlist upsets with both interrupts, the RTL upsets (12, 8, 20 and 9 forced events, the bench built with ``now_ps()`` written out), the four-state check, the east latency (9 cycles), clock density (6), TopMetal2 spacing, utilization (0.51996), the clock rule (449 trunk nets) and the IR map (0.594% VDD, 0.329% VSS) passed. The locked netlist benches run at 7.5 ns with unit delays. ``make speed-ir-scaled`` read 0.668% on VDD at 157.9 mW, within 1.6%. The decap report gives 77,839 decaps and 2,869.8 pF, and the sign-off map's worst VDD point lies on a decap, as in revision B's planned fill (0.594% against revision B's 0.394%, the solver's rail slices between decap stubs). The clock tree check failed::
+
+  clock arrivals at the slow corner, rising edge, latest arrival from the clk port
+    registers on clk                    4285 pins  1.860 to 2.274 ns
+    registers behind the clock gate      325 pins  1.768 to 2.477 ns
+  clock tree at slow over 4676 sinks: FAIL (skew 0.709 ns over 0.6 ns)
+
+In revision B the registers behind the report buffer's clock gate arrived from 1.893 to 2.130 ns. The cause in the tree of 3.0 was not found in this run, and it stands in signoff/pending with its figure.
+
+What failed or was left out
+---------------------------
+
+The first whole build was stopped by hand after its revision B and 2.1 sign-off runs had passed LVS (1,672 and 1,690 s) and started DRC with the full deck, so that the 3.0 pair ran on the mended database; memory use then reached 47,854 MB with four sign-off runs side by side, and the two older runs were ended before their DRC finished. Their final DEFs are those of the 2.1 release run. The project checks of 1.0 and 1.1 in that build passed (28 checks); those of revision B and 2.1 did not run. The IR maps before the hot-spot repair and without decaps of 3.0 were still running when this record was written. No release run of 3.0 has been made.
