@@ -109,7 +109,7 @@ DRC (full deck) / LVS                       0 markers, 2,261 s / passed, 1,462 s
 
 At 133.33 MHz the same database passed every check: setup +1.196 ns, hold +0.075 ns, power 140.4 mW, static drop 0.594% (7.13 mV) on VDD and 0.329% on VSS, coverage 98.6% of lines and 97.1% of branches, and the mutants at 96.7% and 95.0%. The worst setup path at 150 MHz is the class that the plan expected, the SRAM read registers, with 0.36 ns left of their 1.0 ns budget.
 
-The project's checks on the final database, with the IR maps from the 133.33 MHz run: the scan flush and capture of the four chains (1,207, 1,206, 1,206 and 1,206 flip-flops), the netlist BIST with its planted fault, the netlist upsets with both interrupts, the RTL upsets (12, 8, 20 and 9 forced events, the bench built with ``now_ps()`` written out), the four-state check, the east latency (9 cycles), clock density (6), TopMetal2 spacing, utilization (0.51996), the clock rule (449 trunk nets) and the IR map (0.594% VDD, 0.329% VSS) passed. The locked netlist benches run at 7.5 ns with unit delays. ``make speed-ir-scaled`` read 0.668% on VDD at 157.9 mW, within 1.6%. The decap report gives 77,839 decaps and 2,869.8 pF, and the sign-off map's worst VDD point lies on a decap, as in revision B's planned fill (0.594% against revision B's 0.394%, the solver's rail slices between decap stubs). The clock tree check failed::
+The project's checks on the final database, with the IR maps from the 133.33 MHz run: the scan flush and capture of the four chains (1,207, 1,206, 1,206 and 1,206 flip-flops), the netlist BIST with its planted fault, the netlist upsets with both interrupts, the RTL upsets (12, 8, 20 and 9 forced events, the bench built with ``now_ps()`` written out), the four-state check, the east latency (9 cycles), clock density (6), TopMetal2 spacing, utilization (0.51996), the clock rule (449 trunk nets) and the IR maps passed: 0.594% on VDD and 0.329% on VSS after the hot-spot repair, 0.603% and 0.346% before it, and 0.413% and 0.336% with the decaps taken out (revision B's copy without decaps read 0.408% and 0.342%). The locked netlist benches run at 7.5 ns with unit delays. ``make speed-ir-scaled`` read 0.668% on VDD at 157.9 mW, within 1.6%. The decap report gives 77,839 decaps and 2,869.8 pF, and the sign-off map's worst VDD point lies on a decap, as in revision B's planned fill (0.594% against revision B's 0.394%, the solver's rail slices between decap stubs). The clock tree check failed::
 
   clock arrivals at the slow corner, rising edge, latest arrival from the clk port
     registers on clk                    4285 pins  1.860 to 2.274 ns
@@ -121,4 +121,4 @@ In revision B the registers behind the report buffer's clock gate arrived from 1
 What failed or was left out
 ---------------------------
 
-The first whole build was stopped by hand after its revision B and 2.1 sign-off runs had passed LVS (1,672 and 1,690 s) and started DRC with the full deck, so that the 3.0 pair ran on the mended database; memory use then reached 47,854 MB with four sign-off runs side by side, and the two older runs were ended before their DRC finished. Their final DEFs are those of the 2.1 release run. The project checks of 1.0 and 1.1 in that build passed (28 checks); those of revision B and 2.1 did not run. The IR maps before the hot-spot repair and without decaps of 3.0 were still running when this record was written. No release run of 3.0 has been made.
+The first whole build was stopped by hand after its revision B and 2.1 sign-off runs had passed LVS (1,672 and 1,690 s) and started DRC with the full deck, so that the 3.0 pair ran on the mended database; memory use then reached 47,854 MB with four sign-off runs side by side, and the two older runs were ended before their DRC finished. Their final DEFs are those of the 2.1 release run. The project checks of 1.0 and 1.1 in that build passed (28 checks); those of revision B and 2.1 did not run. No release run of 3.0 has been made, and the whole ``make signoff`` with its three chains has not run to its end, so its time is not known; the 3.0 chain alone took 2 h 35 min beside the other two.

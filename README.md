@@ -28,7 +28,7 @@ Each column holds the figures of that release's release run, which equal those o
 | Hold, every corner and mode | slack at least 0; goal +0.05 ns for 2.0, 2.1 and 3.0 | +0.075 ns (fast); removal +0.263 ns (fast) | +0.064 ns (fast); removal +0.320 ns (fast) | +0.064 ns (fast); removal +0.320 ns (fast) | +0.029 ns (fast); removal +0.094 ns (shift, fast) | +0.030 ns (fast); removal +0.106 ns | `signoff run`, checks slack and goals |
 | Output hold and setup of the east pads | slack at least 0 | +0.167 ns hold (fast), +2.983 ns setup (slow) | +0.122 ns hold (fast), +4.510 ns setup (slow) | +0.122 ns hold (fast), +4.510 ns setup (slow) | +0.146 ns, +4.511 ns | +0.146 ns, +4.511 ns | `signoff run`, check slack |
 | Clock edges and port skew | 150 ps; 0.5 ns, 1.2 ns in shift | 52 ps; 0.317 ns (`west_clk`), 0.890 ns in shift | 61 ps; 0.326 ns (`west_clk`), 0.813 ns in shift | 59 ps; 0.328 ns (`west_clk`), 0.814 ns in shift | 64 ps; 0.341 ns, 0.774 ns | 64 ps; 0.341 ns, 0.777 ns | `signoff run`, check clocks |
-| Static IR drop per rail at the virus current | 1.6%, for 3.0 at 150 MHz power; goal 1.0's 0.4202% VDD, 0.3488% VSS for 2.0 and 2.1 | not measured at 150 MHz (open, tool); 0.594% (7.13 mV) on VDD, 0.329% (3.95 mV) on VSS at 133.33 MHz power, 0.668% on VDD scaled to 150 MHz (`make speed-ir-scaled`) | 0.394% (4.73 mV) on VDD, 0.330% (3.96 mV) on VSS | 0.394% (4.73 mV) on VDD, 0.329% (3.95 mV) on VSS; with the decaps taken out 0.408% and 0.342% | 0.420%, 0.349% | 0.420% (5.04 mV), 0.349% (4.19 mV) | `signoff run`, checks ir and goals; `make rev-b-ir-after`, `make rev-b-ir-without-decaps` |
+| Static IR drop per rail at the virus current | 1.6%, for 3.0 at 150 MHz power; goal 1.0's 0.4202% VDD, 0.3488% VSS for 2.0 and 2.1 | not measured at 150 MHz (open, tool); 0.594% (7.13 mV) on VDD, 0.329% (3.95 mV) on VSS at 133.33 MHz power, 0.668% on VDD scaled to 150 MHz (`make speed-ir-scaled`); with the decaps taken out 0.413% and 0.336% | 0.394% (4.73 mV) on VDD, 0.330% (3.96 mV) on VSS | 0.394% (4.73 mV) on VDD, 0.329% (3.95 mV) on VSS; with the decaps taken out 0.408% and 0.342% | 0.420%, 0.349% | 0.420% (5.04 mV), 0.349% (4.19 mV) | `signoff run`, checks ir and goals; `make rev-b-ir-after`, `make rev-b-ir-without-decaps` |
 | Core clock skew / insertion delay, slow corner | 0.6 ns / 3.5 ns; goal 0.565 / 3.204 ns for 2.0 | 0.709 ns (open, over 0.6 ns) / 3.453 ns | 0.404 ns / 3.197 ns (bounds 0.424 / 3.204 ns) | 0.404 ns / 3.192 ns | 0.570 ns / 3.230 ns | 0.565 ns / 3.204 ns | `make clock-tree` with each design's folder |
 | Clock buffers or gates per 40 um square | 6 | 6 | 6 | 6 | 6 | 6 | `make clock-density` with each design's folder |
 | Die area | at most 5.25 mm2 | 5.219 mm2 (1992 x 2620 um) | 5.219 mm2 | 5.219 mm2 (1992 x 2620 um) | 5.219 mm2 | 5.219 mm2 | `signoff run`, check goals |
