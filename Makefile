@@ -767,7 +767,7 @@ speed_check_vars := CHECK_SOURCE=$(SPEED_SRC) CHECK_DESIGN=$(SPEED_DESIGN) CHECK
   SIGNOFF_CONFIG=$(SPEED_133_SIGNOFF_CONFIG) SIGNOFF_OUT=$(SPEED_133_SIGNOFF_OUT) IR_IMAGES=$(SPEED_DIR)/ir IR_PREFIX=speed_150_ \
   IR_BOUNDS="--limits signoff/barbacena_150.limits.toml" GATE_STAGE=spares EARLY_OUT=build/signoff_early_150
 
-# Any 1.0 stage or check of 3.0: make speed-placed, speed-final, speed-gates
+# Any 1.0 stage or check of 3.0: make speed-place, speed-final, speed-gates
 .PHONY: speed-build speed-scripts speed-handoff speed-image speed-function
 speed-%: $(call speed_stamp,speed_src)
 	$(speed_make) $(speed_check_vars) $*
