@@ -116,7 +116,7 @@ The project's checks on the final database, with the IR maps from the 133.33 MHz
     registers behind the clock gate      325 pins  1.768 to 2.477 ns
   clock tree at slow over 4676 sinks: FAIL (skew 0.709 ns over 0.6 ns)
 
-In revision B the registers behind the report buffer's clock gate arrived from 1.893 to 2.130 ns. The cause in the tree of 3.0 was not found in this run, and it stands in signoff/pending with its figure.
+In revision B the registers behind the report buffer's clock gate arrived from 1.893 to 2.130 ns. A dump of the gated sinks by net shows the two ends: ``report_image[284]`` hangs on a chain of five buffers that the tree stage adds for far pins (``clknet_far_70_5``, 2.477 ns) while the registers of the leaf beside it arrive at 2.038 ns, and ``report_image[168]``, ``[188]`` and ``[141]`` hang on fourth-level nets of the gated tree (1.768 to 1.783 ns). Every other gated sink lies between 1.880 and 2.044 ns. A change in the tree stage rebuilds 3.0 from the tree on, so the miss stands in signoff/pending with its figure.
 
 What failed or was left out
 ---------------------------

@@ -104,7 +104,7 @@ Open:
 
 - Release 3.0 is not signed off and has no release run. The sign-off command runs the locked bench on Verilator 5.046, which takes `$realtime` as whole nanoseconds inside `$realtime * 1000.0` (`make realtime-case`), so at 6.666 ns every bench run fails the bench's own `east_clk` period check. The bench, netlist runs, coverage, mutants, bench goals, power and IR of signoff/barbacena_150.toml stand in signoff/pending with 'tool:' reasons. Standing in: `make speed-bench` (the same runs with that expression written out), signoff/barbacena_150_at_133.toml (the same RTL, netlists and database at 7.5 ns) and `make speed-ir-scaled` (its drop carried to 150 MHz power).
 - The locked bench's BIST run fails at every period up to 7.44 ns: the dwell before BIST reports before the bench's BIST_START write, timed on the 100 ns SPI clock, takes effect, and the chip then drops the first report after BIST into `OVERRUN`, as the specification states. It is the listed miss of `make speed-bench` and cannot pass at 6.666 ns without a change to the locked bench.
-- 3.0's core clock skew reads 0.709 ns at the slow corner, over the specification's 0.6 ns (`make speed-clock-tree`, pending row `speed-clock-tree`): the registers behind the report buffer's clock gate arrive from 1.768 to 2.477 ns, against 1.893 to 2.130 ns in revision B. Its cause in the tree is not yet found, and its fix rebuilds 3.0 from the tree on.
+- 3.0's core clock skew reads 0.709 ns at the slow corner, over the specification's 0.6 ns (`make speed-clock-tree`, pending row `speed-clock-tree`): the registers behind the report buffer's clock gate arrive from 1.768 to 2.477 ns, against 1.893 to 2.130 ns in revision B. One gated register hangs on a chain of five far-pin buffers (2.477 ns) and three on fourth-level nets of the gated tree (1.77 ns); a fix in the tree stage rebuilds 3.0 from the tree on.
 - In 3.0 the tree stage's last setup repair, with both corners loaded, takes the east hold delay cells out, and the ECO stage puts them back. Guarding them in the tree stage waits for a rebuild of 3.0 from the tree on.
 - Revision B's fill gives up 16% of its decap capacitance (2,427 pF against the 2,891 pF of a full fill) to keep the sign-off command's IR solver under the static IR goal: the solver reads the rail slices between pin stubs as steps in the rail, which decap does not change physically (runs/releases.rst). Release 2.1 keeps revision B's base layers and carries this. Release 3.0, the next base, takes the full fill, with the specification's 1.6% at 150 MHz power as its IR limit.
 - Revision B's ECO stage gives back 0.37 ns of setup through a size-1 fanout buffer that its repair puts on the worst path (*Revision B* among the runs, section *What is left*). Release 3.0's ECO stage repairs setup to its goal with a margin of 0.15 ns instead of to zero.
