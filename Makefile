@@ -820,11 +820,11 @@ speed-bench: $(call speed_stamp,speed_src)
 # scaling seen failing on a report whose drop is near the limit
 .PHONY: speed-ir-scaled speed-ir-scaled-bad
 speed-ir-scaled:
-	python3 scripts/ir_scaled.py --report $(SPEED_133_SIGNOFF_OUT)/report.json --from-ns 7.5 --to-ns 6.666 \
+	python3 scripts/ir_scaled.py --report $(SPEED_133_SIGNOFF_OUT)/report.json --to-ns 6.666 \
 	  --limits signoff/barbacena_150.limits.toml
 
 speed-ir-scaled-bad:
-	$(call expect_failure,python3 scripts/ir_scaled.py --report tests/cases/speed_150/ir_report_high.json --from-ns 7.5 \
+	$(call expect_failure,python3 scripts/ir_scaled.py --report tests/cases/speed_150/ir_report_high.json \
 	  --to-ns 6.666 --limits signoff/barbacena_150.limits.toml,build/ir_scaled_bad.log,ir scaled: FAIL)
 
 # Verilator's $realtime fault on its own: the product reads 3000 at 3.333 ns
