@@ -75,7 +75,7 @@ Ports
      - in
      - north
      - 
-     - SPI clock, idle low, 100 ns or slower
+     - SPI clock, idle low, 100 ns or slower. Only rising edges are used, so its duty cycle is free
    * - ``spi_cs_n``
      - 1
      - in
@@ -196,14 +196,14 @@ The front end presents one frame on each rising ``west_clk`` edge. ``west_valid[
 East port
 =========
 
-The east port delivers every frame that the west port took, marked or not, in the order taken. The frame's lane 0 appears on ``east_phase0`` and ``east_valid[0]``, and lane 1 on ``east_phase1`` and ``east_valid[1]``, for one ``east_clk`` period. ``east_valid[i]`` is high only for a photon of a marked frame. The phase is ``bin[c]`` of the specification's fold, with ``c`` = ``HYPOTHESES`` / 2 rounded down. The east port registers load the frame nine ``clk`` cycles after the FIFO output offers it, a fixed latency from the west pins to the east pins up to the FIFO's crossing. The port drives ``east_valid`` = 0 while the datapath is in reset or initializing.
+The east port delivers every frame that the west port took, marked or not, in the order taken. The frame's lane 0 appears on ``east_phase0`` and ``east_valid[0]``, and lane 1 on ``east_phase1`` and ``east_valid[1]``, for one ``east_clk`` period. ``east_valid[i]`` is high only for a photon of a marked frame. The phase is ``bin[c]`` of the specification's fold, with ``c`` = ``HYPOTHESES`` / 2 rounded down. The east port registers load the frame nine ``clk`` cycles after the FIFO output offers it, a fixed latency from the west pins to the east pins up to the FIFO's crossing. A frame reaches the east port registers 11 or 12 ``clk`` cycles after the ``west_clk`` edge that captures it, by the phase between the two clocks, or 13 where the synchronizer's first sample misses the write pointer's change. The port drives ``east_valid`` = 0 while the datapath is in reset or initializing.
 
 SPI
 ===
 
 The SPI slave runs in mode 0 timing with one difference: both directions launch on a rising ``spi_sck`` edge and are sampled on the next rising edge, because a half period cannot carry ``spi_miso`` through a 10 pF pad. Bits go most significant first.
 
-A transfer starts when ``spi_cs_n`` falls and consists of bytes. The first byte is the command: bit 7 is 1 for a read and 0 for a write, and bits 6:0 are the first address. In a write, every further byte is written to the address, which then increments (127 wraps to 0). In a read, the second byte is a dummy byte, during which ``spi_miso`` is low, and every further byte returns the register at the address, which then increments. Number the rising edges of a transfer from 1. MOSI bit ``k`` (from 0) is sampled on edge ``k`` + 1. A read's data byte ``b`` (the command is byte 0) is launched bit by bit on edges 8 ``b`` to 8 ``b`` + 7, and the host samples each bit on the following edge. A write's byte takes effect in the core within 400 ns of its last edge, in the order written.
+A transfer starts when ``spi_cs_n`` falls and consists of bytes. The first byte is the command: bit 7 is 1 for a read and 0 for a write, and bits 6:0 are the first address. In a write, every further byte is written to the address, which then increments (127 wraps to 0). In a read, the second byte is a dummy byte, during which ``spi_miso`` is low, and every further byte returns the register at the address, which then increments. Number the rising edges of a transfer from 1. MOSI bit ``k`` (from 0) is sampled on edge ``k`` + 1. A read's data byte ``b`` (the command is byte 0) is launched bit by bit on edges 8 ``b`` to 8 ``b`` + 7, and the host samples each bit on the following edge. Byte ``b`` samples its register within 53 ns after edge 8 ``b`` - 8, which matters for ``STATUS`` and ``OVERRUN``, whose values change between samples. A write's byte takes effect in the core within 400 ns of its last edge, in the order written.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +224,7 @@ Raising ``spi_cs_n`` in mid-byte discards that byte only. Bytes already complete
 Registers
 =========
 
-Registers are eight bits wide. Multi-byte registers are little-endian. Writing a multi-byte configuration register takes effect when its highest-addressed byte is written, and lower bytes written before that wait in a holding register, so the core never sees half a value. One holding register serves every multi-byte register by byte position, so write the bytes of one register in one burst, lowest first. Writing only the top byte commits the lower bytes last written at those positions, whatever register they were meant for. A write to ``OVERRUN`` in the cycle a report is dropped leaves ``OVERRUN`` at 1. Unlisted addresses read 0 and ignore writes.
+Registers are eight bits wide. Multi-byte registers are little-endian. Writing a multi-byte configuration register takes effect when its highest-addressed byte is written, and lower bytes written before that wait in a holding register, so the core never sees half a value. One holding register serves every multi-byte register by byte position, the address modulo 4 (``THRESHOLD``'s low byte, 0x0A, shares position 2 with 0x12, 0x16 and 0x1A). It resets to 0, and only the lower bytes of ``DWELL_FRAMES``, ``THRESHOLD``, ``DELTA``, ``OMEGA_INIT`` and ``THETA_INIT`` load it. Write the bytes of one register in one burst, lowest first. Writing only the top byte commits the lower bytes last written at those positions, whatever register they were meant for. A write to ``OVERRUN`` in the cycle a report is dropped leaves ``OVERRUN`` at 1. Unlisted addresses read 0 and ignore writes. Bits that a register does not list read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -253,12 +253,12 @@ Registers are eight bits wide. Multi-byte registers are little-endian. Writing a
      - ``STATUS``
      - mixed
      - 0x00
-     - bit 0 ``REPORT`` (W1C), bit 1 ``BIST_DONE`` (W1C), bit 2 ``BIST_FAIL`` (RO), bit 3 ``TMR_MISMATCH`` (W1C), bit 4 ``FIFO_OVERFLOW`` (RO, cleared by a datapath reset), bit 5 ``READY`` (RO), bit 6 ``BIST_BUSY`` (RO)
+     - bit 0 ``REPORT`` (W1C), bit 1 ``BIST_DONE`` (W1C), bit 2 ``BIST_FAIL`` (RO), bit 3 ``TMR_MISMATCH`` (W1C), bit 4 ``FIFO_OVERFLOW`` (RO, cleared by a datapath reset), bit 5 ``READY`` (RO), bit 6 ``BIST_BUSY`` (RO), set from the end of the datapath reset that ``BIST_START`` asserts until one cycle before ``BIST_DONE`` is set
    * - 0x04
      - ``CONTROL``
      - RW
      - 0x01
-     - bit 0 ``LOOP_ENABLE``; bit 1 ``TRACK_LOAD``, cleared by the core when taken at a stage point; bit 2 ``DATAPATH_RESET`` and bit 3 ``BIST_START``, which act on a write of 1 and read 0
+     - bit 0 ``LOOP_ENABLE``; bit 1 ``TRACK_LOAD``, cleared by the core when taken at a stage point. A write of 0 before then cancels the load; bit 2 ``DATAPATH_RESET`` and bit 3 ``BIST_START``, which act on a write of 1 and read 0
    * - 0x05
      - ``IRQ_ENABLE``
      - RW
@@ -273,7 +273,7 @@ Registers are eight bits wide. Multi-byte registers are little-endian. Writing a
      - ``DWELL_FRAMES``
      - RW
      - 512
-     - marked frames per dwell; below 256 counts as 256; read at each dwell start
+     - marked frames per dwell; below 256 counts as 256; read at each dwell start. Dwell 0 starts when ``READY`` rises, so a value written after that applies from dwell 1
    * - 0x0A to 0x0B
      - ``THRESHOLD``
      - RW
@@ -435,7 +435,7 @@ Where requests meet
    * - An SPI read of any other register while it changes
      - Each byte is one sample of the register. Bytes of one multi-byte status value may come from different cycles.
    * - A write of ``TRACK_LOAD``, ``DELTA``, ``OMEGA_INIT`` or ``THETA_INIT`` near a stage point
-     - The stage point takes either the whole old or the whole new value. ``TRACK_LOAD`` stays set until a stage point has taken it.
+     - The stage point takes either the whole old or the whole new value. ``TRACK_LOAD`` stays set until a stage point takes it or a write clears it. To change ``LOOP_ENABLE`` without cancelling or repeating a load, write ``CONTROL`` once ``TRACK_LOAD`` reads 0.
    * - A write of ``DWELL_FRAMES`` during a dwell
      - The current dwell keeps its length. The new value applies from the next dwell start.
    * - A write of 1 to ``STATUS.BIST_DONE`` in the cycle BIST ends
@@ -443,13 +443,13 @@ Where requests meet
    * - A write of 1 to ``STATUS.TMR_MISMATCH`` in the cycle an upset sets it
      - The upset wins. ``TMR_MISMATCH`` stays set, and ``irq`` stays high while ``IRQ_ENABLE`` bit 2 is set.
    * - ``DATAPATH_RESET`` during traffic
-     - Photons in the FIFO and the pipeline are discarded, the current dwell gives no report, ``READY`` falls at once and rises after the initial clear, and the dwell number restarts at 0. Configuration, status bits other than ``READY`` and ``FIFO_OVERFLOW``, and ``east_clk`` are unchanged.
+     - Photons in the FIFO and the pipeline are discarded, neither the current dwell nor an ended dwell whose report has not been offered gives a report, because the reset clears peak selection and the loop, which hold that dwell's result. ``READY`` falls at once and rises after the initial clear, and the dwell number restarts at 0. Configuration, status bits other than ``READY`` and ``FIFO_OVERFLOW``, and ``east_clk`` are unchanged.
    * - ``BIST_START`` during traffic
      - As a datapath reset, then the BIST run, then the initial clear.
    * - ``DATAPATH_RESET`` or ``BIST_START`` while ``west_clk`` is stopped
      - As with ``west_clk`` running. The FIFO is emptied without a ``west_clk`` edge, so no frame taken before the reset leaves the east port after it or counts in a dwell after it. When ``west_clk`` resumes, frames are taken as `West port`_ gives.
    * - ``BIST_START`` or ``DATAPATH_RESET`` while BIST runs
-     - Ignored.
+     - Ignored. BIST runs while ``BIST_BUSY`` is set. In the initial clear that follows, ``DATAPATH_RESET`` and ``BIST_START`` act as at any other time.
    * - Functional SRAM access during BIST
      - None: the datapath is held in reset while BIST owns the SRAMs.
    * - ``rst_n`` during an SPI transfer

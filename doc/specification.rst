@@ -90,7 +90,7 @@ Frame sequencer
 
 The sequencer pops at most one word in each phase-0 cycle, and issues the word's two lanes as slots in the next two cycles, lane 0 in the phase-1 cycle and lane 1 in the following phase-0 cycle. A slot carries its fine time and a photon flag, which is the lane's valid bit when the frame is marked and 0 otherwise. An unmarked frame issues two empty slots, and does not advance time.
 
-The sequencer counts marked frames within the dwell (the frame count ``n``, from 0) and counts dwells (the dwell number, from 0 after each initial clear). The dwell length is ``DWELL_FRAMES`` marked frames, read at the start of every dwell, and a value below 256 counts as 256. The dwell ends with the lane-1 slot of its last marked frame. At that slot the sequencer signals the dwell end, the bank tag toggles, and the next slot belongs to the new dwell whether or not another frame has arrived. The lane-1 slot of marked frame ``DWELL_FRAMES`` - 8 is the *stage point*, at which the loop fixes the values for the next dwell.
+The sequencer counts marked frames within the dwell (the frame count ``n``, from 0) and counts dwells (the dwell number, from 0 after each initial clear). The dwell length is ``DWELL_FRAMES`` marked frames, read at the start of every dwell, and a value below 256 counts as 256. Dwell 0 starts when ``READY`` rises, so a ``DWELL_FRAMES`` value written after that applies from dwell 1. The dwell ends with the lane-1 slot of its last marked frame. At that slot the sequencer signals the dwell end, the bank tag toggles, and the next slot belongs to the new dwell whether or not another frame has arrived. The lane-1 slot of marked frame ``DWELL_FRAMES`` - 8 is the *stage point*, at which the loop fixes the values for the next dwell.
 
 The sequencer's frame count, dwell count, bank tag, dwell length and state are triplicated.
 
@@ -259,7 +259,7 @@ In scan mode test clock multiplexers give the ``west_clk``, ``spi_sck`` and ``ea
 Floorplan
 =========
 
-The die height is set by the west pad row: 24 pads of 80 um, the I/O fillers beside the supply pads and two 180 um corners, about 2.34 mm, and the bond pads and seal-ring margin outside the pads add 280 um, so the die is 2.62 mm high. The width comes from a starting core utilization of 52%, counting the synthesized cell area and the SRAM area over the core area. At ``HYPOTHESES`` = 6 (415,000 um2 of cells and 690,000 um2 of SRAMs) the core is 1.145 by 1.856 mm and the die 1.908 by 2.62 mm.
+The die height is set by the west pad row: 24 pads of 80 um, the I/O fillers beside the supply pads and two 180 um corners, about 2.34 mm, and the bond pads and seal-ring margin outside the pads add 280 um, so the die is 2.62 mm high. The width comes from a starting core utilization of 52%, counting the synthesized cell area and the SRAM area over the core area. At ``HYPOTHESES`` = 6 the synthesized cells after scan replacement (about 522,000 um2) and 690,000 um2 of SRAMs give a core of 1.246 by 1.871 mm and a die of 1.992 by 2.62 mm.
 
 Each hypothesis is a tile of its two SRAMs facing one channel: the upper SRAM unflipped with its pins down, the lower one mirrored about the x axis with its pins up, so both SRAMs' pins are about 100 um apart and the bank logic sits between them under the address and control pins. The tiles form two columns 420 um wide, flush with the core's left and right edges, and ceil(``HYPOTHESES`` / 2) rows spread evenly over the core height. The spine between the columns takes the remaining width. With an odd ``HYPOTHESES`` the empty slot west of the spine in the middle row holds the west capture, FIFO and sequencer beside the photon pads. At ``HYPOTHESES`` = 6 all three rows are full, the spine is about 300 um wide, and that logic and the fold are placed in the spine and the channels. The spine carries the bins to the tiles, peak selection, the loop and the clock trunk. The SPI slave, register file and BIST controller sit at the north end of the spine, and the east output runs along the middle channel to the east pads.
 
