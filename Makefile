@@ -168,6 +168,13 @@ timing: $(call stamp,$(STAGE))
 congestion: $(call stamp,placed)
 	$(OPENROAD) flow/report_congestion.tcl
 
+# Clock wire estimate from the global routes of the tree (make speed-clock-wire-fit)
+.PHONY: clock-wire-fit
+clock-wire-fit: $(call stamp,cts)
+	@mkdir -p $(DESIGN_DIR)/logs
+	$(OPENROAD) flow/clock_wire_fit.tcl > $(DESIGN_DIR)/logs/clock_wire_fit.log 2>&1; status=$$?; \
+	  grep -v "^\[INFO\|^\[WARNING\|Layer Metal" $(DESIGN_DIR)/logs/clock_wire_fit.log; exit $$status
+
 # Picture of the placed layout
 image: $(call stamp,placed)
 	echo 'read_db $(DESIGN_DIR)/placed.odb; write_def $(DESIGN_DIR)/placed.def' | $(OPENROAD)
@@ -186,7 +193,7 @@ ci_speed_layout := speed-gates speed-early
 .PHONY: ci ci-checks ci-layout ci-speed-layout
 ci:
 	$(MAKE) --no-print-directory eco_src fifo_src speed_src
-	@status=0; mkdir -p build; \
+	@status=0; rm -rf build/ci_results; mkdir -p build; \
 	$(MAKE) --no-print-directory ci-layout > build/ci_layout.log 2>&1 & \
 	layout_run=$$!; \
 	$(MAKE) --no-print-directory ci-speed-layout > build/ci_speed_layout.log 2>&1 & \
@@ -196,11 +203,26 @@ ci:
 	cat build/ci_layout.log; \
 	wait $$speed_layout_run || status=1; \
 	cat build/ci_speed_layout.log; \
+	passed=$$(cat build/ci_results/*.passed 2>/dev/null | wc -l); \
+	failed=$$(cat build/ci_results/*.failed 2>/dev/null | wc -l); \
+	expected=$(words $(ci_checks) $(ci_layout) $(ci_speed_layout)); \
+	if [ $$((passed + failed)) -ne $$expected ]; then \
+	  echo "ci: $$((passed + failed)) of $$expected checks ran"; status=1; fi; \
+	[ $$failed -eq 0 ] || status=1; \
+	echo "ci: $$passed passed, $$failed failed"; \
 	exit $$status
 
-ci-checks: $(ci_checks)
-ci-layout: $(ci_layout)
-ci-speed-layout: $(ci_speed_layout)
+# Run each check of a lane in turn, past a failure, and list the outcome
+ci_targets_ci-checks := $(ci_checks)
+ci_targets_ci-layout := $(ci_layout)
+ci_targets_ci-speed-layout := $(ci_speed_layout)
+ci-checks ci-layout ci-speed-layout:
+	@mkdir -p build/ci_results; rm -f build/ci_results/$@.*; touch build/ci_results/$@.passed; \
+	for target in $(ci_targets_$@); do \
+	  if $(MAKE) --no-print-directory $$target; then echo $$target >> build/ci_results/$@.passed; \
+	  else echo "FAIL $$target"; echo $$target >> build/ci_results/$@.failed; fi; \
+	done; \
+	test ! -s build/ci_results/$@.failed
 
 model-test:
 	python3 -m unittest -v model.test_model

@@ -14,8 +14,19 @@ set via_resistance {Via1 20.0e-3 Via2 20.0e-3 Via3 20.0e-3 Via4 20.0e-3 TopVia1 
 # Metal4, so the capacitance is set above the layer values.
 set signal_wire_resistance 1.3e-3
 set signal_wire_capacitance 1.96e-4
+
+# Clock estimate in kohm/um and pF/um. Releases 1.0 to 2.1 keep the kit's
+# figure, unscaled, for their released layouts. Release 3.0 weighs the layer
+# values by the clock nets' share of each layer in the global routes of its
+# tree (flow/clock_wire_fit.tcl) and scales it by corner like the others.
 set clock_wire_resistance 2.48603e-3
 set clock_wire_capacitance 1.44812e-4
+set clock_capacitance_scaled 0
+if {$revision eq "C"} {
+  set clock_wire_resistance 2.1465e-3
+  set clock_wire_capacitance 1.5414e-4
+  set clock_capacitance_scaled 1
+}
 
 # Scale capacitance by corner as the sign-off extraction does
 array set corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
@@ -35,6 +46,7 @@ foreach corner $corners {
 
   set_wire_rc -corner $corner -signal -resistance $signal_wire_resistance \
     -capacitance [expr {$signal_wire_capacitance * $scale}]
+  set clock_scale [expr {$clock_capacitance_scaled ? $scale : 1.0}]
   set_wire_rc -corner $corner -clock -resistance $clock_wire_resistance \
-    -capacitance $clock_wire_capacitance
+    -capacitance [expr {$clock_wire_capacitance * $clock_scale}]
 }

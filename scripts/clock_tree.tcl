@@ -70,8 +70,8 @@ if {$parasitics eq "extract"} {
   }
   puts "wrote and read $spef"
 } elseif {$parasitics eq "placement"} {
-  puts "DEVELOPMENT RUN: parasitics estimated from placement, not extracted"
-  source $platform_dir/setRC.tcl
+  puts "DEVELOPMENT RUN: parasitics estimated from placement with the flow's estimate, not extracted"
+  source flow/parasitics.tcl
 } elseif {[file exists $parasitics]} {
   puts "reading parasitics from $parasitics"
   # Take the divider from the file, since flat names hold dots
