@@ -118,6 +118,60 @@ The project's checks on the final database, with the IR maps from the 133.33 MHz
 
 In revision B the registers behind the report buffer's clock gate arrived from 1.893 to 2.130 ns. A dump of the gated sinks by net shows the two ends: ``report_image[284]`` hangs on a chain of five buffers that the tree stage adds for far pins (``clknet_far_70_5``, 2.477 ns) while the registers of the leaf beside it arrive at 2.038 ns, and ``report_image[168]``, ``[188]`` and ``[141]`` hang on fourth-level nets of the gated tree (1.768 to 1.783 ns). Every other gated sink lies between 1.880 and 2.044 ns. A change in the tree stage rebuilds 3.0 from the tree on, so the miss stands in signoff/pending with its figure.
 
+Clock wire estimate
+-------------------
+
+The flow's estimates gave every clock net the kit's clock wire, 1.44812e-4 pF/um and 2.48603e-3 kohm/um, at every corner, while the signal wire and the layers carry capacitance fitted to the sign-off extraction and scaled by 1.12 at the slow corner and 0.88 at the fast one. Release 3.0 now takes its clock wire from the fitted layers, weighed by each layer's share of the clock length in the global routes of its tree, and scales the capacitance by corner. ``make speed-clock-wire-fit`` (flow/clock_wire_fit.tcl) routes the tree stage's database globally and weighs the layers; global routes overstate a short net's length by whole routing cells, so only the shares are taken from them. On the tree of commit 26f88e9::
+
+  1388 clock nets
+    Metal1        9842 um    4.5%
+    Metal2       91030 um   42.1%
+    Metal3       83470 um   38.6%
+    Metal4       21629 um   10.0%
+    Metal5       10433 um    4.8%
+  clock wire resistance 2.1465e-03 kohm/um, capacitance 1.5414e-04 pF/um before the corner scale
+
+The slow corner therefore sees 1.726e-4 pF/um, 19% over the kit's figure, and the fast corner 1.356e-4. The same fit on the rebuilt tree read 1.5412e-4 pF/um. Releases 1.0 to 2.1 keep the kit's figure, so their stages run the same commands as before.
+
+Commit 395efe2 rebuilt 3.0 from global placement at eight threads, since the estimate is an input of every stage from there on, in 3 h 21 min (global routing 39 min, detailed routing 47 min, antenna repair 46 min, the ECO stage 45 min). The placed database was 137a43a9... again, the fifth build to give it, because nothing before the tree times a clock net. The tree builder placed the same 1,381 clock cells, by name, cell and place, as the tree of 26f88e9 on the same placement; only the repairs after it changed (tree stage after repair: setup -0.03 ns and hold +0.10 ns, against -0.00 and +0.09 ns). The ECO stage again put back 36 east hold delay cells and read setup +0.3726 ns and hold +0.0751 ns in its extraction. The final DEF's SHA-256 is e3f553b049b330af20d7a7eb18a40fee3787b1d1857bb8da2bd89cf58619302d.
+
+Clock insertion delay and core skew at the slow corner (``scripts/clock_tree.tcl``; the estimate with ``PARASITICS=placement``, which now reads the flow's own estimate):
+
+======================================  ===================  ==================
+Clock wire estimate                     Tree stage estimate  Extracted, final
+======================================  ===================  ==================
+Kit's, unscaled (tree of 26f88e9)       4.009 / 0.628 ns     3.453 / 0.709 ns
+Fitted layers, scaled (395efe2)         4.051 / 0.641 ns     3.549 / 0.678 ns
+======================================  ===================  ==================
+
+The first row's extracted figures are those of the recorded run on 51bc5fb, built on the same tree. On the routed database of 395efe2 the extraction reads 3.548 / 0.677 ns, the new estimate 4.051 / 0.641 ns and the kit's 4.009 / 0.628 ns. The estimate puts every group of sinks 0.3 to 0.5 ns later than the extraction (ungated registers 2.259 to 2.680 ns against 1.868 to 2.285 ns), so the change moved the estimate 0.04 ns further from the extraction in insertion delay and 0.013 ns nearer in skew. The offset lies ahead of the tree's leaves, where the estimate gives every net one resistance per micron, weighed by the short leaf nets on Metal2 and Metal3, while the long nets from the pad and the upper tree route higher (the 1,066 um ``core_clk`` net from the pad has 1,015 um on Metal4 in the global routes). This was not traced further.
+
+The skew miss stays. The tree stage's own estimate already reads 0.641 ns, and its cells are the same with either estimate, so the balance of the gated tree does not come from the clock wire. The registers behind the report buffer's clock gate arrive from 1.784 to 2.462 ns and the ungated ones from 1.873 to 2.286 ns. Insertion delay now misses too, by 0.049 ns, at ``core_east_phase1[5]`` on the divided clock, behind the divider's chain of eight far-pin buffers and the east tree's chain of three. That path has the same cells at the tree stage in both builds, so the 0.096 ns over the earlier build arises in routing, which was not traced.
+
+``signoff run --record`` of both configurations on that database, side by side, ended::
+
+  SIGNOFF OPEN barbacena_150 (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS barbacena_150_at_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and renewed both rows of runs/signoff.csv. The open checks of barbacena_150 are the rows of the Verilator fault, which ``make realtime-case`` still shows (``product 3000, through a variable 3333, expected 3333``).
+
+==========================================  =====================  =====================
+Item                                        Build from 51bc5fb     Build from 395efe2
+==========================================  =====================  =====================
+Setup at 6.666 ns, slow corner              +0.362 ns              +0.373 ns
+Hold, fast corner                           +0.075 ns              +0.075 ns
+Recovery / removal                          +0.918 / +0.263 ns     +0.936 / +0.267 ns
+East pads, output setup / hold              +2.983 / +0.167 ns     +3.031 / +0.168 ns
+Port skew, ``west_clk`` / shift             0.317 / 0.890 ns       0.325 / 0.903 ns
+Setup at 7.5 ns                             +1.196 ns              +1.207 ns
+Power at 133.33 MHz                         140.4 mW               140.4 mW
+IR drop, VDD / VSS, after repair            0.594% / 0.329%        0.594% / 0.329%
+Decaps                                      77,839, 2,869.8 pF     77,818, 2,870.9 pF
+DRC (full deck) / LVS                       0 / passed             0, 3,690 s / passed, 1,930 s
+==========================================  =====================  =====================
+
+The worst setup path is still the SRAM read into ``b_read[16]``. ``make speed-ir-scaled`` read 0.6686% at 157.93 mW. The project checks on the final database passed except the clock tree: scan flush and capture, the netlist BIST, the netlist and RTL upsets, the four-state check, the east latency (9 cycles), clock density (6), utilization (0.51996), TopMetal2 spacing, the clock rule (449 trunk nets), the decap report and the IR maps before the hot-spot repair (0.603% and 0.347%), after it, and with the decaps taken out (0.413% and 0.335%).
+
 What failed or was left out
 ---------------------------
 
