@@ -144,7 +144,7 @@ Kit's, unscaled (tree of 26f88e9)       4.009 / 0.628 ns     3.453 / 0.709 ns
 Fitted layers, scaled (395efe2)         4.051 / 0.641 ns     3.549 / 0.678 ns
 ======================================  ===================  ==================
 
-The first row's extracted figures are those of the recorded run on 51bc5fb, built on the same tree. On the routed database of 395efe2 the extraction reads 3.548 / 0.677 ns, the new estimate 4.051 / 0.641 ns and the kit's 4.009 / 0.628 ns. The estimate puts every group of sinks 0.3 to 0.5 ns later than the extraction (ungated registers 2.259 to 2.680 ns against 1.868 to 2.285 ns), so the change moved the estimate 0.04 ns further from the extraction in insertion delay and 0.013 ns nearer in skew. The offset lies ahead of the tree's leaves, where the estimate gives every net one resistance per micron, weighed by the short leaf nets on Metal2 and Metal3, while the long nets from the pad and the upper tree route higher (the 1,066 um ``core_clk`` net from the pad has 1,015 um on Metal4 in the global routes). This was not traced further.
+The first row's extracted figures are those of the recorded run on 51bc5fb, whose tree stage had the same inputs. On the routed database of 395efe2 the extraction reads 3.548 / 0.677 ns, the new estimate 4.051 / 0.641 ns and the kit's 4.009 / 0.628 ns. The estimate puts every group of sinks 0.3 to 0.5 ns later than the extraction (ungated registers 2.259 to 2.680 ns against 1.868 to 2.285 ns), so the change moved the estimate 0.04 ns further from the extraction in insertion delay and 0.013 ns nearer in skew. The offset most likely lies ahead of the tree's leaves, where the estimate gives every net one resistance per micron, weighed by the short leaf nets on Metal2 and Metal3, while the long nets from the pad and the upper tree route higher (the 1,066 um ``core_clk`` net from the pad has 1,015 um on Metal4 in the global routes). This was not traced further.
 
 The skew miss stays. The tree stage's own estimate already reads 0.641 ns, and its cells are the same with either estimate, so the balance of the gated tree does not come from the clock wire. The registers behind the report buffer's clock gate arrive from 1.784 to 2.462 ns and the ungated ones from 1.873 to 2.286 ns. Insertion delay now misses too, by 0.049 ns, at ``core_east_phase1[5]`` on the divided clock, behind the divider's chain of eight far-pin buffers and the east tree's chain of three. That path has the same cells at the tree stage in both builds, so the 0.096 ns over the earlier build arises in routing, which was not traced.
 
@@ -167,7 +167,7 @@ Setup at 7.5 ns                             +1.196 ns              +1.207 ns
 Power at 133.33 MHz                         140.4 mW               140.4 mW
 IR drop, VDD / VSS, after repair            0.594% / 0.329%        0.594% / 0.329%
 Decaps                                      77,839, 2,869.8 pF     77,818, 2,870.9 pF
-DRC (full deck) / LVS                       0 / passed             0, 3,690 s / passed, 1,930 s
+DRC (full deck) / LVS                       0, 2,261 s / passed    0, 3,690 s / passed
 ==========================================  =====================  =====================
 
 The worst setup path is still the SRAM read into ``b_read[16]``. ``make speed-ir-scaled`` read 0.6686% at 157.93 mW. The project checks on the final database passed except the clock tree: scan flush and capture, the netlist BIST, the netlist and RTL upsets, the four-state check, the east latency (9 cycles), clock density (6), utilization (0.51996), TopMetal2 spacing, the clock rule (449 trunk nets), the decap report and the IR maps before the hot-spot repair (0.603% and 0.347%), after it, and with the decaps taken out (0.413% and 0.335%).
