@@ -131,7 +131,7 @@ The flow's estimates gave every clock net the kit's clock wire, 1.44812e-4 pF/um
     Metal5       10433 um    4.8%
   clock wire resistance 2.1465e-03 kohm/um, capacitance 1.5414e-04 pF/um before the corner scale
 
-The slow corner therefore sees 1.726e-4 pF/um, 19% over the kit's figure, and the fast corner 1.356e-4. The same fit on the rebuilt tree read 1.5412e-4 pF/um. Releases 1.0 to 2.1 keep the kit's figure, so their stages run the same commands as before.
+The slow corner therefore sees 1.726e-4 pF/um, 19% over the kit's figure, and the fast corner 1.356e-4. The same fit on the rebuilt tree read 1.5412e-4 pF/um. Releases 1.0 to 2.1 keep the kit's figure, so their stages run the same commands as before. A rebuild of 1.0 from an empty build folder on commit d394ce9, eight threads, gave the final DEF of the 2.1 release run, 694c5d1888fad915c20e84d8a7127f1a6a2069aa21650f84547d699f6cc4720f. Revision B, 1.1 and 2.1 were not rebuilt.
 
 Commit 395efe2 rebuilt 3.0 from global placement at eight threads, since the estimate is an input of every stage from there on, in 3 h 21 min (global routing 39 min, detailed routing 47 min, antenna repair 46 min, the ECO stage 45 min). The placed database was 137a43a9... again, the fifth build to give it, because nothing before the tree times a clock net. The tree builder placed the same 1,381 clock cells, by name, cell and place, as the tree of 26f88e9 on the same placement; only the repairs after it changed (tree stage after repair: setup -0.03 ns and hold +0.10 ns, against -0.00 and +0.09 ns). The ECO stage again put back 36 east hold delay cells and read setup +0.3726 ns and hold +0.0751 ns in its extraction. The final DEF's SHA-256 is e3f553b049b330af20d7a7eb18a40fee3787b1d1857bb8da2bd89cf58619302d.
 
