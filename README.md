@@ -105,7 +105,7 @@ Open:
 - Release 3.0 is not signed off and has no release run. The sign-off command runs the locked bench on Verilator 5.046, which takes `$realtime` as whole nanoseconds inside `$realtime * 1000.0` (`make realtime-case`), so at 6.666 ns every bench run fails the bench's own `east_clk` period check. The bench, netlist runs, coverage, mutants, bench goals, power and IR of signoff/barbacena_150.toml stand in signoff/pending with 'tool:' reasons. Standing in: `make speed-bench` (the same runs with that expression written out), signoff/barbacena_150_at_133.toml (the same RTL, netlists and database at 7.5 ns) and `make speed-ir-scaled` (its drop carried to 150 MHz power).
 - The locked bench's BIST run fails at every period up to 7.44 ns: the dwell before BIST reports before the bench's BIST_START write, timed on the 100 ns SPI clock, takes effect, and the chip then drops the first report after BIST into `OVERRUN`, as the specification states. It is the listed miss of `make speed-bench` and cannot pass at 6.666 ns without a change to the locked bench.
 - 3.0's core clock skew reads 0.678 ns and its insertion delay 3.549 ns at the slow corner, over the specification's 0.6 ns and 3.5 ns (`make speed-clock-tree`, pending row `speed-clock-tree`). The registers behind the report buffer's clock gate arrive from 1.784 to 2.462 ns, against 1.893 to 2.130 ns in revision B, and the latest sink is an east port register on the divided clock, behind the divider's chain of eight far-pin buffers. The tree stage's own estimate already reads 0.641 ns of skew, and the clock wire estimate does not move the tree (*Release 3.0: a 150 MHz speed grade*, section *Clock wire estimate*), so the fix is in the tree stage and rebuilds 3.0 from the tree on.
-- The flow's placement estimate puts 3.0's clock sinks 0.3 to 0.5 ns later than the extraction of the same routed chip. The clock wire takes one resistance per micron, weighed by the short leaf nets on Metal2 and Metal3, while the long nets of the upper tree route on Metal4 and Metal5.
+- The flow's placement estimate puts 3.0's clock sinks 0.3 to 0.5 ns later than the extraction of the same routed chip. The likely cause, not traced, is that the clock wire takes one resistance per micron, weighed by the short leaf nets on Metal2 and Metal3, while the long nets from the pad and the upper tree route higher (the `core_clk` net from the pad runs 1,015 of its 1,066 um on Metal4 in the global routes).
 - In 3.0 the tree stage's last setup repair, with both corners loaded, takes the east hold delay cells out, and the ECO stage puts them back. Guarding them in the tree stage waits for a rebuild of 3.0 from the tree on.
 - Revision B's fill gives up 16% of its decap capacitance (2,427 pF against the 2,891 pF of a full fill) to keep the sign-off command's IR solver under the static IR goal: the solver reads the rail slices between pin stubs as steps in the rail, which decap does not change physically (runs/releases.rst). Release 2.1 keeps revision B's base layers and carries this. Release 3.0, the next base, takes the full fill, with the specification's 1.6% at 150 MHz power as its IR limit.
 - Revision B's ECO stage gives back 0.37 ns of setup through a size-1 fanout buffer that its repair puts on the worst path (*Revision B* among the runs, section *What is left*). Release 3.0's ECO stage repairs setup to its goal with a margin of 0.15 ns instead of to zero.
