@@ -209,7 +209,7 @@ ci:
 	if [ $$((passed + failed)) -ne $$expected ]; then \
 	  echo "ci: $$((passed + failed)) of $$expected checks ran"; status=1; fi; \
 	[ $$failed -eq 0 ] || status=1; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed"; \
 	exit $$status
 
 # Run each check of a lane in turn, past a failure, and list the outcome
