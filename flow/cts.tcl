@@ -50,17 +50,22 @@ report_cts
 # the divider's net, held from repair, then carried 0.19 pF with a 1.2 ns edge
 # at the slow corner. Move the divider and the buffer of its data loads after
 # the mux, a row apart; the buffer's own net stays open to repair.
-set east_mux [sta::sta_to_db_inst [get_cells *.u_east_clock_mux.u_cell]]
-lassign [$east_mux getLocation] mux_x mux_y
-set row [expr {round($row_height * [[ord::get_db_block] getDbUnitsPerMicron])}]
-set rows_away 1
-foreach iterm [[[$east_mux findITerm A0] getNet] getITerms] {
-  set inst [$iterm getInst]
-  if {$inst ne $east_mux} {
-    $inst setLocation $mux_x [expr {$mux_y + $rows_away * $row}]
-    puts "[$inst getName] moved beside [$east_mux getName]"
-    incr rows_away
+proc place_beside_mux {east_mux} {
+  lassign [$east_mux getLocation] mux_x mux_y
+  set row [expr {round($::row_height * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set rows_away 1
+  foreach iterm [[[$east_mux findITerm A0] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $east_mux} {
+      $inst setLocation $mux_x [expr {$mux_y + $rows_away * $row}]
+      puts "[$inst getName] moved beside [$east_mux getName]"
+      incr rows_away
+    }
   }
+}
+set east_mux [sta::sta_to_db_inst [get_cells *.u_east_clock_mux.u_cell]]
+if {$revision ne "C"} {
+  place_beside_mux $east_mux
 }
 
 # Find a spot for a tree buffer at (x, y): the nearest, in rings of steps of
@@ -205,6 +210,20 @@ set block [ord::get_db_block]
 set square [expr {int(40 * [$block getDbUnitsPerMicron])}]
 set_placement_padding -global -left 1 -right 1
 spread_and_legalize $block $square ""
+
+# Revision C places the divider and its buffer after legalization. The builder
+# leaves the mux outside the core, and legalization put the two 80 um either
+# side of it, so the divider's net, held from repair and driven by a size-1
+# flop, ran 190 um on the divided clock's path, and its delay followed the
+# route of a data branch.
+if {$revision eq "C"} {
+  place_beside_mux $east_mux
+  detailed_placement
+  set divider_net [[$east_mux findITerm A0] getNet]
+  set box [$divider_net getTermBBox]
+  puts [format "east divider net %s spans %.1f um" [$divider_net getName] \
+    [expr {double([$box dx] + [$box dy]) / [$block getDbUnitsPerMicron]}]]
+}
 
 # Read the constraints again with the tree built, so clocks propagate and the
 # port budgets follow the tree
