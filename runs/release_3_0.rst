@@ -146,7 +146,7 @@ Fitted layers, scaled (395efe2)         4.051 / 0.641 ns     3.549 / 0.678 ns
 
 The first row's extracted figures are those of the recorded run on 51bc5fb, whose tree stage had the same inputs. On the routed database of 395efe2 the extraction reads 3.548 / 0.677 ns, the new estimate 4.051 / 0.641 ns and the kit's 4.009 / 0.628 ns. The estimate puts every group of sinks 0.3 to 0.5 ns later than the extraction (ungated registers 2.259 to 2.680 ns against 1.868 to 2.285 ns), so the change moved the estimate 0.04 ns further from the extraction in insertion delay and 0.013 ns nearer in skew. The offset most likely lies ahead of the tree's leaves, where the estimate gives every net one resistance per micron, weighed by the short leaf nets on Metal2 and Metal3, while the long nets from the pad and the upper tree route higher (the 1,066 um ``core_clk`` net from the pad has 1,015 um on Metal4 in the global routes). This was not traced further.
 
-The skew miss stays. The tree stage's own estimate already reads 0.641 ns, and its cells are the same with either estimate, so the balance of the gated tree does not come from the clock wire. The registers behind the report buffer's clock gate arrive from 1.784 to 2.462 ns and the ungated ones from 1.873 to 2.286 ns. Insertion delay now misses too, by 0.049 ns, at ``core_east_phase1[5]`` on the divided clock, behind the divider's chain of eight far-pin buffers and the east tree's chain of three. That path has the same cells at the tree stage in both builds, so the 0.096 ns over the earlier build arises in routing, which was not traced.
+The skew miss stays. The tree stage's own estimate already reads 0.641 ns, and its cells are the same with either estimate, so the balance of the gated tree does not come from the clock wire. The registers behind the report buffer's clock gate arrive from 1.784 to 2.462 ns and the ungated ones from 1.873 to 2.286 ns. Insertion delay now misses too, by 0.049 ns, at ``core_east_phase1[5]`` on the divided clock, behind the divider's chain of eight far-pin buffers and the east tree's chain of three. That path has the same cells at the tree stage in both builds; the next section traces the 0.096 ns over the earlier build.
 
 ``signoff run --record`` of both configurations on that database, side by side, ended::
 
@@ -171,6 +171,77 @@ DRC (full deck) / LVS                       0, 2,261 s / passed    0, 3,690 s / 
 ==========================================  =====================  =====================
 
 The worst setup path is still the SRAM read into ``b_read[16]``. ``make speed-ir-scaled`` read 0.6686% at 157.93 mW. The project checks on the final database passed except the clock tree: scan flush and capture, the netlist BIST, the netlist and RTL upsets, the four-state check, the east latency (9 cycles), clock density (6), utilization (0.51996), TopMetal2 spacing, the clock rule (449 trunk nets), the decap report and the IR maps before the hot-spot repair (0.603% and 0.347%), after it, and with the decaps taken out (0.413% and 0.335%).
+
+Divided clock insertion delay
+-----------------------------
+
+The build from 395efe2 missed the 3.5 ns insertion bound at ``core_east_phase1[5]``, 0.096 ns later than the recorded run on 51bc5fb. To find where, the tree stage's database of 26f88e9 was routed again with that commit's flow (hold stages, global and detailed routing, eight threads) outside the project, and both routed databases were extracted with the flow's nominal rules and timed at the slow corner. That sink's latest clock arrival read 3.449 ns in the first and 3.548 ns in the second. Stage by stage, 0.084 ns of the 0.099 ns lies in the east divider (``slot_phase``) and the east clock mux behind it::
+
+  routed again, flow of 26f88e9
+     Cap    Slew   Delay    Time
+   0.026   0.183   0.428   2.337 ^ u_core.slot_phase$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+   0.018   0.097   0.279   2.616 ^ u_core.u_east_output.u_east_clock_mux.u_cell/X (sg13g2_mux2_2)
+  routed, 395efe2
+   0.039   0.258   0.484   2.410 ^ u_core.slot_phase$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+   0.018   0.103   0.308   2.717 ^ u_core.u_east_output.u_east_clock_mux.u_cell/X (sg13g2_mux2_2)
+
+The divider's net is held from repair, and a size-1 flop drives it. Besides the mux it feeds the buffer of the divider's data loads, 166 um away, and it was 191 um long in the first layout, nearly all on Metal2, and 202 um in the second, 139 um of them on Metal4, where it carried half as much capacitance again. Its global routes already differed (Metal2 202 um against Metal4 151 um and Metal2 79 um), while every tree net on the path came within 12 um of its length in the first layout. The other 0.015 ns lies ahead of the root buffer, where the 1.1 mm net from the pad came 18 um longer (0.144 against 0.140 pF); it acts on every sink alike.
+
+The tree stage meant to keep that net short: it moves the divider and the buffer beside the east clock mux, a row apart, before legalization. Since the builder leaves the mux 15 um outside the core's east edge, legalization then moved the mux into the core and the divider and the buffer about 80 um either side of it, in both builds. Commit e16d04f places the two beside the legalized mux in revision C and legalizes again, so the net spans 17.8 um whatever its route. At the tree stage, on placement parasitics, the latest divided sink moved from 4.051 to 3.795 ns, the core sinks kept their arrivals (skew 0.641 ns) and setup after repair went from -0.03 to +0.10 ns. The change is in revision C's branch of flow/cts.tcl; releases 1.0 to 2.1 run the same commands as before.
+
+Commit e16d04f rebuilt 3.0 from the tree stage at eight threads in 3 h 16 min (global routing 38 min, detailed routing 48 min, antenna repair 49 min, the ECO stage 49 min). The tree stage logged ``east divider net u_core.slot_phase spans 17.8 um`` and placed the same divider clock hookup as before (``clock pin moved from 2.29 ns to net clknet_2_0_0_core_clk``). Its setup after repair read +0.10 ns, and global routing +0.31 ns after its repair, against -0.03 and -0.04 ns in the build from 395efe2. The ECO stage again put back 36 east hold delay cells, rerouted 418 nets and read setup +0.260 ns (recovery; ``clk`` +0.287 ns) and hold +0.078 ns in its extraction, against +0.374 ns before it. The final DEF's SHA-256 is 955644b8476b99a5046ee9b330bddad838666ab7a37fa1b1435143aaa6f9b109. In the final database the divider's net is 36 um long and carries 0.011 pF, and the divider and mux now take 0.583 ns from the divider's clock pin to the mux output::
+
+     Cap    Slew   Delay    Time
+   0.011   0.096   0.344   2.261 ^ u_core.slot_phase$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+   0.018   0.099   0.238   2.500 ^ u_core.u_east_output.u_east_clock_mux.u_cell/X (sg13g2_mux2_2)
+
+``make speed-clock-tree`` on that database::
+
+  clock arrivals at the slow corner, rising edge, latest arrival from the clk port
+    registers on clk                    4285 pins  1.859 to 2.269 ns
+    registers behind the clock gate      325 pins  1.775 to 2.448 ns
+    registers on the divided clock        18 pins  2.997 to 3.330 ns
+    SRAM clock pins                       48 pins  1.986 to 2.266 ns
+  clock tree at slow over 4676 sinks: FAIL (skew 0.673 ns over 0.6 ns)
+
+Slow corner, extracted with the flow's nominal rules; the last column is the time from the divider's clock pin to the mux output on the latest sink's path:
+
+=========================================  ==============  =========  ==========================  ===================
+Layout                                     Insertion       Core skew  Latest sink                 Divider and mux
+=========================================  ==============  =========  ==========================  ===================
+Recorded run on 51bc5fb, final             3.453 ns        0.709 ns   not recorded                not recorded
+Tree of 26f88e9 routed again, routed       3.449 ns        0.708 ns   ``core_east_phase1[5]``     0.707 ns
+Build from 395efe2, routed                 3.548 ns        0.677 ns   ``core_east_phase1[5]``     0.791 ns
+Build from 395efe2, final                  3.549 ns        0.678 ns   ``core_east_phase1[5]``     0.788 ns
+Build from e16d04f, routed                 3.320 ns        0.667 ns   ``core_east_phase1[5]``     not read
+Build from e16d04f, final                  3.330 ns        0.673 ns   ``core_east_phase1[5]``     0.583 ns
+=========================================  ==============  =========  ==========================  ===================
+
+Insertion delay is within 3.5 ns again, by 0.170 ns, with the fitted and corner-scaled clock wire estimate kept. The latest sink is the same register at the end of the east tree's three-buffer chain, and the skew miss is 0.005 ns smaller. A rebuild of 1.0 from its tree stage on commit e16d04f, eight threads, gave its released final DEF, 694c5d1888fad915c20e84d8a7127f1a6a2069aa21650f84547d699f6cc4720f. 1.1 is an ECO on that database. Revision B and 2.1 were not rebuilt: revision B runs the same tree stage commands as before, the move now written as a procedure called at the same point.
+
+``signoff run --record`` of both configurations on the database of e16d04f, side by side, ended::
+
+  SIGNOFF OPEN barbacena_150 (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS barbacena_150_at_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and renewed both rows of runs/signoff.csv. The open checks of barbacena_150 are again the rows of the Verilator fault; every other check, among them slack, clocks, DRC with the full deck, LVS, antennas and routing, passed, and the goals of setup (+0.10 ns), hold (+0.05 ns) and die area were met.
+
+==========================================  =====================  =====================
+Item                                        Build from 395efe2     Build from e16d04f
+==========================================  =====================  =====================
+Setup at 6.666 ns, slow corner              +0.373 ns              +0.287 ns
+Hold, fast corner                           +0.075 ns              +0.078 ns
+Recovery / removal                          +0.936 / +0.267 ns     +0.446 / +0.228 ns
+East pads, output setup / hold              +3.031 / +0.168 ns     +2.874 / +0.140 ns
+Port skew, ``west_clk`` / shift             0.325 / 0.903 ns       0.328 / 0.894 ns
+Setup at 7.5 ns                             +1.207 ns              +1.121 ns
+Power at 133.33 MHz                         140.4 mW               140.4 mW
+IR drop, VDD / VSS, after repair            0.594% / 0.329%        0.594% / 0.329%
+Decaps                                      77,818, 2,870.9 pF     77,929, 2,873.6 pF
+DRC (full deck) / LVS                       0, 3,690 s / passed    0, 3,974 s / passed
+==========================================  =====================  =====================
+
+The worst setup path at 6.666 ns is now ``dp_clear`` into ``result_peak_bin[3]`` between core registers, 0.086 ns less than before and 0.187 ns above the 0.10 ns goal; the worst recovery path runs from a bank's reset stage (``released[2]``) to a bank counter's reset pin. Why these two paths lost slack in the new layout was not traced. The clock pins' slew is at most 52 ps at the typical corner. ``make speed-ir-scaled`` read 0.6681% at 157.92 mW. The project checks on the final database passed except the clock tree's skew: scan flush and capture of chains of 1,207, 1,206, 1,206 and 1,206 flip-flops, the netlist BIST (0000 clean, 0080 with the planted fault, 10,271 cycles), the netlist upsets (12 upsets, ``TMR_MISMATCH`` 1, the ``FIFO_OVERFLOW`` interrupt checked) and the RTL upsets, the four-state check, the east latency (9 cycles), clock density (6), utilization (0.51996), TopMetal2 spacing, the clock rule (449 trunk nets, none closer than the rule outside 2,497 places at their own pins), the decap report, and the IR maps before the hot-spot repair (0.603% and 0.347%), after it (0.594% and 0.329%) and with the decaps taken out (0.463% and 0.336%).
 
 What failed or was left out
 ---------------------------

@@ -15,34 +15,34 @@ barbacena,setup_slack_ns,0.584691
 barbacena,synth_cells,30911
 barbacena,timed_endpoints,45632
 barbacena,wire_length_um,2.66326e+06
-barbacena_150,cell_area_um2,684673
+barbacena_150,cell_area_um2,684105
 barbacena_150,core_area_um2,2.33064e+06
 barbacena_150,die_area_um2,5.21904e+06
-barbacena_150,excepted_endpoints,588
+barbacena_150,excepted_endpoints,596
 barbacena_150,exceptions,18
-barbacena_150,hold_slack_ns,0.07513
+barbacena_150,hold_slack_ns,0.077781
 barbacena_150,max_delays_ns,6.666
 barbacena_150,period_ns,6.666
-barbacena_150,setup_slack_ns,0.372645
+barbacena_150,setup_slack_ns,0.286622
 barbacena_150,synth_cells,30789
-barbacena_150,timed_endpoints,45687
-barbacena_150,wire_length_um,2.71494e+06
+barbacena_150,timed_endpoints,45691
+barbacena_150,wire_length_um,2.71153e+06
 barbacena_150_at_133,bench_photons_lost,0
 barbacena_150_at_133,bench_photons_per_cycle,1
 barbacena_150_at_133,bench_report_cycles,168
-barbacena_150_at_133,cell_area_um2,684673
+barbacena_150_at_133,cell_area_um2,684105
 barbacena_150_at_133,core_area_um2,2.33064e+06
 barbacena_150_at_133,die_area_um2,5.21904e+06
-barbacena_150_at_133,excepted_endpoints,588
+barbacena_150_at_133,excepted_endpoints,596
 barbacena_150_at_133,exceptions,18
-barbacena_150_at_133,hold_slack_ns,0.07513
+barbacena_150_at_133,hold_slack_ns,0.077781
 barbacena_150_at_133,max_delays_ns,7.5
 barbacena_150_at_133,period_ns,7.5
-barbacena_150_at_133,power_mw,140.379
-barbacena_150_at_133,setup_slack_ns,1.20664
+barbacena_150_at_133,power_mw,140.362
+barbacena_150_at_133,setup_slack_ns,1.12062
 barbacena_150_at_133,synth_cells,30789
-barbacena_150_at_133,timed_endpoints,45687
-barbacena_150_at_133,wire_length_um,2.71494e+06
+barbacena_150_at_133,timed_endpoints,45691
+barbacena_150_at_133,wire_length_um,2.71153e+06
 barbacena_fifo_irq,bench_photons_lost,0
 barbacena_fifo_irq,bench_photons_per_cycle,1
 barbacena_fifo_irq,bench_report_cycles,168
