@@ -496,7 +496,7 @@ At the virus workload at 150 MHz (bench run ``test=workload`` at 6.666 ns), in f
 
 Release 3.0 carries revision B's 91 spare groups, all unused, listed in ``spare_cells.txt`` of the 3.0 hand-off (``make speed-handoff``), and the clock trunk rule of revision B. Every row gap that fits a decap holds one, with none given up to the IR solver as in revision B. Take the scan chain lengths and order from ``scan_chains.txt`` of the 3.0 hand-off.
 
-These figures come from the recorded run of 3.0 on commit 395efe2:
+These figures come from the recorded run of 3.0 on commit e16d04f:
 
 .. list-table::
    :header-rows: 1
@@ -506,25 +506,25 @@ These figures come from the recorded run of 3.0 on commit 395efe2:
      - Release 3.0 at 150 MHz
    * - Worst setup slack, slow corner
      - +0.390 ns (``lane1_fine[3]``)
-     - +0.373 ns (SRAM read into ``b_read[16]``)
+     - +0.287 ns (``dp_clear`` into ``result_peak_bin[3]``)
    * - Worst hold slack, fast corner
      - +0.064 ns
-     - +0.075 ns
+     - +0.078 ns
    * - IR drop at the virus current, VDD / VSS
      - 0.394% / 0.330%
      - 0.594% / 0.329% at 133.33 MHz power; about 0.67% on VDD at 150 MHz, scaled
    * - Clock insertion delay / skew, slow corner
      - 3.197 ns / 0.404 ns
-     - 3.549 ns / 0.678 ns, over the 3.5 ns and 0.6 ns limits and open
+     - 3.330 ns / 0.673 ns, the skew over the 0.6 ns limit and open
    * - Output hold / setup of the east pads
      - +0.122 ns / +4.510 ns
-     - +0.168 ns / +3.031 ns
+     - +0.140 ns / +2.874 ns
    * - Power on the virus workload
      - 140.0 mW
      - about 158 mW, scaled from 140.4 mW at 133.33 MHz
    * - Decap capacitance
      - 2,427 pF, revision B's
-     - 2,871 pF in 77,818 decaps, the full fill
+     - 2,874 pF in 77,929 decaps, the full fill
 
 The IR figures of 3.0 are the sign-off solver's, which reads the rail slices between neighbouring decap stubs as resistance across the rail (see `Revision B`_), so with the full fill they overstate the drop along the rails.
 

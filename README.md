@@ -14,22 +14,22 @@ The picture shows the routed chip of release 3.0 from the final DEF of its recor
 | 1.1 | 6d078de | `build/tmr_irq/`, signoff/barbacena_tmr_irq.toml; the 1.0 RTL with the patches in eco/tmr_irq | Interrupt on `STATUS.TMR_MISMATCH` (`IRQ_ENABLE` bit 2, reset 0); `VERSION` 0x02. An ECO on 1.0's routed database: 212 gates and three flip-flops added, 176 gates swept, every 1.0 cell in its place | `SIGNOFF PASS` for 1.1 (31 passed) and 1.0 (30 passed) |
 | 2.0 (revision B) | 305ae44 | `build/barbacena_rev_b/`, signoff/barbacena_rev_b.toml; the 1.1 copy built with `REVISION=B` | A new full-layer base with 1.1's function: 91 spare cell groups for changes in metal alone, decaps in every row gap that takes one, twice the default spacing on the clock trunk, hold repair with a wider margin. Outline, pads, SRAM tiles, grid and clock plan are 1.0's | `SIGNOFF PASS` for revision B (30 passed), 1.1 and 1.0, in 3 h 42 min |
 | 2.1 | 0e31187 | `build/fifo_irq/`, signoff/barbacena_fifo_irq.toml; the 1.1 copy with the patches in eco/fifo_irq | Interrupt on `STATUS.FIFO_OVERFLOW` (`IRQ_ENABLE` bit 3, reset 0); `VERSION` 0x03. A change in metal alone on 29 of revision B's spare cells: only Metal1 to Metal5 and Via1 to Via4 change, and no cell is added, removed, moved or resized | `SIGNOFF PASS` for 2.1 (31 passed), revision B, 1.1 and 1.0, in 3 h 00 min |
-| 3.0 (Barbacena-RC-150) | none yet | `build/barbacena_150/`, signoff/barbacena_150.toml at 150 MHz and signoff/barbacena_150_at_133.toml at 133.33 MHz; the 2.1 copy with the patches in eco/speed_150, built with `REVISION=C` | 2.1's function and `VERSION` at a 6.666 ns core clock, on a new full-layer base: revision B's spare groups and clock trunk rule, the full decap fill, a placement stage that repeats without a recorded input, and ECO setup repair to the 0.10 ns goal. One die serves both grades | No release run. Recorded run on 395efe2: `SIGNOFF OPEN barbacena_150` (22 passed; the bench, netlist, coverage, mutant, power and IR checks open on a simulator fault), `SIGNOFF PASS barbacena_150_at_133` (29 passed) |
+| 3.0 (Barbacena-RC-150) | none yet | `build/barbacena_150/`, signoff/barbacena_150.toml at 150 MHz and signoff/barbacena_150_at_133.toml at 133.33 MHz; the 2.1 copy with the patches in eco/speed_150, built with `REVISION=C` | 2.1's function and `VERSION` at a 6.666 ns core clock, on a new full-layer base: revision B's spare groups and clock trunk rule, the full decap fill, a placement stage that repeats without a recorded input, and ECO setup repair to the 0.10 ns goal. One die serves both grades | No release run. Recorded run on e16d04f: `SIGNOFF OPEN barbacena_150` (22 passed; the bench, netlist, coverage, mutant, power and IR checks open on a simulator fault), `SIGNOFF PASS barbacena_150_at_133` (29 passed) |
 
 Each release keeps building from this checkout to its released final DEF. eco/speed_150 holds no patch, and the 3.0 copy synthesizes to the 2.1 copy's netlist, since synthesis maps for least delay at the slow corner whatever the period. The 6.666 ns period reaches the flow at placement, where repair works to it. *Barbacena-RC integration* gives what each release changes for you, and runs/releases.rst what each release run showed.
 
 ## Targets and results
 
-Each column holds the figures of that release's release run, which equal those of its recorded run. Release 3.0 has no release run yet, and its column holds the figures of its recorded run on commit 395efe2 (*Release 3.0: a 150 MHz speed grade* among the runs), timed with a 6.666 ns core clock; the others are timed with 7.5 ns. Figures marked (fast) rest on the SRAM's -55 C timing view, because the kit has no -40 C view of it.
+Each column holds the figures of that release's release run, which equal those of its recorded run. Release 3.0 has no release run yet, and its column holds the figures of its recorded run on commit e16d04f (*Release 3.0: a 150 MHz speed grade* among the runs), timed with a 6.666 ns core clock; the others are timed with 7.5 ns. Figures marked (fast) rest on the SRAM's -55 C timing view, because the kit has no -40 C view of it.
 
 | Target | Limit | Release 3.0 | Release 2.1 | Release 2.0 (revision B) | Release 1.1 | Release 1.0 | Measured by |
 |---|---|---|---|---|---|---|---|
-| Setup, slow corner, every mode | slack at least 0; goal +0.30 ns for 2.0 and 2.1, +0.10 ns for 3.0 | +0.373 ns at 6.666 ns (SRAM read into `b_read[16]`); recovery +0.936 ns; +1.207 ns at 7.5 ns | +0.390 ns (`lane1_fine[3]`); recovery +0.747 ns | +0.392 ns (`lane1_fine[3]`); recovery +0.748 ns | +0.103 ns; recovery +1.103 ns | +0.585 ns; recovery +1.219 ns | `signoff run`, checks slack and goals |
-| Hold, every corner and mode | slack at least 0; goal +0.05 ns for 2.0, 2.1 and 3.0 | +0.075 ns (fast); removal +0.267 ns (fast) | +0.064 ns (fast); removal +0.320 ns (fast) | +0.064 ns (fast); removal +0.320 ns (fast) | +0.029 ns (fast); removal +0.094 ns (shift, fast) | +0.030 ns (fast); removal +0.106 ns | `signoff run`, checks slack and goals |
-| Output hold and setup of the east pads | slack at least 0 | +0.167 ns hold (fast), +2.983 ns setup (slow) | +0.122 ns hold (fast), +4.510 ns setup (slow) | +0.122 ns hold (fast), +4.510 ns setup (slow) | +0.146 ns, +4.511 ns | +0.146 ns, +4.511 ns | `signoff run`, check slack |
-| Clock edges and port skew | 150 ps; 0.5 ns, 1.2 ns in shift | 55 ps; 0.325 ns (`west_clk`), 0.903 ns in shift | 61 ps; 0.326 ns (`west_clk`), 0.813 ns in shift | 59 ps; 0.328 ns (`west_clk`), 0.814 ns in shift | 64 ps; 0.341 ns, 0.774 ns | 64 ps; 0.341 ns, 0.777 ns | `signoff run`, check clocks |
-| Static IR drop per rail at the virus current | 1.6%, for 3.0 at 150 MHz power; goal 1.0's 0.4202% VDD, 0.3488% VSS for 2.0 and 2.1 | not measured at 150 MHz (open, tool); 0.594% (7.13 mV) on VDD, 0.329% (3.94 mV) on VSS at 133.33 MHz power, 0.669% on VDD scaled to 150 MHz (`make speed-ir-scaled`); with the decaps taken out 0.413% and 0.335% | 0.394% (4.73 mV) on VDD, 0.330% (3.96 mV) on VSS | 0.394% (4.73 mV) on VDD, 0.329% (3.95 mV) on VSS; with the decaps taken out 0.408% and 0.342% | 0.420%, 0.349% | 0.420% (5.04 mV), 0.349% (4.19 mV) | `signoff run`, checks ir and goals; `make rev-b-ir-after`, `make rev-b-ir-without-decaps` |
-| Core clock skew / insertion delay, slow corner | 0.6 ns / 3.5 ns; goal 0.565 / 3.204 ns for 2.0 | 0.678 ns / 3.549 ns (both open, over 0.6 and 3.5 ns) | 0.404 ns / 3.197 ns (bounds 0.424 / 3.204 ns) | 0.404 ns / 3.192 ns | 0.570 ns / 3.230 ns | 0.565 ns / 3.204 ns | `make clock-tree` with each design's folder |
+| Setup, slow corner, every mode | slack at least 0; goal +0.30 ns for 2.0 and 2.1, +0.10 ns for 3.0 | +0.287 ns at 6.666 ns (`dp_clear` into `result_peak_bin[3]`); recovery +0.446 ns; +1.121 ns at 7.5 ns | +0.390 ns (`lane1_fine[3]`); recovery +0.747 ns | +0.392 ns (`lane1_fine[3]`); recovery +0.748 ns | +0.103 ns; recovery +1.103 ns | +0.585 ns; recovery +1.219 ns | `signoff run`, checks slack and goals |
+| Hold, every corner and mode | slack at least 0; goal +0.05 ns for 2.0, 2.1 and 3.0 | +0.078 ns (fast); removal +0.228 ns (shift, fast) | +0.064 ns (fast); removal +0.320 ns (fast) | +0.064 ns (fast); removal +0.320 ns (fast) | +0.029 ns (fast); removal +0.094 ns (shift, fast) | +0.030 ns (fast); removal +0.106 ns | `signoff run`, checks slack and goals |
+| Output hold and setup of the east pads | slack at least 0 | +0.140 ns hold (fast), +2.874 ns setup (slow) | +0.122 ns hold (fast), +4.510 ns setup (slow) | +0.122 ns hold (fast), +4.510 ns setup (slow) | +0.146 ns, +4.511 ns | +0.146 ns, +4.511 ns | `signoff run`, check slack |
+| Clock edges and port skew | 150 ps; 0.5 ns, 1.2 ns in shift | 52 ps; 0.328 ns (`west_clk`), 0.894 ns in shift | 61 ps; 0.326 ns (`west_clk`), 0.813 ns in shift | 59 ps; 0.328 ns (`west_clk`), 0.814 ns in shift | 64 ps; 0.341 ns, 0.774 ns | 64 ps; 0.341 ns, 0.777 ns | `signoff run`, check clocks |
+| Static IR drop per rail at the virus current | 1.6%, for 3.0 at 150 MHz power; goal 1.0's 0.4202% VDD, 0.3488% VSS for 2.0 and 2.1 | not measured at 150 MHz (open, tool); 0.594% (7.13 mV) on VDD, 0.329% (3.94 mV) on VSS at 133.33 MHz power, 0.668% on VDD scaled to 150 MHz (`make speed-ir-scaled`); with the decaps taken out 0.463% and 0.336% | 0.394% (4.73 mV) on VDD, 0.330% (3.96 mV) on VSS | 0.394% (4.73 mV) on VDD, 0.329% (3.95 mV) on VSS; with the decaps taken out 0.408% and 0.342% | 0.420%, 0.349% | 0.420% (5.04 mV), 0.349% (4.19 mV) | `signoff run`, checks ir and goals; `make rev-b-ir-after`, `make rev-b-ir-without-decaps` |
+| Core clock skew / insertion delay, slow corner | 0.6 ns / 3.5 ns; goal 0.565 / 3.204 ns for 2.0 | 0.673 ns / 3.330 ns (skew open, over 0.6 ns) | 0.404 ns / 3.197 ns (bounds 0.424 / 3.204 ns) | 0.404 ns / 3.192 ns | 0.570 ns / 3.230 ns | 0.565 ns / 3.204 ns | `make clock-tree` with each design's folder |
 | Clock buffers or gates per 40 um square | 6 | 6 | 6 | 6 | 6 | 6 | `make clock-density` with each design's folder |
 | Die area | at most 5.25 mm2 | 5.219 mm2 (1992 x 2620 um) | 5.219 mm2 | 5.219 mm2 (1992 x 2620 um) | 5.219 mm2 | 5.219 mm2 | `signoff run`, check goals |
 | Photon to east register latency from the FIFO output | constant, at most 10 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | `make east-latency` with each design's sources |
@@ -40,7 +40,7 @@ Each column holds the figures of that release's release run, which equal those o
 | Starting core utilization | 52% | 0.51996 | 0.5199 (revision B's floorplan) | 0.5199 | 0.5199 (the 1.0 floorplan) | 0.5199 | `make utilization` |
 | Synthesized cell area added for speed | about 7,800 um2 over the 2.1 copy, so the die stays within 2000 um wide | 0 um2: no speed patch | | | | | synthesis statistics of both copies |
 | Spare cells | about one group per 150 x 150 um, within about 100 um of any point | revision B's 91 groups, 1,092 cells and 364 tie cells, all free | 29 used in 9 groups (3 flip-flops, 26 gates), 1,063 free | 91 groups, 1,092 cells and 364 tie cells, 22,290 um2; farthest row point 101.1 um from a group | none | none | spare stage log |
-| Decaps | every row gap that takes one | 77,818 (41,809 `sg13g2_decap_8`, 36,009 `sg13g2_decap_4`), 2,871 pF (`make speed-decap-report`) | revision B's | 77,895 (23,215 `sg13g2_decap_8`, 54,680 `sg13g2_decap_4`), 2,427 pF | none | none | `make rev-b-decap-report`, `make speed-decap-report` |
+| Decaps | every row gap that takes one | 77,929 (41,812 `sg13g2_decap_8`, 36,117 `sg13g2_decap_4`), 2,874 pF (`make speed-decap-report`) | revision B's | 77,895 (23,215 `sg13g2_decap_8`, 54,680 `sg13g2_decap_4`), 2,427 pF | none | none | `make rev-b-decap-report`, `make speed-decap-report` |
 | Clock trunk rule | twice the default spacing from the `clk` pad to the last buffer stage | 449 trunk nets with the rule | revision B's, 444 trunk nets | 444 trunk nets with the rule, none closer outside 2,491 places at their own pins | none | none | `make rev-b-clock-rule`, `make speed-clock-rule` |
 | ECO: cells moved or resized; cells added, removed; nets rerouted | 1.1: 0; ceilings 427, 176, 1,410. 2.1: 0; 0, 0, 385 | none: a new base | 0 moved, 0 resized, 0 added, 0 removed; 297 rerouted (ceiling 385) | | 0 moved, 0 resized; 215, 176, 986 | | `signoff run`, check frozen and goals |
 
@@ -104,9 +104,9 @@ Open:
 
 - Release 3.0 is not signed off and has no release run. The sign-off command runs the locked bench on Verilator 5.046, which takes `$realtime` as whole nanoseconds inside `$realtime * 1000.0` (`make realtime-case`), so at 6.666 ns every bench run fails the bench's own `east_clk` period check. The bench, netlist runs, coverage, mutants, bench goals, power and IR of signoff/barbacena_150.toml stand in signoff/pending with 'tool:' reasons. Standing in: `make speed-bench` (the same runs with that expression written out), signoff/barbacena_150_at_133.toml (the same RTL, netlists and database at 7.5 ns) and `make speed-ir-scaled` (its drop carried to 150 MHz power).
 - The locked bench's BIST run fails at every period up to 7.44 ns: the dwell before BIST reports before the bench's BIST_START write, timed on the 100 ns SPI clock, takes effect, and the chip then drops the first report after BIST into `OVERRUN`, as the specification states. It is the listed miss of `make speed-bench` and cannot pass at 6.666 ns without a change to the locked bench.
-- 3.0's core clock skew reads 0.678 ns and its insertion delay 3.549 ns at the slow corner, over the specification's 0.6 ns and 3.5 ns (`make speed-clock-tree`, pending row `speed-clock-tree`). The registers behind the report buffer's clock gate arrive from 1.784 to 2.462 ns, against 1.893 to 2.130 ns in revision B, and the latest sink is an east port register on the divided clock, behind the divider's chain of eight far-pin buffers. The tree stage's own estimate already reads 0.641 ns of skew, and the clock wire estimate does not move the tree (*Release 3.0: a 150 MHz speed grade*, section *Clock wire estimate*), so the fix is in the tree stage and rebuilds 3.0 from the tree on.
-- The flow's placement estimate puts 3.0's clock sinks 0.3 to 0.5 ns later than the extraction of the same routed chip. The likely cause, not traced, is that the clock wire takes one resistance per micron, weighed by the short leaf nets on Metal2 and Metal3, while the long nets from the pad and the upper tree route higher (the `core_clk` net from the pad runs 1,015 of its 1,066 um on Metal4 in the global routes).
-- In 3.0 the tree stage's last setup repair, with both corners loaded, takes the east hold delay cells out, and the ECO stage puts them back. Guarding them in the tree stage waits for a rebuild of 3.0 from the tree on.
+- 3.0's core clock skew reads 0.673 ns at the slow corner, over the specification's 0.6 ns (`make speed-clock-tree`, pending row `speed-clock-tree`); its insertion delay, 3.330 ns, is within 3.5 ns. The registers behind the report buffer's clock gate arrive from 1.775 to 2.448 ns, against 1.893 to 2.130 ns in revision B. The tree stage's own estimate already reads 0.641 ns of skew, and the clock wire estimate does not move the tree (*Release 3.0: a 150 MHz speed grade*, section *Clock wire estimate*), so the fix is in the tree stage's balance of the gated tree.
+- The flow's placement estimate puts 3.0's clock sinks 0.3 to 0.5 ns later than the extraction of the same routed chip. The likely cause, not traced, is that the clock wire takes one resistance per micron, weighed by the short leaf nets on Metal2 and Metal3, while the long nets from the pad and the upper tree route higher (the `core_clk` net from the pad runs 1,015 of its 1,066 um on Metal4 in the global routes of the fit, though the final DEF of the recorded run has 1,060 of its 1,103 um on Metal2).
+- In 3.0 the tree stage's last setup repair, with both corners loaded, takes the east hold delay cells out, and the ECO stage puts them back. Guarding them in the tree stage changes 3.0's tree stage again and was kept out of the rebuild that placed the east divider.
 - Revision B's fill gives up 16% of its decap capacitance (2,427 pF against the 2,891 pF of a full fill) to keep the sign-off command's IR solver under the static IR goal: the solver reads the rail slices between pin stubs as steps in the rail, which decap does not change physically (runs/releases.rst). Release 2.1 keeps revision B's base layers and carries this. Release 3.0, the next base, takes the full fill, with the specification's 1.6% at 150 MHz power as its IR limit.
 - Revision B's ECO stage gives back 0.37 ns of setup through a size-1 fanout buffer that its repair puts on the worst path (*Revision B* among the runs, section *What is left*). Release 3.0's ECO stage repairs setup to its goal with a margin of 0.15 ns instead of to zero.
 - The reroute ceiling of 2.1 rests on the rip-up rate of its first build. A count of the nets in the changed nets' way would not predict it: of the 198 neighbours that detailed routing rerouted, only 54 lie within 50 um of a changed net's route guide, and none had its global route changed.
