@@ -47,9 +47,10 @@ report_cts
 
 # Keep the east divider beside the east clock mux. The builder moves the mux
 # to the middle of the east port registers, about 420 um from the divider, and
-# the divider's net, held from repair, then carried 0.19 pF with a 1.2 ns edge
-# at the slow corner. Move the divider and the buffer of its data loads after
-# the mux, a row apart; the buffer's own net stays open to repair.
+# the divider's net is held from repair and driven by a size-1 flop, so its
+# length sets the divided clock's latency. Move the divider and the buffer of
+# its data loads after the mux, a row apart; the buffer's own net stays open to
+# repair.
 proc place_beside_mux {east_mux} {
   lassign [$east_mux getLocation] mux_x mux_y
   set row [expr {round($::row_height * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -211,11 +212,10 @@ set square [expr {int(40 * [$block getDbUnitsPerMicron])}]
 set_placement_padding -global -left 1 -right 1
 spread_and_legalize $block $square ""
 
-# Revision C places the divider and its buffer after legalization. The builder
-# leaves the mux outside the core, and legalization put the two 80 um either
-# side of it, so the divider's net, held from repair and driven by a size-1
-# flop, ran 190 um on the divided clock's path, and its delay followed the
-# route of a data branch.
+# Revision C moves the two once the tree is legalized. The builder leaves the
+# mux outside the core's east edge, and legalization moves it inside and the
+# cells placed beside it about 80 um either side, which leaves the divider's
+# net some 190 um long.
 if {$revision eq "C"} {
   place_beside_mux $east_mux
   detailed_placement
