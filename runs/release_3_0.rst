@@ -217,7 +217,7 @@ Build from e16d04f, routed                 3.320 ns        0.667 ns   ``core_eas
 Build from e16d04f, final                  3.330 ns        0.673 ns   ``core_east_phase1[5]``     0.583 ns
 =========================================  ==============  =========  ==========================  ===================
 
-Insertion delay is within 3.5 ns again, by 0.170 ns, with the fitted and corner-scaled clock wire estimate kept. The latest sink is the same register at the end of the east tree's three-buffer chain, and the skew miss is 0.005 ns smaller. A rebuild of 1.0 from its tree stage on commit e16d04f, eight threads, gave its released final DEF, 694c5d1888fad915c20e84d8a7127f1a6a2069aa21650f84547d699f6cc4720f. 1.1 is an ECO on that database. Revision B and 2.1 were not rebuilt: revision B runs the same tree stage commands as before, the move now written as a procedure called at the same point.
+Insertion delay is within 3.5 ns again, by 0.170 ns, with the fitted and corner-scaled clock wire estimate kept. The latest sink is the same register at the end of the east tree's three-buffer chain, and the skew miss is 0.005 ns smaller. A rebuild of 1.0 from its tree stage on commit e16d04f, eight threads, gave its released final DEF, 694c5d1888fad915c20e84d8a7127f1a6a2069aa21650f84547d699f6cc4720f. On that build the 1.1 stages of the same commit (eight threads, 17 min) gave 1.1's released final DEF, c91a18ecdfcfb2211c4e02589dd7d05195d4abb1a55b37a10be1ff242d4d7f11. ``make fifo-final`` on commit e16d04f in a clean clone with an empty build folder (eight threads, 4 h 01 min) rebuilt revision B from synthesis and the 2.1 change on it, and gave their released final DEFs, 28358928331b4e851c2fb7e77bbceebe7dec5cbc8ef9d77ba3449417bbafd731 and 000bfdb9b0317ab36832c2c947d2dc55beae9f938110705ddb2f7c312b8b5a3d. Commit a8d9332 after these runs changes only comments in flow/cts.tcl.
 
 ``signoff run --record`` of both configurations on the database of e16d04f, side by side, ended::
 

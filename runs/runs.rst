@@ -89,10 +89,11 @@ Release run, 2.1        0e31187  GDS         +0.390 ns  0          +0.064 ns  no
 3.0 tree rerouted       26f88e9  routed      not read   not read   not read   not read     not run  not read         Release 3.0: a 150 MHz speed grade
 3.0, divider placed     e16d04f  GDS         +0.287 ns  0          +0.078 ns  0            0        684,105          Release 3.0: a 150 MHz speed grade
 1.0 rebuilt             e16d04f  final       +0.585 ns  0          +0.030 ns  0            not run  not read         Release 3.0: a 150 MHz speed grade
+Rev. B, 2.1 rebuilt     e16d04f  final       +0.392 ns  0          +0.064 ns  0            not run  679,627          Release 3.0: a 150 MHz speed grade
 ======================  =======  ==========  =========  =========  =========  ===========  =======  ===============  ============================================
 
 The bad-repair clock tree ran with a scan stage that repaired with no constraints and buffered the clock nets, changed before commit b417fcb; its figures are from the stage's own session, both corners loaded. The trial route ran on the clock-tree database of commit a8604e9; the probe and the ECO stopped short of a database of their own, and the ECO's figures are with nominal extraction, both corners in one session. Rows marked ``tree`` ran from the working tree on four threads and are described in the record, the two at global route with the slow corner alone loaded (hold from the stage's own session); the timing-driven placement stopped with the timer's assertion. The clean runs' hold figures are the worst in any mode: on 4a48ce3 a shift path, with func and mbist met, on 3ad86fe the output hold of the east pads at the fast corner, with every register path met, and on af50d6d a path into the east port registers at the slow corner. The tree-stage row of af50d6d is the stage's own report with placement parasitics, from a build of the project checkout on the placed database of the run on 3ad86fe. The row of d751c32 is the global-route stage's own report, both corners loaded, from a build of the project checkout with the flow of af50d6d. The row of d28c5fc is the east hold stage's report at the slow corner alone, from its tree stage rerun on the placed database of the run on af50d6d. The row of 83a2ed9 is ``signoff run --only timing`` on the ECO database of that commit's flow, four threads, from the antenna database of the run on af50d6d. The ECO-stop row of 47f7fc8 is the two-corner extraction session after the ECO, whose reference check stopped that run (``eco is worse than antenna: setup 0.5528 against 0.5540``). The recorded run on c872f0b continued a clone of 47f7fc8 that had stopped at the ECO's reference check; its stages up to antenna repair are that clone's, from an empty build folder. The row of 47f7fc8 is the east hold stage's report at the slow corner alone, eight threads, from its tree stage rerun on the placed database of the run on 2a00f70. The first whole run's nine DRC markers were all density rules; the same database with the fill of commit 5a8d4a4 has none. The ECO rows are the two-corner extraction session that ends the ECO stage, on four threads from the working tree for the trials, which ran on the ECO database of 83a2ed9; the router left no violation in any of them. The first ECO on 1.0 reached GDS, and its sign-off run failed on fanout and on the frozen exception names, with DRC passed. The recorded run's row is the sign-off command's; the ECO adds no global route of its own, so no overflow is given. The revision B rows at global route are that stage's own report after its repair, both corners loaded; the first build's GDS row is its sign-off run without a record, whose global-route database was filled again by hand before detailed routing; the row of b2b41d6 ran on the tree of 8da1fe9. The rebuild of 1.0 and 1.1 on 7b4d94e ran no sign-off; its 1.0 and 1.1 final DEFs are byte-identical to those of the 1.1 release run, so its row gives 1.0's recorded figures. The revision B rows at the clock tree from cb8c4aa on are the tree stage's own report after its repair, placement parasitics, eight threads; their IR estimates are in the record. The rows marked ``trial`` ran from clones with commits that are not on main, described in the record. The global-route row of cb8c4aa stopped when the incremental routing after repair ended congested (``GRT-0116``), after a first pass without overflow. The row marked GR by hand is a full global route of the database that the stage had repaired, run by hand with the rest of the stage; its timing report left out the stage's exceptions on the east ports and is not given. The routed row of cb8c4aa continued that database through the flow's detailed routing, antenna and ECO stages and the final stage; its timing is the ECO stage's own report, extracted, both corners in one session, and it ran no sign-off but the power and IR steps. The rebuild of 1.0 and 1.1 on 37e5148 ran no sign-off; its final DEFs are byte-identical to those of the 1.1 release run. The rows of 5a05c5b ran the flow of that commit from the global-route stage on, with the third build's stages before it; the global-route row is the stage's own report after repair, both corners loaded, and the GDS row the recorded run's sign-off. The rebuild of 1.0 and 1.1 on 266b2cf ran from the global-route stage on, the earlier stages from the 37e5148 rebuild, and no sign-off; its final DEFs are byte-identical to those of the 1.1 release run, so its row gives 1.0's recorded figures. The rebuild of 1.0 on d394ce9 ran from an empty build folder to the final stage and no sign-off; its final DEF is byte-identical to that of the 2.1 release run, so its row gives 1.0's recorded figures. The release run of 2.0 rebuilt all three designs from an empty build folder; its row gives revision B's sign-off figures, and its 1.0 and 1.1 runs the figures of their release rows above.
 
 The 2.1 rows at global route give the worst slack through the changed nets alone, from the timing check before detailed routing: the first two with placement parasitics on every net, the third with the global routes. Its first build ran at four threads on revision B's final database of the 2.0 release run. The first release run of 2.1, on ea6f74c, built all four designs, and its 2.1 sign-off run was ended by the kernel for want of memory before its DRC finished (DRC ``stopped``); its row gives the timing of the recorded run, whose final DEF it rebuilt. The release run on 0e31187 rebuilt all four designs from an empty build folder; its row gives 2.1's sign-off figures.
 
-The 3.0 rows at placement, tree and global route are the stages' own reports, both corners loaded from the tree on; the first trial row is revision B's placed database of the 2.1 release run timed with the 6.666 ns constraints, and the trial rows marked ``tree`` ran the working tree before commit c0be852, with OpenROAD's mirroring in place of the project's. The first build's GDS row is a sign-off run without the bench, DRC and LVS, whose hold is the east output hold at the fast corner; the recorded run's row is the sign-off command's at 150 MHz. The row of 26f88e9 routed the tree-stage database of that commit's flow again, eight threads, to trace the clock insertion delay of 395efe2; only its clock arrivals were read. The row of e16d04f at GDS is that commit's recorded run at 150 MHz, rebuilt from the tree stage. The rebuild of 1.0 on e16d04f ran from its tree stage to the final stage and no sign-off; its final DEF is byte-identical to that of the 2.1 release run, so its row gives 1.0's recorded figures.
+The 3.0 rows at placement, tree and global route are the stages' own reports, both corners loaded from the tree on; the first trial row is revision B's placed database of the 2.1 release run timed with the 6.666 ns constraints, and the trial rows marked ``tree`` ran the working tree before commit c0be852, with OpenROAD's mirroring in place of the project's. The first build's GDS row is a sign-off run without the bench, DRC and LVS, whose hold is the east output hold at the fast corner; the recorded run's row is the sign-off command's at 150 MHz. The row of 26f88e9 routed the tree-stage database of that commit's flow again, eight threads, to trace the clock insertion delay of 395efe2; only its clock arrivals were read. The row of e16d04f at GDS is that commit's recorded run at 150 MHz, rebuilt from the tree stage. The rebuild of 1.0 on e16d04f ran from its tree stage to the final stage and no sign-off; its final DEF is byte-identical to that of the 2.1 release run, so its row gives 1.0's recorded figures. The rebuild of revision B and 2.1 on e16d04f ran from an empty build folder to the final stage and no sign-off; its final DEFs are byte-identical to those of the 2.1 release run, so its row gives revision B's recorded figures.
